@@ -1,0 +1,333 @@
+Protocol models
+===============
+
+The retransmission lists are checked with two Murphi models before their RTL
+is written. ``model/murphi/messages.m`` holds the rules of the acknowledgment,
+command and register operations, each applied as one indivisible step.
+``model/murphi/walk.m`` holds the walk pipeline cycle by cycle: the ``descA``
+slot, the walk engines, the connection words and locks, the listed flags, the
+hold counts and the free stack. Both are checked with rumur. ``make model``
+generates, compiles (``-O2 -mcx16``) and runs both on 4 threads and fails on
+any error. The generated C, the verifiers and their logs are placed in
+``build/model/``.
+
+Message model
+-------------
+
+A peer sends acknowledgments into the acknowledgment queue. Two walk engines
+take entries from the queue and walk the list one descriptor per step. A host
+sends POST, HOLD and RELEASE on a command channel, opens connections and
+closes them through the register unit. The block serves each command in one
+step. POST waits while its connection is locked. HOLD and RELEASE act on the
+flags and counts in one step, so each falls either before or after the
+retirement step of the same descriptor. A close waits for the connection lock
+and an idle engine, and is then walked as an acknowledgment of ``nxt``. A
+close of an empty list needs no engine.
+
+An acknowledgment is taken from the queue by an idle engine when its
+connection is unlocked and no older entry of the same connection is queued.
+The engine then takes the lock and classifies the acknowledgment against
+``una`` and ``nxt``. A closed connection, a duplicate or an acknowledgment
+outside the window releases the lock at once. Otherwise one step per
+descriptor compares its end sequence number, unlists a covered descriptor and
+frees it when its hold count is 0. The last step writes ``una``, head, tail
+and count and releases the lock.
+
+Walk model
+----------
+
+The walk model has one rule per clock edge and rules for the peer and the
+host, which change the inputs between edges. Every decision in a cycle uses
+the flops and words as they were at the start of the cycle. An operation
+advances through the following cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - operation
+     - cycle
+     - action
+   * - acknowledgment
+     - L
+     - oldest eligible queue entry granted its connection lock and an idle
+       engine, connection words read
+   * -
+     - L+1
+     - classified, lock dropped if no walk follows
+   * -
+     - slot
+     - ``descA`` read of the current descriptor
+   * -
+     - slot+1
+     - compare, unlist, free when the hold count is 0, next pointer or stop
+       (connection words written and lock dropped on a stop)
+   * - POST
+     - L
+     - connection lock granted, connection words read
+   * -
+     - L+1
+     - sequence check, descriptor popped from the free stack (ERROR and
+       NOSPACE drop the lock here)
+   * -
+     - slot
+     - new ``descA`` and ``descB`` words written
+   * -
+     - next slot
+     - old tail's ``descA`` word rewritten (only when the list was not empty)
+   * -
+     - last slot
+     - listed flag set, connection words written, lock dropped
+   * - HOLD
+     - slot
+     - ``descA`` and ``descB`` read
+   * -
+     - slot+1
+     - allocated, STALE and limit checks, hold count incremented
+   * - RELEASE
+     - slot
+     - ``descA`` read for the block and order
+   * -
+     - slot+1
+     - hold count decremented, descriptor and block freed when the count
+       reaches 0 and the descriptor is not listed
+
+``descA`` serves one access per cycle. A waiting command takes it first, the
+net channel before the dma channel, and the ready engines then take it in
+turn. An engine that compares in one cycle is ready again in the next, so one
+engine walks one descriptor every two cycles and two engines fill every slot.
+
+Properties
+----------
+
+The models check the following properties. A violated assertion or
+invariant and a read of a field that has been undefined (a freed descriptor's
+words, an idle engine's registers) are errors.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - check
+   * - ownership
+     - every descriptor is exactly one of free (on the stack), listed, held
+       and not listed, or being posted (walk model)
+   * - ownership
+     - no index is pushed while on the stack, no allocated descriptor is
+       freed, no block is freed unless posted
+   * - ownership
+     - every allocated descriptor names its own posted block, and a HOLD
+       returns the block posted with the requested connection and sequence
+   * - data
+     - for an unlocked connection, count equals the number of listed
+       descriptors of that connection, the chain from head has count
+       entries whose start and end numbers join, ``una`` lies in the head
+       segment, the tail ends at ``nxt`` with no next pointer and its block
+       matches the tail block in ``connB``, and an empty list has
+       ``una = nxt``
+   * - order
+     - an engine starts an acknowledgment only when every earlier
+       acknowledgment of its connection has finished (message model)
+   * - order
+     - every accepted acknowledgment is queued or being walked until its
+       walk ends (message model)
+   * - walk
+     - a walking engine holds its connection lock, at most one retirement
+       and at most one push and one pop of the free stack per cycle (walk
+       model)
+   * - deadlock
+     - rumur's deadlock check, and a liveness property that a quiet state
+       can be reached from every state (queue empty and engines idle, with
+       every descriptor free in the message model and every command channel
+       idle in the walk model)
+
+Sizes and reductions
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ``messages.m``
+     - ``walk.m``
+   * - connections
+     - 2
+     - 2
+   * - descriptors
+     - 2
+     - 2
+   * - blocks
+     - 3
+     - 2
+   * - walk engines
+     - 2
+     - 2
+   * - command channels
+     - 1
+     - 2
+   * - acknowledgment queue entries
+     - 2
+     - 1
+   * - sequence number modulus
+     - 8
+     - 8
+   * - segment length plus FIN
+     - 1 or 2
+     - 1 or 2
+   * - hold limit
+     - 1
+     - 1
+
+The wrapped compares are kept as specified, on 3-bit numbers. Because
+``lt_le`` and ``le_lt`` do not change when one constant is added to all three
+operands (checked at reset in both models), each connection's numbers are
+shifted after every walk so that ``una`` stays at 6. Windows still wrap past
+0, and the states fall by a factor of 8 per connection. The peer acknowledges
+values from ``una`` to ``nxt`` + 1 at the time it sends them. Acknowledgments
+behind ``una`` arise when a queued acknowledgment is overtaken by the walk of
+an older one.
+
+The models leave out the following:
+
+* the buddy allocator (blocks are tokens, and ALLOC and FREE are not checked),
+  block order, offset and the length checks of POST;
+* counters, sticky error bits, register reads and the response fields;
+* initialisation after reset (the models start with the free stack filled);
+* holds on more than one descriptor at a time, and a hold limit above 1;
+* in the message model, the second command channel, an open of an open
+  connection and a close of a closed one;
+* in the walk model, open and close (both connections are open from the
+  start), a second queue entry (the queue order is checked in the message
+  model), NOSPACE (two blocks cannot cover two descriptors and a third POST),
+  port contention on ``connA`` and ``connB`` (only the lock holder uses them)
+  and the free stack's macro timing.
+
+Results
+-------
+
+Measured with rumur 2025.02.02, 4 threads, on the project machine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - model
+     - states
+     - rules fired
+     - run time
+     - result
+   * - ``messages.m``
+     - 3,568,747
+     - 18,915,931
+     - 224 s
+     - no error
+   * - ``walk.m``
+     - 3,664,808
+     - 10,609,091
+     - 117 s
+     - no error
+
+About two thirds of each run is the liveness check, which runs on one
+thread.
+
+With only the stalls and bypasses of the specification, the walk model
+failed. A POST on each channel for two different connections in the same
+cycle took both locks in one cycle and popped the free stack twice in the
+next (trace 1 below). The rule of one POST lock per cycle was added. The
+message model found no error.
+
+Rules for the RTL
+-----------------
+
+The models fix the following rules, which the RTL must follow.
+
+#. ``descA`` has one access per cycle: a POST write, a HOLD read, a RELEASE
+   read or an engine read. Commands go first, net before dma, then the
+   ready engines in turn.
+#. RELEASE reads ``descA`` in a slot, because it needs the block and order
+   to free the buffer, and takes the same priority as POST and HOLD.
+#. Listed flags, hold counts and free-stack pushes change only in the cycle
+   after the slot of the operation that changes them (engine compare, HOLD
+   or RELEASE), using the flop values of that cycle. POST sets its listed
+   flag in its last slot. At most one such change happens per cycle, which
+   makes HOLD and RELEASE atomic against retirement.
+#. At most one POST is granted a connection lock per cycle, net before dma,
+   so the free stack is popped at most once per cycle. A POST takes a lock
+   before the acknowledgment queue does.
+#. A pop and a push in the same cycle are both served. The pop takes the top
+   as it was at the start of the cycle, and the pushed index then lies on
+   top.
+#. A lock dropped in cycle W can be taken in W+1 and not earlier. The holder
+   writes ``connA`` and ``connB`` no later than cycle W. A lock taker reads
+   the connection words in its grant cycle and uses them in the next.
+#. One engine starts per cycle, the lowest-numbered idle engine. An
+   acknowledgment leaves the queue when its engine starts, and ``ack_ready``
+   follows the queue occupancy at the clock edge.
+#. A POST to an empty list (count 0) writes one ``descA`` word and rewrites
+   no old tail. The walk marks the list empty with count 0 when its last
+   listed descriptor retires.
+#. A close is walked by a walk engine as an acknowledgment of ``nxt`` under
+   the lock and is not counted as an acknowledgment. Held descriptors are
+   unlisted and keep their block.
+
+Counterexamples
+---------------
+
+Each trace is written for a testbench. S is the initial sequence number of the
+connection, and descriptors are named by the order in which the free stack
+hands them out.
+
+#. Two POSTs in one cycle. Connections C0 and C1 are open with empty lists.
+   In one cycle the net channel presents POST (C1, S, length 1) and the dma
+   channel presents POST (C0, S, length 1). Without rule 4 both locks are
+   granted at once and both POSTs pop the free stack in the next cycle.
+   Expected: both OK, net gets D0 and dma gets D1.
+#. RELEASE against retirement. C1 holds D0 [S, S+1), and HOLD (D0, C1, S)
+   returned OK. The acknowledgment S+1 is walked, and RELEASE D0 is issued
+   so that it changes the hold count in the compare cycle of D0. Without
+   rules 2 and 3 the compare sees hold 1 and only unlists D0, the RELEASE
+   sees D0 listed and only clears the hold, and D0 is lost. Expected: D0 is
+   freed exactly once and the free descriptor count returns to its value
+   before the POST. Sweep the RELEASE over every cycle of the walk.
+#. Connection words behind the lock. C0 holds D0 [S, S+1) and D1
+   [S+1, S+2). The acknowledgments S+1 and S+2 arrive back to back with both
+   engines idle, so the second is started in the first cycle after the
+   first walk drops the lock. If the lock is dropped one cycle before
+   ``connA`` and ``connB`` are written, the second walk reads ``una`` = S and
+   head D0 and walks D0 again. Expected: the second walk reads ``una`` = S+1
+   and head D1, and D0 and D1 are each freed once.
+#. Retirement of a held descriptor. C1 holds D0 [S, S+1). HOLD (D0, C1, S)
+   returns OK, and then the acknowledgment S+1 arrives. A walk that frees D0
+   while it is held fails the ownership check. Expected: D0 is unlisted and
+   not freed, a POST that follows gets another descriptor, and RELEASE D0
+   then frees D0 and its block.
+#. Replaced acknowledgment. Two acknowledgments of C1, both equal to
+   ``una``, arrive in consecutive cycles while both engines are busy, so the
+   first is still queued when the second arrives. If the second replaces the
+   first, one accepted acknowledgment is never walked. Expected: the
+   accepted and duplicate counters both rise by 2.
+
+Traces 2 to 5 are the testbench form of the counterexamples of the fault
+variants below. ``make -C model faults`` builds each variant from the
+committed model by setting ``FAULT`` and requires it to fail with the check
+shown.
+
+.. list-table::
+   :header-rows: 1
+
+   * - variant
+     - change
+     - failing check
+   * - ``messages_1``, ``walk_3``
+     - a covered descriptor is freed while held
+     - allocated descriptor freed
+   * - ``messages_2``
+     - a newer acknowledgment replaces a queued one of its connection
+     - every accepted acknowledgment is queued or walking
+   * - ``walk_1``
+     - RELEASE commits in its request cycle without a ``descA`` slot
+     - descriptor is exactly one of free, listed, held, being posted
+   * - ``walk_2``
+     - connection words written one cycle after the lock is dropped
+     - connection words agree with the list
+   * - ``walk_4``
+     - POST locks granted to both channels in one cycle
+     - free stack used twice in a cycle

@@ -1,0 +1,828 @@
+const
+  CONNS : 2;
+  DESCS : 2;
+  BLOCKS : 2;
+  ENGINES : 2;
+  CHANNELS : 2;
+  QUEUE : 1;
+  SEQ_MOD : 8;
+  SEGMENT_MAX : 2;
+  HOLD_LIMIT : 1;
+
+  -- every connection's numbers are rotated so that una stays at BASE
+  BASE : SEQ_MOD - 2;
+
+  -- 1 RELEASE commits in its request cycle without the descA slot,
+  -- 2 connection words written one cycle after the lock is dropped,
+  -- 3 a covered descriptor is freed while held,
+  -- 4 POST locks granted to both channels in one cycle
+  FAULT : 0;
+
+type
+  conn_t : scalarset(CONNS);
+  desc_t : scalarset(DESCS);
+  block_t : scalarset(BLOCKS);
+  engine_t : 0..ENGINES - 1;
+  channel_t : 0..CHANNELS - 1;
+  seq_t : 0..SEQ_MOD - 1;
+  span_t : 0..SEQ_MOD - 1;
+  size_t : 1..SEGMENT_MAX;
+  hold_t : 0..HOLD_LIMIT;
+  count_t : 0..DESCS;
+  depth_t : 0..QUEUE;
+  slot_t : 1..QUEUE;
+  stack_index_t : 0..DESCS - 1;
+  block_state_t : enum { BLOCK_FREE, BLOCK_HOST, BLOCK_POSTED };
+
+  engine_phase_t : enum { ENGINE_IDLE, ENGINE_CONN_READ, ENGINE_READY, ENGINE_COMPARE,
+                          ENGINE_WRITE_BACK };
+  command_phase_t : enum { COMMAND_IDLE, POST_LOCK, POST_CHECK, POST_NEW, POST_TAIL,
+                           HOLD_SLOT, HOLD_COMMIT, RELEASE_SLOT, RELEASE_COMMIT };
+
+  conn_word_t : record
+    una : seq_t;
+    nxt : seq_t;
+    head : desc_t;
+    tail : desc_t;
+    count : count_t;
+    tail_block : block_t;
+  end;
+
+  desc_a_t : record
+    end_seq : seq_t;
+    next : desc_t;
+    next_valid : boolean;
+    block : block_t;
+  end;
+
+  desc_b_t : record
+    conn : conn_t;
+    start : seq_t;
+  end;
+
+  ack_entry_t : record
+    conn : conn_t;
+    seq : seq_t;
+  end;
+
+  engine_state_t : record
+    phase : engine_phase_t;
+    conn : conn_t;
+    ack : seq_t;
+    una : seq_t;
+    addr : desc_t;
+    word : desc_a_t;
+    retired : count_t;
+    conn_read : conn_word_t;
+    write : conn_word_t;
+  end;
+
+  command_t : record
+    phase : command_phase_t;
+    conn : conn_t;
+    desc : desc_t;
+    seq : seq_t;
+    size : size_t;
+    block : block_t;
+    word : conn_word_t;
+    read_b : desc_b_t;
+    read_block : block_t;
+  end;
+
+var
+  conn_word : array[conn_t] of conn_word_t;
+  locked : array[conn_t] of boolean;
+
+  desc_a : array[desc_t] of desc_a_t;
+  desc_b : array[desc_t] of desc_b_t;
+  listed : array[desc_t] of boolean;
+  hold : array[desc_t] of hold_t;
+  stack : array[stack_index_t] of desc_t;
+  stack_depth : count_t;
+
+  ack_queue : array[slot_t] of ack_entry_t;
+  queued : depth_t;
+  engine : array[engine_t] of engine_state_t;
+  last_engine : engine_t;
+
+  command : array[channel_t] of command_t;
+
+  -- checker state
+  block_state : array[block_t] of block_state_t;
+  block_owner : array[block_t] of desc_b_t;
+
+-- wrapped compares
+function lt_le(a : seq_t; b : seq_t; c : seq_t) : boolean;
+begin
+  return (a < c & a < b & b <= c) | (a > c & (a < b | b <= c));
+end;
+
+function le_lt(a : seq_t; b : seq_t; c : seq_t) : boolean;
+begin
+  return (a < c & a <= b & b < c) | (a > c & (a <= b | b < c));
+end;
+
+function seq_add(a : seq_t; n : span_t) : seq_t;
+begin
+  return (a + n) % SEQ_MOD;
+end;
+
+function span(c : conn_t) : span_t;
+begin
+  return (conn_word[c].nxt + SEQ_MOD - conn_word[c].una) % SEQ_MOD;
+end;
+
+function allocated(d : desc_t) : boolean;
+begin
+  return listed[d] | hold[d] > 0;
+end;
+
+function posting(d : desc_t) : boolean;
+begin
+  return exists ch : channel_t do
+    (command[ch].phase = POST_NEW | command[ch].phase = POST_TAIL) & command[ch].desc = d
+  endexists;
+end;
+
+function in_stack(d : desc_t) : boolean;
+begin
+  for i : stack_index_t do
+    if i < stack_depth & stack[i] = d then
+      return true;
+    end;
+  end;
+  return false;
+end;
+
+function holds_elsewhere(d : desc_t) : count_t;
+var n : count_t;
+begin
+  n := 0;
+  for o : desc_t do
+    if o != d & hold[o] > 0 then
+      n := n + 1;
+    end;
+  end;
+  return n;
+end;
+
+procedure idle_engine(e : engine_t);
+begin
+  undefine engine[e];
+  engine[e].phase := ENGINE_IDLE;
+end;
+
+procedure idle_command(ch : channel_t);
+begin
+  undefine command[ch];
+  command[ch].phase := COMMAND_IDLE;
+end;
+
+procedure empty_list(var w : conn_word_t);
+begin
+  w.count := 0;
+  undefine w.head;
+  undefine w.tail;
+  undefine w.tail_block;
+end;
+
+-- free path
+procedure free_descriptor(d : desc_t; b : block_t);
+begin
+  assert !in_stack(d) "descriptor freed twice";
+  assert !allocated(d) "allocated descriptor freed";
+  assert block_state[b] = BLOCK_POSTED "block freed twice";
+  block_state[b] := BLOCK_FREE;
+  undefine block_owner[b];
+  stack[stack_depth] := d;
+  stack_depth := stack_depth + 1;
+  undefine desc_a[d];
+  undefine desc_b[d];
+end;
+
+function compares_rotate() : boolean;
+begin
+  for a : seq_t do
+    for b : seq_t do
+      for c : seq_t do
+        for n : span_t do
+          if lt_le(seq_add(a, n), seq_add(b, n), seq_add(c, n)) != lt_le(a, b, c)
+             | le_lt(seq_add(a, n), seq_add(b, n), seq_add(c, n)) != le_lt(a, b, c) then
+            return false;
+          end;
+        end;
+      end;
+    end;
+  end;
+  return true;
+end;
+
+-- lt_le and le_lt are unchanged by adding a constant to all three
+-- operands (checked at reset), so each connection is shifted to keep una
+-- at BASE. This cuts the states by SEQ_MOD a connection, and windows still
+-- wrap past zero.
+procedure rotate(c : conn_t; n : span_t);
+begin
+  conn_word[c].una := seq_add(conn_word[c].una, n);
+  conn_word[c].nxt := seq_add(conn_word[c].nxt, n);
+
+  for d : desc_t do
+    if !isundefined(desc_b[d].conn) then
+      if desc_b[d].conn = c then
+        desc_b[d].start := seq_add(desc_b[d].start, n);
+        if !isundefined(desc_a[d].end_seq) then
+          desc_a[d].end_seq := seq_add(desc_a[d].end_seq, n);
+        end;
+      end;
+    end;
+  end;
+
+  for b : block_t do
+    if block_state[b] = BLOCK_POSTED & block_owner[b].conn = c then
+      block_owner[b].start := seq_add(block_owner[b].start, n);
+    end;
+  end;
+
+  for i : slot_t do
+    if i <= queued & ack_queue[i].conn = c then
+      ack_queue[i].seq := seq_add(ack_queue[i].seq, n);
+    end;
+  end;
+
+  for e : engine_t do
+    if engine[e].phase != ENGINE_IDLE & engine[e].conn = c then
+      if !isundefined(engine[e].ack) then
+        engine[e].ack := seq_add(engine[e].ack, n);
+      end;
+      if !isundefined(engine[e].una) then
+        engine[e].una := seq_add(engine[e].una, n);
+      end;
+      if !isundefined(engine[e].word.end_seq) then
+        engine[e].word.end_seq := seq_add(engine[e].word.end_seq, n);
+      end;
+      if !isundefined(engine[e].conn_read.una) then
+        engine[e].conn_read.una := seq_add(engine[e].conn_read.una, n);
+        engine[e].conn_read.nxt := seq_add(engine[e].conn_read.nxt, n);
+      end;
+    end;
+  end;
+
+  for ch : channel_t do
+    if command[ch].phase = POST_LOCK | command[ch].phase = POST_CHECK
+       | command[ch].phase = HOLD_SLOT | command[ch].phase = HOLD_COMMIT then
+      if command[ch].conn = c then
+        command[ch].seq := seq_add(command[ch].seq, n);
+      end;
+    end;
+    if command[ch].phase = POST_CHECK | command[ch].phase = POST_NEW
+       | command[ch].phase = POST_TAIL then
+      if command[ch].conn = c then
+        command[ch].word.una := seq_add(command[ch].word.una, n);
+        command[ch].word.nxt := seq_add(command[ch].word.nxt, n);
+      end;
+    end;
+    if command[ch].phase = HOLD_COMMIT & !isundefined(command[ch].read_b.conn) then
+      if command[ch].read_b.conn = c then
+        command[ch].read_b.start := seq_add(command[ch].read_b.start, n);
+      end;
+    end;
+  end;
+end;
+
+-- last POST slot
+procedure finish_post(ch : channel_t);
+var d : desc_t;
+    b : block_t;
+    w : conn_word_t;
+begin
+  d := command[ch].desc;
+  b := command[ch].block;
+  w := command[ch].word;
+  if w.count = 0 then
+    w.head := d;
+  end;
+  w.nxt := desc_a[d].end_seq;
+  w.tail := d;
+  w.tail_block := b;
+  w.count := w.count + 1;
+  conn_word[command[ch].conn] := w;
+  listed[d] := true;
+  block_state[b] := BLOCK_POSTED;
+  block_owner[b] := desc_b[d];
+  idle_command(ch);
+end;
+
+startstate "open connections"
+begin
+  assert compares_rotate() "wrapped compare changes under rotation";
+
+  for c : conn_t do
+    conn_word[c].una := BASE;
+    conn_word[c].nxt := BASE;
+    empty_list(conn_word[c]);
+    locked[c] := false;
+  end;
+
+  stack_depth := 0;
+  for d : desc_t do
+    undefine desc_a[d];
+    undefine desc_b[d];
+    listed[d] := false;
+    hold[d] := 0;
+    stack[stack_depth] := d;
+    stack_depth := stack_depth + 1;
+  end;
+
+  undefine ack_queue;
+  queued := 0;
+  for e : engine_t do
+    idle_engine(e);
+  end;
+  last_engine := ENGINES - 1;
+
+  for ch : channel_t do
+    idle_command(ch);
+  end;
+
+  for b : block_t do
+    block_state[b] := BLOCK_FREE;
+    undefine block_owner[b];
+  end;
+end;
+
+-- peer and host, between clock edges
+ruleset c : conn_t; k : 0..DESCS * SEGMENT_MAX + 1 do
+  rule "peer sends acknowledgment"
+    queued < QUEUE & k <= span(c) + 1
+  ==>
+  begin
+    queued := queued + 1;
+    ack_queue[queued].conn := c;
+    ack_queue[queued].seq := seq_add(conn_word[c].una, k);
+  end;
+end;
+
+ruleset ch : channel_t; c : conn_t; b : block_t; s : size_t do
+  rule "host sends POST"
+    command[ch].phase = COMMAND_IDLE & block_state[b] = BLOCK_FREE
+  ==>
+  begin
+    block_state[b] := BLOCK_HOST;
+    command[ch].phase := POST_LOCK;
+    command[ch].conn := c;
+    command[ch].seq := conn_word[c].nxt;
+    command[ch].size := s;
+    command[ch].block := b;
+  end;
+end;
+
+ruleset ch : channel_t; d : desc_t do
+  rule "host sends HOLD"
+    command[ch].phase = COMMAND_IDLE & allocated(d) & holds_elsewhere(d) = 0
+  ==>
+  begin
+    command[ch].phase := HOLD_SLOT;
+    command[ch].desc := d;
+    command[ch].conn := desc_b[d].conn;
+    command[ch].seq := desc_b[d].start;
+  end;
+
+  rule "host sends RELEASE"
+    command[ch].phase = COMMAND_IDLE
+  ==>
+  begin
+    command[ch].phase := RELEASE_SLOT;
+    command[ch].desc := d;
+  end;
+end;
+
+ruleset ch : channel_t; d : desc_t; c : conn_t do
+  rule "host sends HOLD for a free descriptor"
+    command[ch].phase = COMMAND_IDLE & !allocated(d) & holds_elsewhere(d) = 0
+  ==>
+  begin
+    command[ch].phase := HOLD_SLOT;
+    command[ch].desc := d;
+    command[ch].conn := c;
+    command[ch].seq := conn_word[c].nxt;
+  end;
+end;
+
+-- one clock cycle
+rule "clock"
+  true
+==>
+var
+  was_locked : array[conn_t] of boolean;
+  was_listed : array[desc_t] of boolean;
+  was_hold : array[desc_t] of hold_t;
+  engine_was : array[engine_t] of engine_phase_t;
+  command_was : array[channel_t] of command_phase_t;
+  granted : array[conn_t] of boolean;
+  unlocked : array[conn_t] of boolean;
+  una_moved : array[conn_t] of boolean;
+  slot_command : boolean;
+  slot_channel : channel_t;
+  slot_engine : boolean;
+  slot_winner : engine_t;
+  idle_found : boolean;
+  starter : engine_t;
+  post_granted : boolean;
+  dispatch : boolean;
+  dispatch_entry : slot_t;
+  dispatch_word : conn_word_t;
+  retirements : 0..ENGINES;
+  pushes : 0..ENGINES + CHANNELS;
+  pops : 0..CHANNELS;
+  e : engine_t;
+  c : conn_t;
+  d : desc_t;
+  w : conn_word_t;
+  covered : boolean;
+  eligible : boolean;
+begin
+  was_locked := locked;
+  was_listed := listed;
+  was_hold := hold;
+  for x : engine_t do
+    engine_was[x] := engine[x].phase;
+  end;
+  for ch : channel_t do
+    command_was[ch] := command[ch].phase;
+  end;
+  for x : conn_t do
+    granted[x] := false;
+    unlocked[x] := false;
+    una_moved[x] := false;
+  end;
+  retirements := 0;
+  pushes := 0;
+  pops := 0;
+
+  -- descA slot: commands by channel, then ready engines in turn
+  slot_command := false;
+  undefine slot_channel;
+  for ch : channel_t do
+    if !slot_command
+       & (command_was[ch] = POST_NEW | command_was[ch] = POST_TAIL
+          | command_was[ch] = HOLD_SLOT
+          | (command_was[ch] = RELEASE_SLOT & FAULT != 1)) then
+      slot_command := true;
+      slot_channel := ch;
+    end;
+  end;
+  slot_engine := false;
+  undefine slot_winner;
+  if !slot_command then
+    for step : 1..ENGINES do
+      e := (last_engine + step) % ENGINES;
+      if !slot_engine & engine_was[e] = ENGINE_READY then
+        slot_engine := true;
+        slot_winner := e;
+      end;
+    end;
+  end;
+
+  -- connection locks: one POST a cycle, then the acknowledgment queue
+  post_granted := false;
+  for ch : channel_t do
+    if command_was[ch] = POST_LOCK & (!post_granted | FAULT = 4) then
+      c := command[ch].conn;
+      if !was_locked[c] & !granted[c] then
+        granted[c] := true;
+        post_granted := true;
+        command[ch].word := conn_word[c];
+        command[ch].phase := POST_CHECK;
+      end;
+    end;
+  end;
+
+  idle_found := false;
+  undefine starter;
+  for x : engine_t do
+    if !idle_found & engine_was[x] = ENGINE_IDLE then
+      idle_found := true;
+      starter := x;
+    end;
+  end;
+
+  dispatch := false;
+  undefine dispatch_entry;
+  undefine dispatch_word;
+  if idle_found then
+    for i : slot_t do
+      if !dispatch & i <= queued then
+        c := ack_queue[i].conn;
+        eligible := !was_locked[c] & !granted[c];
+        for j : slot_t do
+          if j < i & ack_queue[j].conn = c then
+            eligible := false;
+          end;
+        end;
+        if eligible then
+          dispatch := true;
+          dispatch_entry := i;
+          dispatch_word := conn_word[c];
+          granted[c] := true;
+        end;
+      end;
+    end;
+  end;
+
+  -- POST checks in the cycle after the lock, free stack pop
+  for ch : channel_t do
+    if command_was[ch] = POST_CHECK then
+      c := command[ch].conn;
+      w := command[ch].word;
+      if command[ch].seq != w.nxt | stack_depth = 0 then
+        block_state[command[ch].block] := BLOCK_FREE;
+        unlocked[c] := true;
+        idle_command(ch);
+      else
+        pops := pops + 1;
+        stack_depth := stack_depth - 1;
+        command[ch].desc := stack[stack_depth];
+        undefine stack[stack_depth];
+        assert !allocated(command[ch].desc) "free stack held an allocated descriptor";
+        command[ch].phase := POST_NEW;
+      end;
+    end;
+  end;
+
+  -- commits, one cycle after the slot
+  for x : engine_t do
+    if engine_was[x] = ENGINE_COMPARE then
+      c := engine[x].conn;
+      d := engine[x].addr;
+      covered := lt_le(engine[x].una, engine[x].word.end_seq, engine[x].ack);
+      if covered then
+        assert was_listed[d] "retired descriptor is not listed";
+        listed[d] := false;
+        retirements := retirements + 1;
+        engine[x].retired := engine[x].retired + 1;
+        if was_hold[d] = 0 | FAULT = 3 then
+          pushes := pushes + 1;
+          free_descriptor(d, engine[x].word.block);
+        else
+          undefine desc_a[d].end_seq;
+          undefine desc_a[d].next;
+          undefine desc_a[d].next_valid;
+        end;
+      end;
+
+      if covered & engine[x].word.end_seq != engine[x].ack & engine[x].word.next_valid then
+        engine[x].addr := engine[x].word.next;
+        undefine engine[x].word;
+        engine[x].phase := ENGINE_READY;
+      else
+        w := conn_word[c];
+        assert engine[x].retired <= w.count "walk retired more than the list holds";
+        w.una := engine[x].ack;
+        w.count := w.count - engine[x].retired;
+        if !covered then
+          w.head := d;
+        elsif engine[x].word.next_valid then
+          w.head := engine[x].word.next;
+        end;
+        if w.count = 0 then
+          assert covered & !engine[x].word.next_valid "list count and chain disagree";
+          empty_list(w);
+        end;
+        unlocked[c] := true;
+        if FAULT = 2 then
+          engine[x].write := w;
+          engine[x].phase := ENGINE_WRITE_BACK;
+        else
+          conn_word[c] := w;
+          una_moved[c] := true;
+          idle_engine(x);
+        end;
+      end;
+
+    elsif engine_was[x] = ENGINE_WRITE_BACK then
+      conn_word[engine[x].conn] := engine[x].write;
+      una_moved[engine[x].conn] := true;
+      idle_engine(x);
+    end;
+  end;
+
+  for ch : channel_t do
+    if command_was[ch] = HOLD_COMMIT then
+      d := command[ch].desc;
+      if (was_listed[d] | was_hold[d] > 0)
+         & command[ch].read_b.conn = command[ch].conn
+         & command[ch].read_b.start = command[ch].seq
+         & was_hold[d] < HOLD_LIMIT then
+        hold[d] := was_hold[d] + 1;
+        assert block_state[command[ch].read_block] = BLOCK_POSTED "HOLD returned a free block";
+        assert block_owner[command[ch].read_block] = command[ch].read_b
+          "HOLD returned another segment's block";
+      end;
+      idle_command(ch);
+
+    elsif command_was[ch] = RELEASE_COMMIT
+          | (command_was[ch] = RELEASE_SLOT & FAULT = 1) then
+      d := command[ch].desc;
+      if was_hold[d] > 0 then
+        hold[d] := was_hold[d] - 1;
+        if was_hold[d] = 1 & !was_listed[d] then
+          pushes := pushes + 1;
+          if FAULT = 1 then
+            free_descriptor(d, desc_a[d].block);
+          else
+            free_descriptor(d, command[ch].read_block);
+          end;
+        end;
+      end;
+      idle_command(ch);
+    end;
+  end;
+
+  assert retirements <= 1 "more than one retirement in a cycle";
+  assert pushes <= 1 & pops <= 1 "free stack used twice in a cycle";
+
+  -- slot use
+  if slot_command then
+    d := command[slot_channel].desc;
+    w := command[slot_channel].word;
+    switch command_was[slot_channel]
+    case POST_NEW:
+      desc_a[d].end_seq := seq_add(w.nxt, command[slot_channel].size);
+      desc_a[d].next_valid := false;
+      desc_a[d].block := command[slot_channel].block;
+      desc_b[d].conn := command[slot_channel].conn;
+      desc_b[d].start := w.nxt;
+      if w.count > 0 then
+        command[slot_channel].phase := POST_TAIL;
+      else
+        unlocked[command[slot_channel].conn] := true;
+        finish_post(slot_channel);
+      end;
+
+    case POST_TAIL:
+      desc_a[w.tail].end_seq := w.nxt;
+      desc_a[w.tail].next := d;
+      desc_a[w.tail].next_valid := true;
+      desc_a[w.tail].block := w.tail_block;
+      unlocked[command[slot_channel].conn] := true;
+      finish_post(slot_channel);
+
+    -- a free descriptor reads as undefined here, and only its status is used
+    case HOLD_SLOT:
+      command[slot_channel].read_b := desc_b[d];
+      if !isundefined(desc_a[d].block) then
+        command[slot_channel].read_block := desc_a[d].block;
+      end;
+      command[slot_channel].phase := HOLD_COMMIT;
+
+    case RELEASE_SLOT:
+      if !isundefined(desc_a[d].block) then
+        command[slot_channel].read_block := desc_a[d].block;
+      end;
+      command[slot_channel].phase := RELEASE_COMMIT;
+    end;
+  end;
+
+  if slot_engine then
+    e := slot_winner;
+    engine[e].word := desc_a[engine[e].addr];
+    engine[e].phase := ENGINE_COMPARE;
+    last_engine := e;
+  end;
+
+  -- connection words, read in the cycle after the lock
+  for x : engine_t do
+    if engine_was[x] = ENGINE_CONN_READ then
+      c := engine[x].conn;
+      w := engine[x].conn_read;
+      undefine engine[x].conn_read;
+      if engine[x].ack = w.una | !lt_le(w.una, engine[x].ack, w.nxt) then
+        unlocked[c] := true;
+        idle_engine(x);
+      else
+        engine[x].una := w.una;
+        engine[x].addr := w.head;
+        engine[x].phase := ENGINE_READY;
+      end;
+    end;
+  end;
+
+  if dispatch then
+    engine[starter].phase := ENGINE_CONN_READ;
+    engine[starter].conn := ack_queue[dispatch_entry].conn;
+    engine[starter].ack := ack_queue[dispatch_entry].seq;
+    engine[starter].retired := 0;
+    engine[starter].conn_read := dispatch_word;
+    for j : slot_t do
+      if j >= dispatch_entry & j < queued then
+        ack_queue[j] := ack_queue[j + 1];
+      end;
+    end;
+    undefine ack_queue[queued];
+    queued := queued - 1;
+  end;
+
+  -- lock flops
+  for x : conn_t do
+    assert !(granted[x] & unlocked[x]) "lock taken and dropped in one cycle";
+    if granted[x] then
+      assert !was_locked[x] "lock granted twice";
+      locked[x] := true;
+    end;
+    if unlocked[x] then
+      assert was_locked[x] "unlock of a connection that is not locked";
+      locked[x] := false;
+    end;
+  end;
+
+  for x : conn_t do
+    if una_moved[x] then
+      rotate(x, (BASE + SEQ_MOD - conn_word[x].una) % SEQ_MOD);
+    end;
+  end;
+end;
+
+-- ownership
+invariant "descriptor is exactly one of free, listed, held, being posted"
+  forall d : desc_t do
+    (in_stack(d) ? 1 : 0) + (allocated(d) ? 1 : 0) + (posting(d) ? 1 : 0) = 1
+  endforall;
+
+invariant "free stack holds an index once"
+  forall i : stack_index_t do forall j : stack_index_t do
+    (i < j & j < stack_depth) -> stack[i] != stack[j]
+  endforall endforall;
+
+invariant "allocated descriptor owns a posted block"
+  forall d : desc_t do
+    allocated(d) ->
+      (block_state[desc_a[d].block] = BLOCK_POSTED
+       & block_owner[desc_a[d].block] = desc_b[d]
+       & forall o : desc_t do
+           (o != d & allocated(o)) -> desc_a[o].block != desc_a[d].block
+         endforall)
+  endforall;
+
+invariant "posted block has an allocated descriptor"
+  forall b : block_t do
+    block_state[b] = BLOCK_POSTED ->
+      exists d : desc_t do allocated(d) & desc_a[d].block = b endexists
+  endforall;
+
+-- data
+function list_consistent(c : conn_t) : boolean;
+var w : conn_word_t;
+    d : desc_t;
+    n : count_t;
+begin
+  w := conn_word[c];
+  n := 0;
+  for o : desc_t do
+    if listed[o] & desc_b[o].conn = c then
+      n := n + 1;
+    end;
+  end;
+  if n != w.count then
+    return false;
+  end;
+  if w.count = 0 then
+    return w.una = w.nxt;
+  end;
+  d := w.head;
+  if !le_lt(desc_b[d].start, w.una, desc_a[d].end_seq) then
+    return false;
+  end;
+  for i : 1..DESCS do
+    if i <= w.count then
+      if !listed[d] | desc_b[d].conn != c then
+        return false;
+      end;
+      if i < w.count then
+        if !desc_a[d].next_valid then
+          return false;
+        end;
+        if desc_b[desc_a[d].next].start != desc_a[d].end_seq then
+          return false;
+        end;
+        d := desc_a[d].next;
+      end;
+    end;
+  end;
+  return d = w.tail & !desc_a[d].next_valid & desc_a[d].end_seq = w.nxt
+         & desc_a[d].block = w.tail_block;
+end;
+
+invariant "connection words agree with the list"
+  forall c : conn_t do !locked[c] -> list_consistent(c) endforall;
+
+invariant "walking engine holds its connection lock"
+  forall e : engine_t do
+    (engine[e].phase != ENGINE_IDLE & engine[e].phase != ENGINE_WRITE_BACK)
+      -> locked[engine[e].conn]
+  endforall;
+
+-- deadlock
+liveness "pipeline can go idle"
+  queued = 0
+  & forall e : engine_t do engine[e].phase = ENGINE_IDLE endforall
+  & forall ch : channel_t do command[ch].phase = COMMAND_IDLE endforall;
