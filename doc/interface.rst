@@ -126,9 +126,9 @@ Reset and initialisation
 
 ``rst_n`` is sampled by a two-flop synchroniser. The block is in reset from the second rising edge of ``clk`` at which ``rst_n`` is low until the second rising edge at which it is high again. ``rst_n`` must be low for at least three rising edges. A reset returns every unit to its initial state: all connections closed, all descriptors free, the whole buffer free as sixteen blocks of order 6, the acknowledgment queue empty and every counter zero. Requests and responses in flight are dropped. The contents of the buffer are kept.
 
-While the block is in reset every ready, valid and acknowledge output is low. A port never accepts a transfer while the logic behind it is in reset.
+Every ready, valid and acknowledge output is low from the third rising edge at which ``rst_n`` is low until the port is ready again after reset. A port never accepts a transfer while the logic behind it is in reset, and a transfer accepted in the cycle before that edge is dropped as in flight.
 
-Reset ends at the second rising edge at which ``rst_n`` is high. The data ports (``net_rx``, ``net_tx``, ``dma_wr``, ``dma_rd``) raise ready on the next edge, the third at which ``rst_n`` is high, and accept a transfer in that cycle. The command channels, the acknowledgment channel and the register port then initialise the free stack, the free maps and the connection words. They raise ready, and answer a pending register request, when initialisation ends, at most 300 cycles after reset ends. ``STATUS.init_done`` reads 1 from then on.
+Reset ends at the second rising edge at which ``rst_n`` is high. The data ports (``net_rx``, ``net_tx``, ``dma_wr``, ``dma_rd``) raise ready on the next edge, the third at which ``rst_n`` is high, and accept a transfer in that cycle. The command channels, the acknowledgment channel and the register port then initialise the free stack, the free maps and the connection words. They raise ready, and answer a pending register request, when initialisation ends, no earlier than 256 and no later than 300 cycles after reset ends, because the free stack is filled one index a cycle. ``STATUS.init_done`` reads 1 from then on. After reset every connection is closed with ``una``, ``nxt``, head, tail and list count 0, and every register reads 0 except ``FREE_DESC`` and ``FREE_UNITS``.
 
 Data ports
 ----------
@@ -137,7 +137,7 @@ The buffer holds 1024 beats of 32 bytes. Beat address bits [1:0] select one of f
 
 A write channel transfer writes ``data`` to beat ``addr``. There is no response. A read request transfer asks for beat ``req_addr``. Its data is returned on the port's response channel, in request order. A beat that was never written since power-up reads as undefined data.
 
-Each group serves one access a cycle. Within a group, reads go before writes and the two read ports take turns. A write that has waited four cycles goes first, except that after such a write the waiting reads take the group's next two accesses. The outcome of accesses to one beat follows the order in which the group serves them. A read that is accepted 20 or more cycles after a write to the same beat was accepted returns that write's data, and so does every later read until the next write to that beat. A read accepted earlier, or at the same time, may return the old or the new data. Two writes to one beat accepted less than 20 cycles apart leave either data.
+Each group serves one access a cycle. Within a group, reads go before writes and the two read ports take turns. A write that has waited four cycles goes first, except that after such a write the waiting reads take the group's next two accesses. The outcome of accesses to one beat follows the order in which the group serves them. A write is served at most 15 cycles after its acceptance. A read that is accepted 14 or more cycles after a write to the same beat was accepted returns that write's data, and so does every later read until the next write to that beat. A read accepted earlier, or at the same time, may return the old or the new data. Two writes to one beat accepted less than 14 cycles apart leave either data.
 
 Read latency
 ~~~~~~~~~~~~
@@ -151,7 +151,7 @@ A read port returns its responses in order from a response FIFO, and lowers ``re
 Acknowledgments
 ---------------
 
-An acknowledgment names a connection and the sequence number up to which the peer has received everything. Accepted acknowledgments wait in a queue of eight entries. ``ack_ready`` is low while the queue is full. No queued acknowledgment is ever replaced or merged. Acknowledgments for one connection are processed in the order in which they were accepted. An acknowledgment for a connection that is busy waits, and those of other connections may pass it.
+An acknowledgment names a connection and the sequence number up to which the peer has received everything. Accepted acknowledgments wait in a queue of eight entries, and an acknowledgment leaves the queue when a walk engine starts on it. ``ack_ready`` is low while the queue is full. No queued acknowledgment is ever replaced or merged. Acknowledgments for one connection are processed in the order in which they were accepted. An acknowledgment for a connection that is busy waits, and those of other connections may pass it.
 
 Sequence numbers are compared modulo 2^32 with the three-operand compare of "A Modular VLSI Implementation Architecture for Communication Subsystems", section 5.5. ``lt_le(a, b, c)`` is true when b lies in the half-open wrapped interval (a, c], and is false when a equals c.
 
@@ -171,7 +171,7 @@ An acknowledgment ``a`` for connection ``c`` with oldest unacknowledged number `
    * - otherwise
      - ``ACK_ACCEPTED`` + 1, the list is walked and ``una`` becomes ``a``
 
-The walk starts at the head of the connection's list. A descriptor whose end sequence number ``end`` satisfies ``lt_le(una, end, a)``, with the ``una`` from before this acknowledgment, is covered. A covered descriptor is removed from the list and counted in ``RETIRED``. It is freed when it holds no hold, and a held one is freed by its last RELEASE. The walk stops at the first descriptor that is not covered, after a covered one whose end equals ``a``, or at the end of the list. Freeing a descriptor returns its index to the free stack and its block to the allocator.
+The first row that applies decides, so an acknowledgment for a closed connection is dropped even when it equals ``una``. The walk starts at the head of the connection's list. A descriptor whose end sequence number ``end`` satisfies ``lt_le(una, end, a)``, with the ``una`` from before this acknowledgment, is covered. A covered descriptor is removed from the list and counted in ``RETIRED``. It is freed when it holds no hold, and a held one is freed by its last RELEASE. The walk stops at the first descriptor that is not covered, after a covered one whose end equals ``a``, or at the end of the list. Freeing a descriptor returns its index to the free stack and its block to the allocator.
 
 Each walk engine handles one descriptor every two cycles, and the block retires at most one descriptor a cycle. With two engines, four connections of 64 listed segments each, acknowledged in full with one acknowledgment each, retire at least 450 segments per 1000 cycles.
 
@@ -255,7 +255,7 @@ HOLD
 RELEASE
    Removes a hold. ERROR if the descriptor has no hold. When the last hold is removed from a descriptor that is no longer listed, the descriptor and its block are freed.
 
-The free stack hands out descriptor indices in the order 0, 1, 2 and so on after reset, and a freed index is handed out again before any other.
+The free stack hands out descriptor indices in the order 0, 1, 2 and so on after reset, and a freed index is handed out again before any other. One walk frees its descriptors in list order. The order in which two walks, or a walk and a RELEASE, push their indices is free. A RELEASE is answered after its block has been returned to the allocator.
 
 Ordering
 ~~~~~~~~
@@ -281,11 +281,15 @@ Operations on one channel take effect in request order. An operation, acknowledg
      - executed one after the other in either order; an acknowledgment beyond ``nxt`` at its turn is dropped
    * - close during a walk or a POST on that connection
      - the close waits for it, then frees the rest of the list
+   * - close while acknowledgments for that connection are queued
+     - the close may go first, and those acknowledgments are then dropped as for a closed connection
+   * - POST while a descriptor is being freed and the stack is otherwise empty
+     - OK with that descriptor, or NOSPACE
 
 Registers
 ---------
 
-The register port is a request/acknowledge slave. The initiator raises ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata`` and holds them until ``reg_ack``, which is high for one cycle. The transfer happens in that cycle, and ``reg_rdata`` carries the read data in it and is 0 otherwise. A new request may follow in the next cycle. Reads of an unused address return 0, and writes to it or to a read-only register are acknowledged without effect.
+The register port is a request/acknowledge slave. The initiator raises ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata`` and holds them until ``reg_ack``, which is high for one cycle. The transfer happens in that cycle, and ``reg_rdata`` carries the read data in it and is 0 otherwise. ``reg_ack`` is never high in the first cycle of a request. A new request may follow in the next cycle. Reads of an unused address return 0, and writes to it or to a read-only register are acknowledged without effect.
 
 .. list-table::
    :header-rows: 1
@@ -347,4 +351,4 @@ The register port is a request/acknowledge slave. The initiator raises ``reg_req
      - read
      - bits 10:0, free buffer space in 32-byte units (1024 after reset)
 
-The counters wrap at 2^16. OPEN sets ``una`` and ``nxt`` to ``CONN_ISN``, empties the list and opens the connection. OPEN of an open connection sets ``ERROR`` bit 0 and changes nothing. CLOSE of an open connection waits for the connection to be free, processes an acknowledgment of ``nxt`` (counted in ``RETIRED`` but not in the acknowledgment counters), then closes it. Held descriptors are unlisted by the CLOSE and freed by their last RELEASE. CLOSE of a closed connection sets ``ERROR`` bit 1. READ copies the connection's words into ``CONN_UNA``, ``CONN_NXT`` and ``CONN_LIST`` once no walk or POST is in progress on it.
+The counters wrap at 2^16. An event in the same cycle as a clearing write is counted after the clear. An empty list reads head 0 and tail 0. OPEN sets ``una`` and ``nxt`` to ``CONN_ISN``, empties the list and opens the connection. OPEN of an open connection sets ``ERROR`` bit 0 and changes nothing. CLOSE of an open connection waits for the connection to be free, processes an acknowledgment of ``nxt`` (counted in ``RETIRED`` but not in the acknowledgment counters), then closes it. Held descriptors are unlisted by the CLOSE and freed by their last RELEASE. CLOSE of a closed connection sets ``ERROR`` bit 1. READ copies the connection's words into ``CONN_UNA``, ``CONN_NXT`` and ``CONN_LIST`` once no walk or POST is in progress on it.
