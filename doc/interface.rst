@@ -173,7 +173,7 @@ An acknowledgment ``a`` for connection ``c`` with oldest unacknowledged number `
 
 The first row that applies decides, so an acknowledgment for a closed connection is dropped even when it equals ``una``. The walk starts at the head of the connection's list. A descriptor whose end sequence number ``end`` satisfies ``lt_le(una, end, a)``, with the ``una`` from before this acknowledgment, is covered. A covered descriptor is removed from the list and counted in ``RETIRED``. It is freed when it holds no hold, and a held one is freed by its last RELEASE. The walk stops at the first descriptor that is not covered, after a covered one whose end equals ``a``, or at the end of the list. Freeing a descriptor returns its index to the free stack and its block to the allocator.
 
-Each walk engine handles one descriptor every two cycles, and the block retires at most one descriptor a cycle. With two engines, four connections of 64 listed segments each, acknowledged in full with one acknowledgment each, retire at least 450 segments per 1000 cycles.
+Each walk engine handles one descriptor every two cycles, and the block retires at most one descriptor a cycle. The block has one engine. Four connections of 64 listed segments each, acknowledged in full with one acknowledgment each, retire at least 450 segments per 1000 cycles.
 
 Command channels
 ----------------

@@ -1,5 +1,5 @@
 module toe_slice #(
-  parameter int WALK_ENGINES = 2
+  parameter int WALK_ENGINES = 1
 ) (
   input  logic         clk,
   input  logic         rst_n,

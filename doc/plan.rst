@@ -1,0 +1,170 @@
+toe_slice plan
+==============
+
+``toe_slice`` is the transport offload buffer and retransmission slice of the DPU. The DPU carries eight of them, one for each 100 Gb/s of offloaded TCP. Each slice stages segment payload in a 32 KB buffer, allocates that buffer with a buddy allocator, keeps a descriptor for every unacknowledged segment on a list per connection, and frees the segments that each cumulative acknowledgment covers. It is one flat ASAP7 block with one clock at 900 MHz, 22 SRAM macros and about 48,000 standard cells. What is seen at the ports is specified in the interface document. This document gives the structure, the clocking, the floorplan and the budgets behind it.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - instance
+     - content
+   * - reset synchroniser
+     - ``u_reset_sync``
+     - two flops sampling ``rst_n``, synchronous reset distributed as data
+   * - data path
+     - ``u_buffer``
+     - four port units, one arbiter per group, four groups of four 256x64 banks
+   * - command channels
+     - ``u_net_cmd``, ``u_dma_cmd``
+     - request and response registers, one request at a time
+   * - buddy allocator
+     - ``u_buddy``
+     - free maps in the 64x64 two-port register file, summaries in flops, one pipeline for both channels and for releases
+   * - descriptor manager
+     - ``u_desc``
+     - ``descA`` and ``descB`` (256x64 each), the free stack (256x32), listed flags and hold counts in flops
+   * - retransmission unit
+     - ``u_retx``
+     - ``connA`` and ``connB`` (256x64 each), acknowledgment queue, ``WALK_ENGINES`` walk engines, connection lock
+   * - register unit
+     - ``u_regs``
+     - connection open, close and read, counters, sticky errors, free counts
+
+``WALK_ENGINES`` sets the number of walk engines (1 to 4). The first full synthesis counted 50,120 cells with two engines and 48,300 with one, so one engine, the count nearest the planned 48,000, is the default. One engine retires a segment every two cycles, which meets the retirement figure's bar of 450 per 1000 cycles, and two engines come near one a cycle.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - memory
+     - macro
+     - count
+     - word
+   * - buffer banks
+     - ``fakeram_256x64``
+     - 16
+     - 64 bits of one beat, bank (group g, slice s) holds bits 64s+63:64s of the beats of group g
+   * - ``descA``
+     - ``fakeram_256x64``
+     - 1
+     - end sequence number, next pointer and its valid bit, block, order
+   * - ``descB``
+     - ``fakeram_256x64``
+     - 1
+     - offset, length, FIN, connection, start sequence number
+   * - ``connA``
+     - ``fakeram_256x64``
+     - 1
+     - ``una``, ``nxt``
+   * - ``connB``
+     - ``fakeram_256x64``
+     - 1
+     - head, tail, list count, open flag, tail block and order
+   * - free stack
+     - ``fakeram7_256x32``
+     - 1
+     - one free descriptor index, bits 31:8 zero
+   * - free maps
+     - ``fakeregfile_64x64``
+     - 1
+     - the order 0 to 4 free bits of one 32-unit region
+
+The end sequence number is stored at POST, so the walk compares without an adder. The old tail's block and order are kept in ``connB`` because a POST rewrites the old tail's whole ``descA`` word without reading it.
+
+Data path
+---------
+
+A beat is 32 bytes. Beat address bits [1:0] select the group and bits [9:2] the row, so a stream of consecutive beats visits the four groups in turn and each group sees at most one access of it every fourth cycle. A group is four banks read and written together.
+
+Counted in clock edges from the edge that loads a request into its port's request register (edge 0), a read is arbitrated and lands in its group's spine register at edge 1, reaches the bank input register beside the macro pins at edge 2, is sampled by the macro at edge 3, is captured beside the macro at edge 4, and is loaded into the port's response register through the group multiplexer at edge 5. The uncontended read latency is therefore 5.
+
+The arbiter of a group lets reads go before writes and alternates between the two read ports. A write that has waited four cycles goes first, but after such a write the waiting reads take the next two grants. A read therefore waits at most two cycles and the read latency is at most 7, and a write at the head of its port waits at most seven cycles. Without the two owed read grants, two aged writes in a row would delay a read by three cycles.
+
+Each port unit holds one request at the head, where it is arbitrated, and one in a skid entry, because ready comes from a flop. A read port counts credits for its response FIFO, so that responses never overflow it when ``rsp_ready`` is low.
+
+Retransmission
+--------------
+
+A POST appends a descriptor to its connection's list under the connection's lock. An acknowledgment waits in an eight-entry queue until a walk engine is free and its connection is not locked. The engine reads ``connA`` and ``connB``, checks the window, and walks the list at two cycles a descriptor: in the first cycle ``descA`` is read, and in the second the wrapped compare on the stored end sequence number decides whether the descriptor is covered and selects the next pointer as the next read address. Each cycle the ``descA`` read slot goes to a waiting POST or HOLD first and then to a ready engine in turn, so retirement never exceeds one descriptor a cycle. A covered descriptor is unlisted and, when it holds no hold, its index is pushed on the free stack and its block is sent to the buddy allocator. Retirement therefore touches no macro besides ``descA``, the free stack and the free maps.
+
+Listed flags and hold counts sit in flops and are changed in one place, so HOLD, RELEASE and retirement are atomic against each other. The message and walk models fixed these rules:
+
+- ``descA`` serves one access a cycle: a POST write, a HOLD read, a RELEASE read (it needs the block and order to free them) or an engine read. Commands go first, the net channel before the dma channel, then the ready engines in turn.
+- Listed flags, hold counts and free-stack pushes change only in the cycle after the ``descA`` slot of the operation that changes them, so at most one such change happens a cycle.
+- One POST lock is granted a cycle, the net channel first, and a POST takes its lock before the acknowledgment queue does. Without this rule POSTs on both channels for two connections in one cycle pop the free stack twice.
+- The lock has no bypass. The connection words are written no later than the cycle in which the lock is dropped, and the next holder reads them in its grant cycle.
+- One walk engine starts a cycle, and an entry leaves the acknowledgment queue when its engine starts.
+- A push and a pop of the free stack in one cycle are both served, and the pop takes the top as it was at the start of the cycle.
+- A CLOSE is walked by an engine as an acknowledgment of ``nxt``. Register operations go ahead of queued acknowledgments when an engine is free.
+
+To keep the compare out of the address path, an engine in its compare cycle takes the next ``descA`` read before the compare decides, and the read is wasted when the walk stops. A four-entry release queue with credits sits between the descriptor manager and the allocator's release port, and an engine read or a RELEASE gets the ``descA`` slot only while the queue has room.
+
+Buddy allocator
+---------------
+
+The free maps hold one bit for every block of every order. The bits of orders 0 to 4 of each 32-unit region share one word of the register file, and the order 5 and 6 bits and a summary bit per region and order (the region has a free block of that order) are flops. ALLOC finds the smallest free order and the lowest region by priority encoders over the flops and reads one word. A FREE reads and writes one word, merges included, and checks ancestors and parts from the same word and the flops. The pipeline has five stages (issue, select with the map read, fetch, update, write). The words of the three operations ahead are forwarded, so consecutive frees in one region cost one cycle each and the release port takes one free a cycle. A FREE command is answered five cycles after it is accepted and an ALLOC after five to eight, because an ALLOC waits for the stages ahead to empty before it searches. A waiting command holds off the release port for one cycle (FREE) or up to four (ALLOC), so commands are never starved and acceptance order is kept.
+
+Clocking and reset
+------------------
+
+There is one clock, ``clk``, from the north edge. It runs at 1.111 ns in the functional mode ``func`` (``scan_en`` 0) and at 10 ns in the scan shift mode ``shift`` (``scan_en`` 1). Timing is closed at SS (0.63 V, 100 C) for setup and at FF for hold, with 5% on-chip variation on cells and nets, 33 ps of setup and 10 ps of hold uncertainty. The SRAM Liberty files are typical only, so the macros take a 10% derate, and their clock-to-output of 218 ps is about 240 ps after it.
+
+The tree is a single tree from the north pin with its wires on M5. Clock gates (ICG, with SE on ``scan_en``) are inferred on wide registers with an enable. The SRAM clock pins are taken off the macro tree and hung on the register tree about 50 ps ahead of their bank registers, because the macro inputs need 50 ps of hold at every corner. That skew, rather than thousands of hold buffers, meets it, and the read capture registers gain the same time.
+
+``rst_n`` is asynchronous at the pin and is sampled by two flops. The synchronised reset is distributed as data to synchronous resets, since no ASAP7 scan flop has an asynchronous reset.
+
+Every flop is replaced by a scan flop after the floorplan and stitched by location into 16 chains after placement. The chains never end on the synchroniser's first stage.
+
+Timing budget
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - edge
+     - input and output delay
+   * - ``net_rx``, ``net_tx``, ``net_cmd``
+     - west
+     - 400 ps
+   * - ``dma_wr``, ``dma_rd``, ``dma_cmd``
+     - east
+     - 600 ps
+   * - ``ack``
+     - north
+     - 500 ps
+   * - ``reg``
+     - north
+     - 550 ps
+
+Every port goes straight to or from a flop. The longest port path is therefore a 600 ps input delay and a wire to the edge flop, and the spare cycle carries the wire.
+
+The tightest internal loops are the walk (macro output, the wrapped compare, the pointer select and the macro address setup within the two cycles of a descriptor) and the grant of a group arbiter, which fans out to 256 write-data select lines. Placed slack at SS, with scan flops, clock gates, variation and uncertainty included, must lie within 55 ps of the period before routing is started.
+
+Floorplan
+---------
+
+The 22 macros cover 14,630 um2: twenty 256x64 macros of 16.72 by 42 um, the 256x32 free stack of 8.36 by 42 um and the 64x64 register file of 8.36 by 28 um. With about 8,200 um2 of standard cells after scan, 52% utilization and a height 1.3 times the width, the core is about 184 um wide and 239 um tall. The outline is fixed from the first full synthesis and recorded in the floorplan note.
+
+The 16 banks form a 4 by 4 array flush with the south edge. Each row holds one slice of every beat and each column one group. Columns G0 and G1 stand back to back west of a central spine, and G2 and G3 east of it. G0 faces its pins to the west channel, G1 and G2 to the spine, and G3 to the east channel. The port data pins of slice s are placed on the west and east edges at the height of row s, so each slice runs straight across its row. The group multiplexers and arbiters sit in the spine. Over the banks M6 is the only horizontal signal layer, so the M6 power straps over the array are kept sparse.
+
+The north band, about 71 um tall, holds the control macros. ``descA`` stands above G1 facing the spine and ``connA`` in the middle of the spine's north edge, with the walk engines, the acknowledgment queue and the lock between their pins, so the walk loop runs through ``descA`` alone. ``connB`` stands above G2 facing the spine. ``descB``, which only POST and HOLD use, stands above G0 facing the west channel. The free stack and the register file stand one above the other above G3, facing the east channel. The command pins sit at the north ends of the west and east edges, and the acknowledgment, register, clock and scan pins on the north edge above the spine.
+
+A 30 by 30 um area centred on the south edge is kept free for the chip's process and thermal monitor. It falls inside the spine between the bank rows of G1 and G2 and carries a hard placement blockage and routing blockages on M1 to M4.
+
+Signals are routed on M1 to M7. Power uses M1 and M2 rails, M5 straps over the macros onto their M4 supply stripes, a mesh on M6 and M7, and straps on M8 and M9 with the block's supply pins on M9. The static drop limit is 3% per rail, with 5 mW for each 256-word macro and 2 mW for the register file at full access.
+
+Verification
+------------
+
+Two Murphi models check the list protocol before the retransmission RTL: one of the messages and one of the walk pipeline cycle by cycle. They are described in the protocol model document. A SystemVerilog reference model gives the expected results of the self-checking top-level testbench, which is written from the interface document alone. Its workload run streams all four data ports and prints three figures:
+
+- ``port_beats_per_kcycle``: the smallest count over the four data ports of beats moved per 1000 cycles while all four stream consecutive beats for at least 10,000 cycles with ready consumers (at least 950);
+- ``retire_per_kcycle``: segments freed per 1000 cycles while four connections of 64 segments each are acknowledged in full, one acknowledgment each (at least 450);
+- ``read_latency_max_cycles``: the largest read latency over every port and bank, including segment starts on all four ports in one cycle (at most 7).
