@@ -59,6 +59,7 @@
       "+test=desc",
       "+test=ack",
       "+test=race",
+      "+test=model",
       "+test=workload",
       "+test=random +seed=1",
       "+test=random +seed=2"

@@ -127,7 +127,6 @@ package toe_model_pkg;
     int group_count;
 
     bit conn_open[CONNECTIONS];
-    bit conn_known[CONNECTIONS];
     logic [31:0] conn_una[CONNECTIONS];
     logic [31:0] conn_nxt[CONNECTIONS];
     int conn_list[CONNECTIONS][$];
@@ -137,14 +136,10 @@ package toe_model_pkg;
     logic [15:0] count_dropped;
     logic [15:0] count_retired;
     logic [31:0] isn;
-    bit isn_known;
     logic [2:0] error_bits;
     logic [31:0] read_una;
     logic [31:0] read_nxt;
     logic [31:0] read_list;
-    logic [31:0] read_una_mask;
-    logic [31:0] read_nxt_mask;
-    logic [31:0] read_list_mask;
     int freed_log[$];
 
     function new();
@@ -169,7 +164,6 @@ package toe_model_pkg;
       group_count = 0;
       for (int c = 0; c < CONNECTIONS; c++) begin
         conn_open[c] = 0;
-        conn_known[c] = 0;
         conn_una[c] = 0;
         conn_nxt[c] = 0;
         conn_list[c].delete();
@@ -179,14 +173,10 @@ package toe_model_pkg;
       count_dropped = 0;
       count_retired = 0;
       isn = 0;
-      isn_known = 0;
       error_bits = 0;
       read_una = 0;
       read_nxt = 0;
       read_list = 0;
-      read_una_mask = 0;
-      read_nxt_mask = 0;
-      read_list_mask = 0;
       freed_log.delete();
     endfunction
 
@@ -200,7 +190,6 @@ package toe_model_pkg;
       c.group_now = group_now;
       c.group_count = group_count;
       c.conn_open = conn_open;
-      c.conn_known = conn_known;
       c.conn_una = conn_una;
       c.conn_nxt = conn_nxt;
       for (int i = 0; i < CONNECTIONS; i++)
@@ -210,14 +199,10 @@ package toe_model_pkg;
       c.count_dropped = count_dropped;
       c.count_retired = count_retired;
       c.isn = isn;
-      c.isn_known = isn_known;
       c.error_bits = error_bits;
       c.read_una = read_una;
       c.read_nxt = read_nxt;
       c.read_list = read_list;
-      c.read_una_mask = read_una_mask;
-      c.read_nxt_mask = read_nxt_mask;
-      c.read_list_mask = read_list_mask;
       return c;
     endfunction
 
@@ -354,9 +339,14 @@ package toe_model_pkg;
     endfunction
 
     function int top_desc();
-      if (stack.size() == 0)
+      return stack_entry(0);
+    endfunction
+
+    // the index that the free stack hands out after depth others
+    function int stack_entry(int depth);
+      if (depth >= stack.size())
         return -1;
-      return stack[stack.size()-1];
+      return stack[stack.size() - 1 - depth];
     endfunction
 
     function bit desc_in_stack(int d);
@@ -594,7 +584,6 @@ package toe_model_pkg;
         return;
       end
       conn_open[c] = 1;
-      conn_known[c] = isn_known;
       conn_una[c] = isn;
       conn_nxt[c] = isn;
       conn_list[c].delete();
@@ -624,27 +613,15 @@ package toe_model_pkg;
       return word;
     endfunction
 
-    // head and tail of an empty list, and the numbers of a connection
-    // that was never opened with a known ISN, are not specified
-    function logic [31:0] list_mask(int c);
-      return (conn_list[c].size() > 0) ? 32'hFFFF_FFFF : 32'hFFFF_0000;
-    endfunction
-
     function void read_conn(int c);
       read_una = conn_una[c];
       read_nxt = conn_nxt[c];
       read_list = list_word(c);
-      read_una_mask = conn_known[c] ? 32'hFFFF_FFFF : 32'h0;
-      read_nxt_mask = conn_known[c] ? 32'hFFFF_FFFF : 32'h0;
-      read_list_mask = list_mask(c);
     endfunction
 
     function void reg_write(logic [7:0] addr, logic [31:0] data);
       case (addr)
-        REG_CONN_ISN: begin
-          isn = data;
-          isn_known = 1;
-        end
+        REG_CONN_ISN: isn = data;
         REG_CONN_CTRL: begin
           case (data[9:8])
             CONN_OPEN: open_conn(data[7:0]);
@@ -662,26 +639,24 @@ package toe_model_pkg;
       endcase
     endfunction
 
-    function logic [31:0] reg_read(logic [7:0] addr, output logic [31:0] mask);
-      mask = 32'hFFFF_FFFF;
+    // a counter value that the bench could only observe
+    function void set_counter(logic [7:0] addr, logic [15:0] value);
+      case (addr)
+        REG_ACK_ACCEPTED: count_accepted = value;
+        REG_ACK_DUPLICATE: count_duplicate = value;
+        REG_ACK_DROPPED: count_dropped = value;
+        REG_RETIRED: count_retired = value;
+        default: ;
+      endcase
+    endfunction
+
+    function logic [31:0] reg_read(logic [7:0] addr);
       case (addr)
         REG_STATUS: return 32'd1;
-        REG_CONN_ISN: begin
-          mask = isn_known ? 32'hFFFF_FFFF : 32'h0;
-          return isn;
-        end
-        REG_CONN_UNA: begin
-          mask = read_una_mask;
-          return read_una;
-        end
-        REG_CONN_NXT: begin
-          mask = read_nxt_mask;
-          return read_nxt;
-        end
-        REG_CONN_LIST: begin
-          mask = read_list_mask;
-          return read_list;
-        end
+        REG_CONN_ISN: return isn;
+        REG_CONN_UNA: return read_una;
+        REG_CONN_NXT: return read_nxt;
+        REG_CONN_LIST: return read_list;
         REG_ERROR: return {29'd0, error_bits};
         REG_ACK_ACCEPTED: return {16'd0, count_accepted};
         REG_ACK_DUPLICATE: return {16'd0, count_duplicate};

@@ -50,29 +50,44 @@
     end
   end
 
-  // initialisation ends within 300 cycles of the end of reset
+  // control ports ready 256 to 300 cycles after reset ends
   logic [2:0] init_seen = '0;
   int unsigned init_cycle [3] = '{0, 0, 0};
   logic [2:0] init_late = '0;
   wire [2:0] init_ready = {ack_ready, dma_cmd_req_ready, net_cmd_req_ready};
+  localparam int INIT_EARLIEST = 256;
   localparam int INIT_LIMIT = 300;
+
+  // reset ends at the edge that starts the cycle before release_cycle
+  function automatic int since_reset_end(int unsigned when);
+    return int'(when - release_cycle) + 1;
+  endfunction
+
+  function automatic string control_name(int i);
+    return i == 2 ? "ack" : (i == 1 ? "dma_cmd" : "net_cmd");
+  endfunction
 
   always @(posedge clk) begin
     for (int i = 0; i < 3; i++) begin
       if (live && init_ready[i] && !init_seen[i]) begin
         init_seen[i] = 1'b1;
         init_cycle[i] = cycle;
+        if (since_reset_end(cycle) < INIT_EARLIEST)
+          fail($sformatf("%s ready rose %0d cycles after reset ended, expected at least %0d", control_name(i),
+                         since_reset_end(cycle), INIT_EARLIEST));
       end
-      if (live && !init_seen[i] && !init_late[i] && cycle > release_cycle + INIT_LIMIT) begin
+      if (live && !init_seen[i] && !init_late[i] && since_reset_end(cycle) >= INIT_LIMIT) begin
         init_late[i] = 1'b1;
-        fail($sformatf("%s ready still low %0d cycles after reset", i == 2 ? "ack" : (i == 1 ? "dma_cmd" : "net_cmd"),
-                       cycle - release_cycle));
+        fail($sformatf("%s ready still low %0d cycles after reset ended", control_name(i), since_reset_end(cycle)));
       end
       if (entering_reset) begin
         init_seen[i] = 1'b0;
         init_late[i] = 1'b0;
       end
     end
+    if (live && reg_ack && since_reset_end(cycle) < INIT_EARLIEST)
+      fail($sformatf("reg_ack %0d cycles after reset ended, expected none before %0d", since_reset_end(cycle),
+                     INIT_EARLIEST));
   end
 
   // command channels: 0 is net_cmd, 1 is dma_cmd
@@ -395,7 +410,8 @@
   end
 
   // buffer contents as seen by the bench: recent writes of every beat
-  localparam int VISIBLE_AFTER = 20;
+  localparam int VISIBLE_AFTER = 14;
+  localparam int SERVED_WITHIN = 15;
   localparam int HISTORY = 8;
   logic [255:0] beat_data [1024][$];
   int unsigned beat_cycle [1024][$];
@@ -418,11 +434,12 @@
     end
   endfunction
 
-  // writes still in flight at a reset may be lost
+  // writes not yet served at the reset edge may be lost (when is the last
+  // cycle before that edge)
   function automatic void weaken_writes(int unsigned when);
     for (int a = 0; a < 1024; a++)
       foreach (beat_cycle[a][i])
-        if (beat_cycle[a][i] + VISIBLE_AFTER > when)
+        if (beat_cycle[a][i] + SERVED_WITHIN > when)
           beat_weak[a][i] = 1'b1;
   endfunction
 

@@ -230,11 +230,10 @@
   task reg_check(logic [7:0] addr, string what = "");
     logic [31:0] seen;
     logic [31:0] expected;
-    logic [31:0] mask;
     reg_read(addr, seen);
-    expected = model.reg_read(addr, mask);
-    if ((seen & mask) != (expected & mask))
-      fail($sformatf("register 0x%02h %s: expected 0x%0h (mask 0x%0h), seen 0x%0h", addr, what, expected, mask, seen));
+    expected = model.reg_read(addr);
+    if (seen != expected)
+      fail($sformatf("register 0x%02h %s: expected 0x%0h, seen 0x%0h", addr, what, expected, seen));
   endtask
 
   task reg_model_write(logic [7:0] addr, logic [31:0] data);
@@ -297,6 +296,52 @@
       fail($sformatf("%0d acknowledgments not accepted within %0d cycles", ack_queue_conn.size(), WAIT_LIMIT));
   endtask
 
+  task ack_wait(int ticket);
+    int waited;
+    waited = 0;
+    while (!ack_accept_cycle.exists(ticket) && waited < WAIT_LIMIT) begin
+      tick();
+      waited++;
+    end
+    if (!ack_accept_cycle.exists(ticket))
+      fail($sformatf("acknowledgment %0d not accepted within %0d cycles", ticket, WAIT_LIMIT));
+  endtask
+
+  task read_counters(output logic [31:0] seen [4]);
+    for (int i = 0; i < 4; i++)
+      reg_read(REG_ACK_ACCEPTED + 8'(i), seen[i]);
+  endtask
+
+  function bit counters_match(logic [31:0] seen [4], toe_model m);
+    return seen[0] == m.count_accepted && seen[1] == m.count_duplicate && seen[2] == m.count_dropped &&
+           seen[3] == m.count_retired;
+  endfunction
+
+  // settle on whichever outcome the counters show. Every outcome must end
+  // with the same totals, so that no state halfway through matches one.
+  task settle_among(toe_model options [$], string where);
+    logic [31:0] seen [4];
+    int unsigned start;
+    int pick;
+    acks_drained();
+    start = cycle;
+    pick = -1;
+    while (pick < 0 && cycle - start < 3000) begin
+      read_counters(seen);
+      foreach (options[i])
+        if (pick < 0 && counters_match(seen, options[i]))
+          pick = i;
+    end
+    if (pick < 0) begin
+      fail($sformatf("%s: counters %0d %0d %0d %0d match none of %0d outcomes, first %0d %0d %0d %0d", where, seen[0],
+                     seen[1], seen[2], seen[3], options.size(), options[0].count_accepted,
+                     options[0].count_duplicate, options[0].count_dropped, options[0].count_retired));
+      return;
+    end
+    model = options[pick];
+    settle(where);
+  endtask
+
   // wait for the block to become quiet and compare every count with the model
   task settle(string where);
     acks_drained();
@@ -329,11 +374,17 @@
       fail($sformatf("initialisation did not end (ready seen %b)", init_seen));
   endtask
 
+  // registers as reset leaves them
+  task registers_check(string what);
+    for (logic [7:0] a = REG_STATUS; a <= REG_FREE_UNITS; a++)
+      reg_check(a, what);
+  endtask
+
   task reset_block(int low_edges = 4);
     reset_pulse(low_edges);
     model.reset();
     wait_init();
-    reg_check(REG_STATUS, "after reset");
+    registers_check("after reset");
   endtask
 
   task power_up();
@@ -342,7 +393,7 @@
       return;
     rst_n = 1'b1;
     wait_init();
-    reg_check(REG_STATUS, "after power-up");
+    registers_check("after power-up");
   endtask
 
   task data_idle();

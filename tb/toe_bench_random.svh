@@ -244,7 +244,7 @@
         end
         REG_ACK_ACCEPTED, REG_ACK_DUPLICATE, REG_ACK_DROPPED, REG_RETIRED: begin
           reg_read(addr, seen);
-          high = model.reg_read(addr, low);
+          high = model.reg_read(addr);
           if (seen < seen_counts[addr - REG_ACK_ACCEPTED] || seen > high)
             fail($sformatf("counter 0x%02h read %0d, expected %0d to %0d", addr, seen,
                            seen_counts[addr - REG_ACK_ACCEPTED], high));

@@ -48,16 +48,16 @@
       fail($sformatf("%s: first acknowledgment not accepted in the cycle ack_ready rose (%0d)", what, init_cycle[2]));
     reg_wait(first_ticket[3], data);
     if (reg_done_data.exists(first_ticket[3])) begin
-      if (reg_done_cycle[first_ticket[3]] > release_cycle + INIT_LIMIT)
-        fail($sformatf("%s: register request pending from reset acknowledged %0d cycles after reset", what,
-                       reg_done_cycle[first_ticket[3]] - release_cycle));
+      if (since_reset_end(reg_done_cycle[first_ticket[3]]) > INIT_LIMIT)
+        fail($sformatf("%s: register request pending from reset acknowledged %0d cycles after reset ended", what,
+                       since_reset_end(reg_done_cycle[first_ticket[3]])));
       for (int i = 0; i < 3; i++)
         if (init_cycle[i] + 2 < reg_done_cycle[first_ticket[3]] || init_cycle[i] > reg_done_cycle[first_ticket[3]] + 2)
           fail($sformatf("%s: %s ready rose in cycle %0d, the pending register request was answered in cycle %0d",
                          what, i == 2 ? "ack" : channel_name(i), init_cycle[i], reg_done_cycle[first_ticket[3]]));
       note($sformatf("%s: initialisation took net_cmd %0d, dma_cmd %0d, ack %0d, register %0d cycles", what,
-                     init_cycle[0] - release_cycle, init_cycle[1] - release_cycle, init_cycle[2] - release_cycle,
-                     reg_done_cycle[first_ticket[3]] - release_cycle));
+                     since_reset_end(init_cycle[0]), since_reset_end(init_cycle[1]), since_reset_end(init_cycle[2]),
+                     since_reset_end(reg_done_cycle[first_ticket[3]])));
     end
     reg_check(REG_STATUS, {what, ", init_done"});
     reg_check(REG_CONN_ISN, what);
@@ -130,8 +130,42 @@
     data_idle();
   endtask
 
+  task all_connections_check(string what);
+    for (int c = 0; c < 256; c++)
+      conn_check(c, what);
+  endtask
+
+  // write against the reset edge, group kept busy
+  task reset_after_write_round(int group, int lag);
+    int beat;
+    int unsigned previous;
+    beat = 512 + 16 * lag + group;
+    stream_read(0, group, -1, 4);
+    stream_read(1, 256 + group, -1, 4);
+    stream_write(1, 768 + group, -1, 4);
+    tick(20);
+    previous = wr_last_accept[0];
+    wr_queue_addr[0].push_back(beat);
+    wr_queue_data[0].push_back(rand_beat(0));
+    wr_mode[0] = MODE_QUEUE;
+    while (wr_last_accept[0] == previous)
+      tick();
+
+    // the step after the acceptance falls in the cycle after it
+    tick(lag - 2);
+    rst_n = 1'b0;
+    tick(3);
+    while (!quiet)
+      tick();
+    flush_agents();
+    model.reset();
+    rst_n = 1'b1;
+    wait_init();
+    read_beats(beat, 1);
+  endtask
+
   task test_reset();
-    cycle_limit = 30000;
+    cycle_limit = 60000;
 
     // power-up with an access waiting on every port
     first_access_prepare();
@@ -139,9 +173,15 @@
     rst_n = 1'b1;
     first_access_check("power-up");
     first_connection_check("power-up");
+    all_connections_check("after power-up");
 
-    // reset alone, with counters and error bits set
+    // reset alone, with counters, error bits and connections set
     write_beats(0, 64);
+    for (int c = 0; c < 256; c += 51) begin
+      int desc;
+      conn_open(c, 32'h0100_0001 * (c + 1));
+      segment(c % 2, c, 20, 0, desc);
+    end
     conn_open(10, 32'hFFFF_FFF0);
     void'(ack_model(10, 32'hFFFF_FFF0));
     void'(ack_model(10, 32'h0000_0100));
@@ -151,9 +191,7 @@
     tick(30);
     reset_block(4);
     settle("after reset alone");
-    reg_check(REG_ERROR, "after reset alone");
-    conn_check(10, "after reset alone");
-    conn_check(200, "after reset alone");
+    all_connections_check("after reset alone");
     read_beats(0, 64);
 
     // reset in mid-traffic, at the shortest and at a longer low time
@@ -175,6 +213,150 @@
     first_access_check("reset during initialisation");
     first_connection_check("reset during initialisation");
     read_beats(0, 64);
+
+    // writes against the reset edge under contention
+    for (int lag = 13; lag <= 18; lag++) begin
+      reset_after_write_round(0, lag);
+      reset_after_write_round(3, lag);
+    end
+  endtask
+
+  // single counter events (connection 20 holds one long segment, 21 an empty
+  // list, 22 one-byte segments, and 250 is closed)
+  function int event_conn(logic [7:0] addr);
+    case (addr)
+      REG_ACK_ACCEPTED: return 20;
+      REG_ACK_DUPLICATE: return 21;
+      REG_ACK_DROPPED: return 250;
+      default: return 22;
+    endcase
+  endfunction
+
+  function logic [31:0] event_seq(logic [7:0] addr);
+    case (addr)
+      REG_ACK_ACCEPTED: return model.conn_una[20] + 1;
+      REG_ACK_DUPLICATE: return model.conn_una[21];
+      REG_ACK_DROPPED: return 32'd77;
+      default: return model.descs[model.conn_list[22][0]].end_seq;
+    endcase
+  endfunction
+
+  // one event against a read or a clearing write of its counter
+  int race_delta [2][$];
+  bit race_seen [2][$];
+
+  task counter_race_round(logic [7:0] addr, bit clearing, int lead);
+    int conn;
+    logic [31:0] seq;
+    int early;
+    int reg_ticket;
+    int ack_ticket;
+    logic [31:0] data;
+    logic [31:0] value;
+    conn = event_conn(addr);
+    seq = event_seq(addr);
+    reg_model_write(addr, 32'd0);
+    tick(2);
+
+    early = lead >= 0 ? reg_push(clearing, addr, 32'd0) : 0;
+    tick(lead);
+    ack_ticket = ack_push(conn, seq);
+    tick(-lead);
+    reg_ticket = lead >= 0 ? early : reg_push(clearing, addr, 32'd0);
+    reg_wait(reg_ticket, data);
+    ack_wait(ack_ticket);
+    void'(model.ack(conn, seq));
+    tick(30);
+    reg_read(addr, value);
+    value = clearing ? value : data;
+    if (value > 1)
+      fail($sformatf("counter 0x%02h read %0d around a single event", addr, value));
+    model.set_counter(addr, clearing ? value[15:0] : 16'd1);
+    race_delta[clearing].push_back(int'(reg_done_cycle[reg_ticket] - ack_accept_cycle[ack_ticket]));
+    race_seen[clearing].push_back(value != 0);
+  endtask
+
+  // race_delta is the reg_ack cycle less the acceptance cycle of the
+  // acknowledgment. A read misses the event and a clear keeps it when early.
+  function void race_bounds(bit clearing, output int last_early, output int first_late);
+    last_early = -1000;
+    first_late = 1000;
+    foreach (race_delta[clearing][i]) begin
+      if (race_seen[clearing][i] == clearing && race_delta[clearing][i] > last_early)
+        last_early = race_delta[clearing][i];
+      if (race_seen[clearing][i] != clearing && race_delta[clearing][i] < first_late)
+        first_late = race_delta[clearing][i];
+    end
+  endfunction
+
+  // a read in the cycle of an event misses it and a clear in that cycle keeps
+  // it, so the first read that sees the event follows the last clear that
+  // keeps it by exactly one cycle
+  task counter_race(logic [7:0] addr);
+    int read_missed;
+    int read_seen;
+    int clear_kept;
+    int clear_lost;
+    race_delta[0].delete();
+    race_delta[1].delete();
+    race_seen[0].delete();
+    race_seen[1].delete();
+    for (int lead = -12; lead <= 8; lead++) begin
+      counter_race_round(addr, 1'b0, lead);
+      counter_race_round(addr, 1'b1, lead);
+    end
+    race_bounds(1'b0, read_missed, read_seen);
+    race_bounds(1'b1, clear_kept, clear_lost);
+    note($sformatf("counter 0x%02h: reads see the event from %0d cycles after the acknowledgment (missed up to %0d), clears keep it up to %0d (lost from %0d)",
+                   addr, read_seen, read_missed, clear_kept, clear_lost));
+    if (read_seen != read_missed + 1 || clear_lost != clear_kept + 1)
+      fail($sformatf("counter 0x%02h: outcome not a step over the sweep (read missed up to %0d and saw from %0d, clear kept up to %0d and lost from %0d)",
+                     addr, read_missed, read_seen, clear_kept, clear_lost));
+    else if (read_seen != clear_kept + 1)
+      fail($sformatf("counter 0x%02h: an event %0d cycles before a read is seen but one %0d cycles before a clear is kept; the clear must keep an event of its own cycle",
+                     addr, read_seen, clear_kept));
+    settle($sformatf("after the clear sweep of 0x%02h", addr));
+  endtask
+
+  // 248 retirements and 768 acknowledgments that free nothing (connections
+  // 230 to 237 hold one segment of 2048 bytes each, 240 to 247 are closed)
+  task counters_round(int round);
+    int c;
+    for (int i = 0; i < 256; i++) begin
+      c = 230 + i % 8;
+      void'(ack_model(c, model.conn_una[c] + 1));
+      void'(ack_model(c, model.conn_una[c]));
+      void'(ack_model(240 + i % 8, 32'd5));
+    end
+    build_connections(224, 62, 16);
+    acks_drained();
+    model.begin_group();
+    for (int i = 0; i < 4; i++)
+      void'(ack_model(224 + i, model.conn_nxt[224 + i]));
+    settle($sformatf("counters in round %0d", round));
+    model.end_group();
+  endtask
+
+  task counters_past_4096();
+    int block;
+    int desc;
+    cycle_limit = cycle + 100000;
+    for (logic [7:0] a = REG_ACK_ACCEPTED; a <= REG_RETIRED; a++)
+      reg_model_write(a, 32'd0);
+    for (int c = 0; c < 8; c++) begin
+      conn_open(230 + c, 32'hFFFF_F000 + 32'h10 * c);
+      alloc(c % 2, 6, block);
+      post(c % 2, 230 + c, 2048, block, 6, desc);
+    end
+    for (int c = 0; c < 4; c++)
+      conn_open(224 + c, 32'h0E00_0000 * c);
+
+    for (int round = 0; round < 17; round++)
+      counters_round(round);
+    note($sformatf("counters at %0d accepted, %0d duplicate, %0d dropped and %0d retired", model.count_accepted,
+                   model.count_duplicate, model.count_dropped, model.count_retired));
+    if (!(model.count_accepted[12] && model.count_duplicate[12] && model.count_dropped[12] && model.count_retired[12]))
+      fail("a counter did not reach 4096");
   endtask
 
   task test_regs();
@@ -183,7 +365,8 @@
     logic [7:0] read_only [6] = '{REG_STATUS, REG_CONN_UNA, REG_CONN_NXT, REG_CONN_LIST, REG_FREE_DESC,
                                   REG_FREE_UNITS};
     int conns [8] = '{0, 1, 85, 127, 128, 170, 254, 255};
-    cycle_limit = 20000;
+    int desc;
+    cycle_limit = 30000;
 
     reg_check(REG_STATUS);
     reg_check(REG_CONN_CTRL, "reads 0");
@@ -297,6 +480,18 @@
     settle("READ during a walk");
     conn_check(0, "after the walk");
 
+    // an event in the cycle of a read or of a clearing write
+    conn_open(20, 32'h2000_0000);
+    conn_open(21, 32'h2100_0000);
+    conn_open(22, 32'h2200_0000);
+    segment(0, 20, 2048, 6, desc);
+    segments(1, 22, 48, 1, 0);
+    for (logic [7:0] a = REG_ACK_ACCEPTED; a <= REG_RETIRED; a++)
+      counter_race(a);
+    void'(ack_model(20, model.conn_nxt[20]));
+    void'(ack_model(22, model.conn_nxt[22]));
+    settle("after the clear sweeps");
+
     // requests with gaps and back to back
     reg_gap_percent = 60;
     for (int i = 0; i < 24; i++) begin
@@ -306,6 +501,8 @@
     end
     reg_gap_percent = 0;
     settle("end of register test");
+
+    counters_past_4096();
   endtask
 
   // data ports
@@ -374,6 +571,31 @@
     data_idle();
   endtask
 
+  // read lag cycles after its write, group kept busy
+  task chase_round(int group, int lag);
+    int beat;
+    int unsigned previous;
+    beat = 128 + 16 * lag + group;
+    stream_read(1, 512 + group, -1, 4);
+    stream_write(1, 640 + group, -1, 4);
+    tick(20);
+    previous = wr_last_accept[0];
+    wr_queue_addr[0].push_back(beat);
+    wr_queue_data[0].push_back(rand_beat(0));
+    wr_mode[0] = MODE_QUEUE;
+    while (wr_last_accept[0] == previous)
+      tick();
+    tick(lag - 1);
+    rd_queue[0].push_back(beat);
+    rd_mode[0] = MODE_QUEUE;
+    while (rd_queue[0].size() > 0)
+      tick();
+    if (rd_last_accept[0] != wr_last_accept[0] + lag)
+      note($sformatf("read of beat %0d accepted %0d cycles after its write, aimed at %0d", beat,
+                     rd_last_accept[0] - wr_last_accept[0], lag));
+    data_idle();
+  endtask
+
   task test_data();
     int stalls [2];
     cycle_limit = 40000;
@@ -401,21 +623,26 @@
     for (int round = 0; round < 16; round++)
       visibility_round(64 + 16 * round + (round % 4), 64 + 16 * round + ((round + 2) % 4) + 4);
 
-    // two writes to one beat less than 20 cycles apart
-    for (int round = 0; round < 4; round++) begin
+    // two writes to one beat around 14 cycles apart
+    for (int round = 0; round < 8; round++) begin
       wr_queue_addr[0].push_back(600 + round);
       wr_queue_data[0].push_back(rand_beat(0));
       wr_queue_addr[1].push_back(600 + round);
       wr_queue_data[1].push_back(rand_beat(0));
       wr_mode = '{MODE_QUEUE, MODE_QUEUE};
-      tick(3 + 4 * round);
+      tick(round == 0 ? 3 : 8 + round);
       write_beats(600 + round, 1);
       tick(25);
       read_beats(600 + round, 2);
       write_beats(600 + round, 1);
-      tick(21);
+      tick(8 + round);
       read_beats(600 + round, 2);
     end
+
+    // reads at the visibility bound
+    for (int lag = 12; lag <= 16; lag++)
+      for (int group = 0; group < 4; group++)
+        chase_round(group, lag);
 
     // segment starts on all four ports in one cycle, in every group
     for (int group = 0; group < 4; group++) begin
@@ -942,6 +1169,66 @@
     model.end_group();
   endtask
 
+  // acknowledgments accepted while one walk, or two, run 64 segments
+  task queue_depth_round(int conn, int other, int expected);
+    int first;
+    int accepted;
+    first = other >= 0 ? ack_model(other, model.conn_nxt[other]) : ack_next_ticket;
+    for (int i = 0; i < 13; i++)
+      void'(ack_model(conn, model.conn_nxt[conn]));
+    tick(40);
+    accepted = 0;
+    for (int t = first; t < ack_next_ticket; t++)
+      accepted += ack_accept_cycle.exists(t);
+    if (accepted != expected)
+      fail($sformatf("%0d acknowledgments accepted while %0d walks ran, expected %0d", accepted, expected - 8,
+                     expected));
+    else
+      note($sformatf("%0d acknowledgments accepted while %0d walks ran and eight waited", accepted, expected - 8));
+    settle("queue of eight");
+    conn_check(conn, "queue of eight");
+  endtask
+
+  // newer acknowledgment of connection 21 in a reused queue entry. The walk
+  // of 23 holds the engine until the first entry of 22 takes it, and the
+  // newer one arrives during that walk, so it can land in the entry just
+  // left, ahead of the older one.
+  task reused_entry_round(int ahead, int behind);
+    logic [31:0] ends [2];
+    logic [31:0] seen;
+    int unsigned start;
+    int base;
+    segments(0, 21, 24, 8, 0);
+    segments(1, 22, 40, 8, 0);
+    segments(0, 23, 40, 8, 0);
+    ends[0] = model.descs[model.conn_list[21][9]].end_seq;
+    ends[1] = model.descs[model.conn_list[21][19]].end_seq;
+    base = model.free_desc();
+
+    model.begin_group();
+    void'(ack_model(23, model.conn_nxt[23]));
+    for (int i = 0; i < ahead; i++)
+      void'(ack_model(22, model.conn_nxt[22]));
+    void'(ack_model(21, ends[0]));
+    for (int i = 0; i < behind; i++)
+      void'(ack_model(22, model.conn_nxt[22]));
+    acks_drained();
+    start = cycle;
+    seen = 0;
+    while (seen < base + 40 && cycle - start < 1000)
+      reg_read(REG_FREE_DESC, seen);
+    if (seen >= base + 80)
+      fail($sformatf("reused entry round %0d %0d: both blocking walks ended before the newer acknowledgment was sent",
+                     ahead, behind));
+    void'(ack_model(21, ends[1]));
+    settle($sformatf("newer acknowledgment in a reused entry, %0d entries ahead of the older and %0d behind", ahead,
+                     behind));
+    model.end_group();
+    conn_check(21, "after a reused entry");
+    void'(ack_model(21, model.conn_nxt[21]));
+    settle("after a reused entry");
+  endtask
+
   // settle when one acknowledgment may have been accepted or dropped
   task settle_either(toe_model first, toe_model second, string where);
     logic [31:0] accepted;
@@ -980,6 +1267,7 @@
     for (int i = 0; i < 10; i++)
       segment(i % 2, 5, 100, 2, desc);
     void'(ack_model(77, 32'd1500));
+    void'(ack_model(77, 32'd0));
     void'(ack_model(5, 32'd1000));
     void'(ack_model(5, 32'd999));
     void'(ack_model(5, 32'd2001));
@@ -1069,24 +1357,32 @@
     model.end_group();
     conn_check(18, "acknowledgment in a reused queue entry");
 
-    // the queue holds eight acknowledgments
+    // eight queued behind one walk, then behind two
     conn_open(12, 32'h0001_0000);
+    conn_open(16, 32'h0016_0000);
     segments(0, 12, 64, 10, 0);
-    ticket = ack_model(12, model.conn_nxt[12]);
-    for (int i = 0; i < 12; i++)
-      void'(ack_model(12, model.conn_nxt[12]));
-    tick(40);
-    accepted = 0;
-    for (int t = ticket; t < ticket + 13; t++)
-      if (ack_accept_cycle.exists(t))
-        accepted++;
-    if (accepted < 8 || accepted > 9)
-      fail($sformatf("%0d acknowledgments accepted behind a 64-segment walk, expected the walking one and 7 or 8 queued",
-                     accepted));
-    else
-      note($sformatf("%0d acknowledgments accepted while the walk ran", accepted));
+    queue_depth_round(12, -1, 9);
+    segments(0, 12, 64, 10, 0);
+    segments(1, 16, 64, 10, 0);
+    model.begin_group();
+    queue_depth_round(12, 16, ENGINES > 1 ? 10 : 9);
+    model.end_group();
+
+    // a closed connection drops an acknowledgment equal to its una
+    conn_close(16);
+    void'(ack_model(16, model.conn_una[16]));
+    settle("acknowledgment of a closed connection at its una");
     settle("queue of eight");
     conn_check(12, "queue of eight");
+
+    // queue entries reused out of arrival order
+    conn_open(21, 32'h0021_0000);
+    conn_open(22, 32'h0022_0000);
+    conn_open(23, 32'h0023_0000);
+    for (int ahead = 1; ahead <= 4; ahead++) begin
+      reused_entry_round(ahead, 0);
+      reused_entry_round(ahead, 2);
+    end
 
     // CLOSE in every cycle of a walk
     for (int offset = 0; offset <= 18; offset++) begin
@@ -1175,12 +1471,12 @@
       void'(cmd_push_expect(0, free_request(64 + 64 * i, 6), model.execute(free_request(64 + 64 * i, 6))));
     cmd_wait_all(0);
     timed_retire("two connections in units 0 to 63 and 512 to 575", '{40, 41}, rate);
-    if (ENGINES == 2 && rate < 450)
+    if (rate < 450)
       fail($sformatf("two connections of 64 segments retired at %0d per 1000 cycles, expected at least 450", rate));
     for (int c = 0; c < 4; c++)
       segments(c % 2, 40 + c, 64, 20, 0);
     timed_retire("four connections of 64 segments of 32 bytes", '{40, 41, 42, 43}, rate);
-    if (ENGINES == 2 && rate < 450)
+    if (rate < 450)
       fail($sformatf("four connections of 64 segments retired at %0d per 1000 cycles, expected at least 450", rate));
     for (int c = 0; c < 4; c++)
       segments(c % 2, 40 + c, 64, 64, 1);
@@ -1221,6 +1517,165 @@
         settle("segments an acknowledgment");
       end
     end
+  endtask
+
+  // acknowledgment of the head while a POST appends to the same list
+  int ack_post_first [2] = '{0, 0};
+
+  task ack_post_round(int offset);
+    int block;
+    int early;
+    int ticket;
+    bit done;
+    cmd_req_t r;
+    cmd_rsp_t seen;
+    cmd_rsp_t r_post_first;
+    cmd_rsp_t r_ack_first;
+    toe_model post_first;
+    toe_model ack_first;
+    logic [31:0] upto;
+    segments(offset & 1, 78, 3, 30, 0);
+    alloc(0, 0, block);
+    r = post_request(78, model.conn_nxt[78], 25, block, 0);
+    upto = model.descs[model.conn_list[78][0]].end_seq;
+    post_first = model.clone();
+    r_post_first = post_first.execute(r);
+    void'(post_first.ack(78, upto));
+    ack_first = model.clone();
+    void'(ack_first.ack(78, upto));
+    r_ack_first = ack_first.execute(r);
+
+    early = offset < 0 ? ack_push(78, upto) : 0;
+    tick(-offset);
+    ticket = cmd_push(0, r);
+    tick(offset);
+    early = offset < 0 ? early : ack_push(78, upto);
+    cmd_wait(0, ticket, seen, done);
+    ack_post_first[seen == r_ack_first]++;
+    if (seen == r_post_first)
+      model = post_first;
+    else if (seen == r_ack_first)
+      model = ack_first;
+    else
+      fail($sformatf("POST %0d cycles before an acknowledgment of the head: %s, expected %s or %s", offset,
+                     rsp_text(seen), rsp_text(r_post_first), rsp_text(r_ack_first)));
+    settle($sformatf("acknowledgment of the head %0d cycles after a POST to the tail", offset));
+    conn_check(78, "acknowledgment of the head against a POST");
+    void'(ack_model(78, model.conn_nxt[78]));
+    settle("acknowledgment of the head against a POST");
+  endtask
+
+  // CLOSE against queued acknowledgments. Any number of them may go first,
+  // and the rest are dropped.
+  task close_queued_round(int offset);
+    logic [31:0] acks [4];
+    toe_model options [$];
+    toe_model option;
+    int ticket;
+    logic [31:0] unused;
+    conn_open(74, 32'h7400_0000 + 32'h1000 * offset);
+    segments(offset & 1, 74, 48, 20, 0);
+    acks[0] = model.descs[model.conn_list[74][31]].end_seq;
+    acks[1] = model.descs[model.conn_list[74][40]].end_seq;
+    acks[2] = acks[1];
+    acks[3] = model.conn_nxt[74];
+    for (int k = 0; k <= 4; k++) begin
+      option = model.clone();
+      for (int i = 0; i < k; i++)
+        void'(option.ack(74, acks[i]));
+      option.close_conn(74);
+      for (int i = k; i < 4; i++)
+        void'(option.ack(74, acks[i]));
+      options.push_back(option);
+    end
+
+    foreach (acks[i])
+      void'(ack_push(74, acks[i]));
+    tick(offset);
+    ticket = reg_push(1'b1, REG_CONN_CTRL, {22'd0, CONN_CLOSE, 8'd74});
+    reg_wait(ticket, unused);
+    settle_among(options, $sformatf("CLOSE %0d cycles after four queued acknowledgments", offset));
+    conn_check(74, "closed with acknowledgments queued");
+  endtask
+
+  // POST with one descriptor being freed and none on the stack
+  task post_empty_stack_round(int offset);
+    int block;
+    int desc;
+    int early;
+    int ticket;
+    bit done;
+    cmd_req_t r;
+    cmd_rsp_t seen;
+    cmd_rsp_t r_ok;
+    cmd_rsp_t r_nospace;
+    toe_model ack_first;
+    toe_model post_first;
+    logic [31:0] upto;
+    alloc(0, 0, block);
+    r = post_request(75, model.conn_nxt[75], 8, block, 0);
+    upto = model.descs[model.conn_list[75][0]].end_seq;
+    post_first = model.clone();
+    r_nospace = post_first.execute(r);
+    void'(post_first.ack(75, upto));
+    ack_first = model.clone();
+    void'(ack_first.ack(75, upto));
+    r_ok = ack_first.execute(r);
+
+    early = offset < 0 ? cmd_push(1, r) : 0;
+    tick(-offset);
+    void'(ack_push(75, upto));
+    tick(offset);
+    ticket = offset < 0 ? early : cmd_push(1, r);
+    cmd_wait(1, ticket, seen, done);
+    if (seen == r_ok)
+      model = ack_first;
+    else if (seen == r_nospace)
+      model = post_first;
+    else
+      fail($sformatf("POST %0d cycles from the last free descriptor's retirement: %s, expected %s or %s", offset,
+                     rsp_text(seen), rsp_text(r_ok), rsp_text(r_nospace)));
+    settle("POST against the last free descriptor");
+    if (model.free_desc() > 0)
+      post(1, 75, 8, block, 0, desc);
+    reg_check(REG_FREE_DESC, "with every descriptor listed again");
+  endtask
+
+  // ALLOC after a RELEASE, queued behind it or sent after its response
+  task release_alloc_round(int release_ch, int alloc_ch, int conn, inout int held);
+    cmd_rsp_t seen;
+    cmd_rsp_t released;
+    cmd_rsp_t expected;
+    bit done;
+    int ticket;
+    int reg_ticket;
+    int block;
+    logic [31:0] free_desc;
+    block = model.descs[held].block;
+    released = model.execute(release_request(held));
+    expected = model.execute(alloc_request(6));
+    ticket = cmd_push_expect(release_ch, release_request(held), released);
+    ticket = release_ch == alloc_ch ? cmd_push(alloc_ch, alloc_request(6)) : ticket;
+    if (release_ch != alloc_ch) begin
+      cmd_wait(release_ch, ticket, seen, done);
+      ticket = cmd_push(alloc_ch, alloc_request(6));
+      reg_ticket = reg_push(1'b0, REG_FREE_DESC, 32'd0);
+      reg_wait(reg_ticket, free_desc);
+      if (free_desc != model.free_desc())
+        fail($sformatf("FREE_DESC read right after a RELEASE's response: %0d, expected %0d", free_desc,
+                       model.free_desc()));
+    end
+    cmd_wait(alloc_ch, ticket, seen, done);
+    if (done && seen != expected)
+      fail($sformatf("ALLOC on %s after a RELEASE on %s: %s, expected %s", channel_name(alloc_ch),
+                     channel_name(release_ch), rsp_text(seen), rsp_text(expected)));
+    settle("ALLOC after a RELEASE");
+
+    // list, hold and unlist the block again
+    post(release_ch, conn, 1, block, 6, held);
+    cmd_expect(alloc_ch, hold_request(held, conn, model.descs[held].seq), ST_OK);
+    void'(ack_model(conn, model.conn_nxt[conn]));
+    settle("held block unlisted again");
   endtask
 
   // requests that meet
@@ -1410,6 +1865,13 @@
       settle("acknowledgment against a POST");
     end
 
+    // acknowledgment of the head and POST to the tail of one list
+    conn_open(78, 32'h7800_0000);
+    for (int offset = -4; offset <= 10; offset++)
+      ack_post_round(offset);
+    note($sformatf("POST against an acknowledgment of the head: POST first %0d times, acknowledgment first %0d times",
+                   ack_post_first[0], ack_post_first[1]));
+
     // CLOSE during a POST on that connection
     for (int offset = -3; offset <= 6; offset++) begin
       toe_model post_first;
@@ -1471,5 +1933,33 @@
       cmd_expect(i % 2, release_request(desc), ST_OK);
     cmd_expect(0, release_request(desc), ST_ERROR);
     void'(ack_model(70, model.conn_nxt[70]));
+    settle("after two HOLDs of the fifteenth");
+
+    // CLOSE against queued acknowledgments
+    for (int offset = 0; offset <= 12; offset += 2)
+      close_queued_round(offset);
+    close_queued_round(80);
+
+    // POST against the retirement that frees the last descriptor
+    reset_block();
+    conn_open(75, 32'h7500_0000);
+    segments(0, 75, 128, 8, 0);
+    segments(1, 75, 128, 8, 0);
+    for (int offset = -3; offset <= 9; offset++)
+      post_empty_stack_round(offset);
+    void'(ack_model(75, model.conn_nxt[75]));
+    settle("after POSTs against the last free descriptor");
+
+    // ALLOC after a RELEASE, with the buffer otherwise full
+    reset_block();
+    conn_open(76, 32'h7600_0000);
+    for (int i = 0; i < 16; i++)
+      alloc(i % 2, 6, block);
+    post(0, 76, 1, block, 6, holder);
+    cmd_expect(1, hold_request(holder, 76, model.descs[holder].seq), ST_OK);
+    void'(ack_model(76, model.conn_nxt[76]));
+    settle("buffer full with one held block");
+    for (int i = 0; i < 6; i++)
+      release_alloc_round(i % 2, i < 2 ? i % 2 : 1 - i % 2, 76, holder);
     settle("end of the race test");
   endtask

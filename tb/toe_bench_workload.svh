@@ -111,7 +111,7 @@
     if (port_rate < 950)
       fail($sformatf("streaming on all four ports moved %0d beats per 1000 cycles on the slowest port, expected at least 950",
                      port_rate));
-    if (ENGINES == 2 && retire_worst < 450)
+    if (retire_worst < 450)
       fail($sformatf("four connections of 64 segments retired at %0d per 1000 cycles, expected at least 450",
                      retire_worst));
   endtask

@@ -93,7 +93,7 @@ module toe_slice_tb;
   localparam int ENGINES = `TB_WALK_ENGINES;
 `else
   toe_slice dut (.*);
-  localparam int ENGINES = 2;
+  localparam int ENGINES = 1;
 `endif
 
   // run control
@@ -187,6 +187,7 @@ module toe_slice_tb;
     `include "toe_bench_tests.svh"
     `include "toe_bench_workload.svh"
     `include "toe_bench_random.svh"
+    `include "toe_bench_traces.svh"
   endclass
 
   toe_bench bench = new();
@@ -221,6 +222,7 @@ module toe_slice_tb;
       "race": bench.test_race();
       "workload": bench.test_workload();
       "random": bench.test_random();
+      "model": bench.test_model();
       default: fail($sformatf("unknown test '%s'", test_name));
     endcase
     tick(30);
