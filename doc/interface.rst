@@ -128,7 +128,7 @@ Reset and initialisation
 
 Every ready, valid and acknowledge output is low from the third rising edge at which ``rst_n`` is low until the port is ready again after reset. A port never accepts a transfer while the logic behind it is in reset, and a transfer accepted in the cycle before that edge is dropped as in flight.
 
-Reset ends at the second rising edge at which ``rst_n`` is high. The data ports (``net_rx``, ``net_tx``, ``dma_wr``, ``dma_rd``) raise ready on the next edge, the third at which ``rst_n`` is high, and accept a transfer in that cycle. The command channels, the acknowledgment channel and the register port then initialise the free stack, the free maps and the connection words. They raise ready, and answer a pending register request, when initialisation ends, no earlier than 256 and no later than 300 cycles after reset ends, because the free stack is filled one index a cycle. ``STATUS.init_done`` reads 1 from then on. After reset every connection is closed with ``una``, ``nxt``, head, tail and list count 0, and every register reads 0 except ``FREE_DESC`` and ``FREE_UNITS``.
+Reset ends at the second rising edge at which ``rst_n`` is high. The data ports (``net_rx``, ``net_tx``, ``dma_wr``, ``dma_rd``) raise ready on the next edge, the third at which ``rst_n`` is high, and accept a transfer in that cycle. The command channels, the acknowledgment channel and the register port then initialise the free stack, the free maps and the connection words. They raise ready, and answer a pending register request, when initialisation ends, no earlier than 256 and no later than 300 cycles after reset ends, because the free stack is filled one index a cycle. ``STATUS.init_done`` reads 1 from then on. After reset every connection is closed with ``una``, ``nxt``, head, tail and list count 0, and every register reads 0 except ``STATUS``, ``FREE_DESC`` and ``FREE_UNITS``. The window is counted in edges from the edge at which reset ends to the edge at which ready rises.
 
 Data ports
 ----------

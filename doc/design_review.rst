@@ -1,0 +1,136 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it and worked only from the requirements and the plan. A second set of cases was found later by reading the plan and the requirements. Each row gives the failing case, its severity, the change that answers it and the bench run or flow run that covers it. Bench runs are named by their plusargs.
+
+Plan review
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 8 30 22
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - Two engines take acknowledgments 1100 and 1200 of one connection and both read the same head and ``una``, so the head is freed twice. Back-to-back POSTs read a stale ``nxt`` and tail. A close is undone by a walk's write-back.
+     - serious
+     - A connection lock covers every read-modify-write of the connection words. The acknowledgment queue keeps the order within a connection and lets others pass.
+     - ``make bench-engines`` (two walks need two engines), ``test=race``, ``test=model``, the message model
+   * - Two engines deliver a covered descriptor every cycle, but a ``descB`` count update and a buddy free with one read per merge drain only about 500 per 1000 cycles.
+     - serious
+     - Flags and hold counts in flops, block and order in ``descA``, free-map organisation so that a free costs one read and one write.
+     - ``FIGURE retire_per_kcycle`` in ``test=workload``
+   * - The pipeline was six cycles, and four ports starting segments in group 0 left the last one three cycles behind: 9 against 7.
+     - serious
+     - Return row register removed, reads before writes, read ports alternate, aged writes go first: at most two cycles of wait.
+     - ``FIGURE read_latency_max_cycles`` and the latency table in ``test=workload``
+   * - One count served the list and the holds, so HOLD, RELEASE, RELEASE on a listed descriptor freed it while still linked. Counts in ``descB`` were random after power-up.
+     - serious
+     - Listed flag and hold count kept apart in flops cleared by reset. RELEASE removes a hold only. HOLD of an unallocated descriptor returns ERROR.
+     - ``test=desc``
+   * - A repeated FREE of a merged half sets the unit free twice and two ALLOCs return the same block.
+     - serious
+     - FREE checks the block, its ancestors and its parts, and returns ERROR with nothing changed.
+     - ``test=alloc``
+   * - A zero-length POST is never covered, and a FIN's sequence number was not counted, so the last segment was never freed.
+     - serious
+     - POST rejects length 0 without FIN and lengths beyond the block. FIN adds one to the end and to ``nxt``.
+     - ``test=desc``
+   * - Two descriptors naming one block free it twice.
+     - serious
+     - A block carries exactly one segment. The interface states it and the case that cannot be detected.
+     - ``test=desc`` (over-long POST returns ERROR)
+   * - A late HOLD for a freed and reused descriptor takes a hold on another connection's segment.
+     - medium
+     - HOLD carries connection and start sequence number and returns STALE on a mismatch.
+     - ``test=desc``
+   * - ALLOCs on both channels in one cycle read the same map word before either write lands.
+     - medium
+     - One allocator pipeline for both channels and for releases, with forwarding.
+     - ``test=alloc``
+   * - With both engines walking, a POST or HOLD waits for the whole burst.
+     - medium
+     - A waiting POST or HOLD takes the next ``descA`` slot before the engines. The interface bounds its answer to 24 cycles.
+     - ``test=desc``, ``test=model``
+   * - Acknowledgments of one or two segments give 250 to 400 retirements per 1000 cycles.
+     - medium
+     - A walk stops without a further read when the covered end equals the acknowledgment or the list ends. The figure's workload is stated in the plan.
+     - ``FIGURE retire_per_kcycle``; ``test=ack`` prints 165 and 247 per 1000 cycles for one and two segments an acknowledgment with one engine, with no bar
+   * - Closing a connection with listed descriptors leaks them.
+     - medium
+     - Close frees the whole list as an acknowledgment of ``nxt`` under the lock, then closes.
+     - ``test=ack``, ``test=race``
+   * - POST with an empty free stack has no status.
+     - minor
+     - POST returns NOSPACE.
+     - ``test=desc``
+   * - With four engines on fixed read slots, one connection's burst retires a segment every four cycles.
+     - minor
+     - The read slot goes to a ready engine in turn.
+     - ``make bench-engines`` (``WALK_ENGINES`` 1 and 4)
+   * - An open just after reset is undone by the initialisation of the connection words.
+     - minor
+     - Command, acknowledgment and register ports hold off until initialisation ends. Data ports accept from the first cycle after reset.
+     - ``test=reset``
+   * - Only M6 runs horizontally over the banks, and read multiplexers at the ports need about 394 of 420 usable tracks a row.
+     - minor
+     - Group multiplexers and arbiters in the spine, sparse M6 straps over the array.
+     - global-route congestion per bank row, in runs/
+   * - Outcomes were left open where requests meet.
+     - minor
+     - The interface gives each outcome, or says the order is free, with the write visibility bound.
+     - ``test=race``, ``test=data``
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 8 30 22
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - A queued acknowledgment of 5000 for a locked connection is replaced by a later 3000 or 9000, and an accepted, valid acknowledgment is lost.
+     - serious
+     - No queued acknowledgment is replaced or merged. Entries of one connection are processed in arrival order, and ``ack_ready`` falls when the queue is full.
+     - ``test=ack``
+   * - POST cannot rewrite the old tail's ``descA`` word, because the tail's block and order are not at hand.
+     - serious
+     - The tail's block and order are kept in ``connB`` and updated at every POST.
+     - ``test=ack``, ``test=desc``
+   * - Two aged writes in a row make a read wait three cycles, a latency of 8.
+     - serious
+     - After an aged write, waiting reads take the group's next two grants before another aged write.
+     - ``test=data``, ``test=workload``
+   * - The sixteenth HOLD overflows the 4-bit count and a block in use is freed.
+     - serious
+     - HOLD at 15 holds returns ERROR and changes nothing.
+     - ``test=desc``
+   * - Two engines evict each other's cached free-map words and halve the retirement rate.
+     - medium
+     - All low-order bits of a 32-unit region share one word, and the high orders are flops, so a free costs one read and one write.
+     - ``make bench-engines`` with four engines (one engine cannot interleave two walks)
+
+Weaknesses found later
+----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 8 30 22
+
+   * - case
+     - severity
+     - state
+     - covered by
+   * - A HOLD still waiting across a CLOSE and a new OPEN with the same initial sequence number can match a new segment of that connection with the same start sequence number, because STALE compares only connection and start sequence number. Found by reasoning about the message model, which uses the same identity.
+     - minor
+     - open, the interface does not exclude it
+     - none
+   * - With one walk engine, a mutant that ignores the lock held by an engine when an acknowledgment is chosen cannot be observed, and concurrent walks run only in ``make bench-engines``, which the mutant check does not use.
+     - minor
+     - listed survivor
+     - ``make bench-engines``

@@ -1,0 +1,176 @@
+toe_slice floorplan
+===================
+
+The floorplan follows the data. Every beat is 256 bits wide and split into four 64-bit slices, and every slice lands in one bank row, so each slice enters on the west or east edge at the height of its row and crosses the die along that row. The command, acknowledgment and register logic, which touches only the control macros, sits in the north band above the bank array.
+
+Outline
+-------
+
+The core is sized from the synthesized netlist. Its cell area is counted with every flop replaced by its scan flop, the macro area is added, and the sum is divided by the starting utilization of 52%. The width is the square root of that area over 1.3, rounded to a multiple of 0.432 um, and the height is 1.3 times the width, rounded to a multiple of 2.16 um. These steps keep both core edges on the site grid, the row grid and the M4 and M5 tracks. The die adds a margin of 2.16 um on every side.
+
+The north band must hold the free stack above the buddy file, 70 um together, so the core is never lower than the bank array and that stack, 239.76 um after rounding. Where this floor binds, the width follows from the height at the same aspect ratio and the utilization comes out below 52%. The floorplan stage prints the figures, and once the outline is frozen its width and height are set in ``TOE_CORE_SIZE`` instead.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - first estimate
+     - RTL as run through the flow
+   * - macros
+     - 14,630 um2
+     - 14,630 um2
+   * - cells after scan
+     - about 8,200 um2
+     - 7,925 um2
+   * - core
+     - 184.032 x 239.760 um
+     - 184.464 x 239.760 um, raised by the floor
+   * - die
+     - 188.352 x 244.080 um
+     - 188.784 x 244.080 um
+   * - utilization
+     - 51.1%
+     - 51.0%
+
+Bank array
+----------
+
+The 16 banks (``fakeram_256x64``, 16.72 x 42 um) form a 4 x 4 array flush with the south core edge. Row s holds slice s of every group, and column g holds group g. Columns G0 and G1 stand back to back west of the spine, and G2 and G3 east of it, so that every column faces its pins to a channel.
+
+.. list-table::
+   :header-rows: 1
+
+   * - column
+     - orientation
+     - pins face
+   * - G0
+     - R0
+     - west channel
+   * - G1
+     - MY
+     - spine
+   * - G2
+     - R0
+     - spine
+   * - G3
+     - MY
+     - east channel
+
+The width left beside the array is split one quarter to each side channel and one half to the spine, because the spine serves two columns of pins and holds the group multiplexers and arbiters. With the present outline the side channels are 29.38 um and the spine 58.83 um wide. No gap between a macro and the core edge or another macro is narrower than 14 um, since the tap cells leave shorter row segments bare.
+
+Macro positions are on the M4 track grid, so the left-edge pins of every copy, mirrored or not, lie on tracks. The bank height of 42 um is a whole number of M4 tracks.
+
+North band
+----------
+
+The band above the array is the core height less 168 um, 71.76 um at the present outline. Its macros stand flush with the north core edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - instance
+     - place
+     - orientation
+   * - ``descB``
+     - ``u_desc.u_desc_b.u_macro``
+     - above G0
+     - R0, pins to the west channel
+   * - ``descA``
+     - ``u_desc.u_desc_a.u_macro``
+     - above G1
+     - MY, pins to the spine
+   * - ``connA``
+     - ``u_retx.u_conn_a.u_macro``
+     - middle of the spine
+     - R0, pins to ``descA``
+   * - ``connB``
+     - ``u_retx.u_conn_b.u_macro``
+     - above G2
+     - R0, pins to the spine
+   * - free stack
+     - ``u_desc.u_free_stack.u_macro``
+     - above G3, east edges aligned
+     - MY, pins to the east channel
+   * - buddy file
+     - ``u_buddy.u_map.u_macro``
+     - below the free stack
+     - MY, pins to the east channel
+
+The buddy file keeps one M4 track (48 nm) below the free stack, because the macro placer moves each macro by up to half a track to put its pins on the tracks. The walk engines, the acknowledgment queue and the lock sit in the spine between the pins of ``descA`` and ``connA``.
+
+Keep-out
+--------
+
+The chip's process and thermal monitor takes a 30 x 30 um square at the middle of the south edge, centred on the spine and reaching 30 um up from the die edge. It carries a hard placement blockage and routing obstructions on M1 to M4, and its rows are removed, so it holds no cell, no rail and no signal wire below M5.
+
+Pins
+----
+
+``flow/pin_order.txt`` lists every port by edge and section, and pins are spread evenly within their section in the listed order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - layer
+     - sections
+   * - west
+     - ``net_rx_``, ``net_tx_``, ``net_cmd_``
+     - M4
+     - data bits 64s to 64s+63 beside bank row s, data port control beside rows 1 and 2, commands beside the north band
+   * - east
+     - ``dma_wr_``, ``dma_rd_``, ``dma_cmd_``
+     - M4
+     - as on the west edge
+   * - north
+     - ``ack_``, ``reg_``, ``clk``, ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
+     - M5
+     - above the spine, clock in the middle
+
+Signals are routed on M1 to M7.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - width
+     - pitch
+     - role
+   * - M1, M2
+     - 0.018 um
+     - 0.54 um
+     - rails along the rows
+   * - M5
+     - 0.12 um
+     - 5.4 um
+     - straps over cells and macros, landing on the macros' M4 stripes
+   * - M6
+     - 0.288 um
+     - 16.2 um
+     - sparse mesh, since M6 is the only horizontal signal layer over the banks
+   * - M7
+     - 0.544 um
+     - 10.8 um
+     - mesh
+   * - M8
+     - 1.6 um
+     - 10.8 um
+     - straps, carrying the current sideways in place of M6
+   * - M9
+     - 1.6 um
+     - 10.8 um
+     - straps and the block's supply pins
+
+The M6 to M7 and M8 to M9 vias use cut pitches of 0.078 and 0.114 um, because the default arrays break the cut spacing of the rule deck.
+
+The static drop was estimated by hand for about 150 mW at the typical corner: 5 mW for each of the 21 SRAMs and 2 mW for the register file, about 23 mW of logic at 10% activity from the placed netlist, and 20 mW for the clock tree. That is about 5 uA per um2 of core and 10 uA per um2 over a bank. The largest share is along an M5 strap between two M6 crossings over a bank, about 7 mV, and the layers above add about 3 mV, for a worst drop of about 10 mV (1.4% of 0.7 V) against the limit of 3%.
+
+Taps
+----
+
+Tap cells stand every 25 um along the rows with a halo of 2 um around each macro. The banks are flush with the south edge and abut in pairs, the north band macros are flush with the north edge, and the channels are wider than 14 um, so no bare row segment remains.
