@@ -21,7 +21,7 @@ The north band must hold the free stack above the buddy file, 70 um together, so
      - 14,630 um2
    * - cells after scan
      - about 8,200 um2
-     - 7,925 um2
+     - 7,686 um2
    * - core
      - 184.032 x 239.760 um
      - 184.464 x 239.760 um, raised by the floor
@@ -30,7 +30,7 @@ The north band must hold the free stack above the buddy file, 70 um together, so
      - 188.784 x 244.080 um
    * - utilization
      - 51.1%
-     - 51.0%
+     - 50.5%
 
 Bank array
 ----------

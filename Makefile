@@ -1,0 +1,109 @@
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 8
+OPENROAD ?= openroad
+
+# the real RTL builds in build/toe_slice, and until it lands the flow runs on a
+# local stand-in top with the same ports and macro instances
+ifneq ($(wildcard rtl/toe_slice.sv),)
+BUILD ?= build/toe_slice
+RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
+else
+BUILD ?= build/flow_dev
+RTL_FILES ?= $(sort $(wildcard build/flow_dev/stub/*.sv))
+endif
+
+RESULTS = $(BUILD)/results/asap7/toe_slice/base
+LOGS = $(BUILD)/logs/asap7/toe_slice/base
+STAMPS = $(BUILD)/stamps
+
+export TOE_RTL_FILES := $(abspath $(RTL_FILES))
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(BUILD) NUM_CORES=$(NUM_CORES)
+
+.PHONY: all synth floorplan gpl place check check-bad clean FORCE
+all: place
+
+# stage inputs
+# a stage reruns when the hash of its inputs changes, not their dates, because
+# the checkout is laid anew while the build folder is kept. Comment lines of
+# scripts and settings do not count.
+SHARED_INPUTS = flow/config.mk
+YOSYS_INPUTS = $(RTL_FILES) flow/synth.tcl constraints/flow.sdc
+SYNTH_INPUTS = constraints/flow.sdc constraints/toe_slice.sdc
+FLOORPLAN_INPUTS = flow/outline.tcl flow/floorplan.tcl flow/pin_order.txt flow/scan_replace.tcl flow/pdn.tcl
+GPL_INPUTS = flow/scan_stitch.tcl
+CHECKS_INPUTS = flow/checks.tcl constraints/func.sdc constraints/shift.sdc
+PLACE_INPUTS = flow/global_connect.tcl
+TOOLS := $(shell yosys -V 2>/dev/null; $(OPENROAD) -version 2>/dev/null) $(filter-out NUM_CORES=% BUILD=% RTL_FILES=%,$(MAKEOVERRIDES))
+
+content_hash = $(shell (echo '$(TOOLS) $(1)'; sed '/^[[:space:]]*\#/d' $(SHARED_INPUTS) $(1)) | sha256sum | cut -c1-32)
+
+$(STAMPS)/%.hash: FORCE
+	@mkdir -p $(@D)
+	@echo '$(call content_hash,$($(shell echo $* | tr a-z A-Z)_INPUTS))' > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# synthesis
+# Yosys reads the clock period only, so a change in the interface constraints
+# just renews the netlist's database and its canonical SDC
+synth: $(STAMPS)/synth.done
+$(STAMPS)/yosys.done: $(STAMPS)/yosys.hash
+	$(ORFS) do-yosys-canonicalize do-yosys
+	touch $@
+
+$(STAMPS)/synth.done: $(STAMPS)/synth.hash $(STAMPS)/yosys.done
+	cp constraints/flow.sdc $(RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth
+	cp $(RESULTS)/1_2_yosys.v $(BUILD)/synth.v
+	touch $@
+
+# floorplan: outline, scan flops, macros, pins, keep-out, taps, grid
+floorplan: $(STAMPS)/floorplan.done
+$(STAMPS)/floorplan.done: $(STAMPS)/floorplan.hash $(STAMPS)/synth.done
+	$(ORFS) do-floorplan
+	touch $@
+
+# global placement and scan chains, held to the constraints
+gpl: $(STAMPS)/checks.done
+$(STAMPS)/gpl.done: $(STAMPS)/gpl.hash $(STAMPS)/floorplan.done
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	cp $(RESULTS)/3_3_place_gp.odb $(BUILD)/placed.odb
+	touch $@
+
+$(STAMPS)/checks.done: $(STAMPS)/checks.hash $(STAMPS)/gpl.done
+	for mode in flow func shift; do \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/checks.tcl RUN_LOG_NAME_STEM=3_3_checks_$$mode \
+	    TOE_CHECK_DB=$(CURDIR)/$(RESULTS)/3_3_place_gp.odb TOE_CHECK_SDC=constraints/$$mode.sdc; \
+	  grep -q '^checks passed' $(LOGS)/3_3_checks_$$mode.log || exit 1; \
+	done
+	touch $@
+
+# detailed placement
+place: $(STAMPS)/place.done
+$(STAMPS)/place.done: $(STAMPS)/place.hash $(STAMPS)/checks.done
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	cp $(RESULTS)/3_place.odb $(BUILD)/placed.odb
+	touch $@
+
+# floorplan and scan targets on the newest placed database
+CHECK = TOE_FLOORPLAN_ODB=$(RESULTS)/2_floorplan.odb $(OPENROAD) -no_init -exit -no_splash tools/check_floorplan.tcl
+
+check:
+	TOE_PLACED_ODB=$(BUILD)/placed.odb $(CHECK)
+
+# the same check must fail on a copy with descA turned and on one with a pin moved
+check-bad:
+	echo 'read_db $(BUILD)/placed.odb; set bad [[ord::get_db_block] findInst u_desc.u_desc_a.u_macro];' \
+	  '$$bad setPlacementStatus PLACED; $$bad setOrient R0; write_db $(BUILD)/turned.odb' > $(BUILD)/turned.tcl
+	$(OPENROAD) -no_init -exit -no_splash $(BUILD)/turned.tcl
+	! TOE_PLACED_ODB=$(BUILD)/turned.odb $(CHECK)
+	echo 'read_db $(BUILD)/placed.odb; place_pin -pin_name net_rx_valid -layer M5 -location {90 1000}' \
+	  '-pin_size {0.024 0.5} -force_to_die_boundary; write_db $(BUILD)/moved.odb' > $(BUILD)/moved.tcl
+	$(OPENROAD) -no_init -exit -no_splash $(BUILD)/moved.tcl
+	! TOE_PLACED_ODB=$(BUILD)/moved.odb $(CHECK)
+
+FORCE:
+
+clean:
+	rm -rf $(BUILD)/results $(BUILD)/logs $(BUILD)/reports $(BUILD)/objects $(STAMPS) \
+	  $(BUILD)/synth.v $(BUILD)/placed.odb $(BUILD)/turned.* $(BUILD)/moved.*

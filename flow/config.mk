@@ -1,0 +1,66 @@
+FLOW_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+PROJECT_DIR := $(patsubst %/,%,$(dir $(FLOW_DIR)))
+KIT_DIR := $(FLOW_HOME)/platforms/asap7
+
+export DESIGN_NAME = toe_slice
+export DESIGN_NICKNAME = toe_slice
+export PLATFORM = asap7
+
+# sources and constraints
+export VERILOG_FILES = $(or $(TOE_RTL_FILES),$(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv)))
+export SDC_FILE = $(PROJECT_DIR)/constraints/flow.sdc
+# the clock tree stage sources the constraints again, by then without SDC_FILE
+export TOE_SDC_FILE = $(SDC_FILE)
+
+# macros
+TOE_MACROS = fakeram_256x64 fakeram7_256x32 fakeregfile_64x64
+export ADDITIONAL_LEFS = $(foreach m,$(TOE_MACROS),$(KIT_DIR)/lef/$(m).lef)
+export ADDITIONAL_LIBS = $(foreach m,$(TOE_MACROS),$(KIT_DIR)/lib/NLDM/$(m).lib)
+# the register file has no layout, which the GDS merge refuses without this
+export GDS_ALLOW_EMPTY = fake.*
+
+# libraries
+# the first threshold named gives the flops and the clock tree, and SLVT must
+# stay under 32% of the cells
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+
+# the platform assigns DONT_USE_CELLS outright. DFFHQx4 has no scan twin, and
+# scan flops and clock gates come from the flow's own scripts only.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+# synthesis
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_SCRIPT = $(FLOW_DIR)/synth.tcl
+export SYNTH_ARGS = -noabc
+export ABC_AREA = 0
+export ADDER_MAP_FILE =
+export TOE_CLOCK_GATE = ICGx1_ASAP7_75t_L
+export TOE_CLOCK_GATE_MIN_FLOPS = 4
+
+# floorplan
+export TOE_UTILIZATION = 52
+export TOE_ASPECT = 1.3
+export TOE_CORE_MARGIN = 2.16
+# frozen core width and height in um, empty while the outline follows synthesis
+export TOE_CORE_SIZE ?=
+export TOE_PIN_ORDER = $(FLOW_DIR)/pin_order.txt
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/outline.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_replace.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/floorplan.tcl
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# placement
+export PLACE_DENSITY = 0.60
+# over the bank columns M6 is the only horizontal signal layer, and the
+# placer's congestion estimate settles near 1.08, so inflation stops at 1.10
+# instead of running its full course for little gain
+export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 1.10
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/global_connect.tcl
+export TOE_SCAN_CHAINS = 16
+
+# reports
+export SKIP_REPORT_METRICS = 1
