@@ -107,3 +107,5 @@ FORCE:
 clean:
 	rm -rf $(BUILD)/results $(BUILD)/logs $(BUILD)/reports $(BUILD)/objects $(STAMPS) \
 	  $(BUILD)/synth.v $(BUILD)/placed.odb $(BUILD)/turned.* $(BUILD)/moved.*
+
+include Makefile.ci

@@ -119,7 +119,7 @@ Ports
 
 Data bits ``data[64*s+63:64*s]`` form slice ``s`` (0 to 3) of a beat.
 
-The ports are specified for a driver equal to the kit's ``BUFx4_ASAP7_75t_R`` and a load of 4 fF on every output, with the input and output delays of the plan.
+The ports are specified for a driver equal to the kit's ``BUFx4_ASAP7_75t_L`` on every input and a load of 3 fF on every port, with the input and output delays of the plan.
 
 Reset and initialisation
 ------------------------

@@ -1,0 +1,45 @@
+# toe_slice
+
+`toe_slice` is the transport offload buffer and retransmission slice of the DPU, one for each 100 Gb/s of offloaded TCP. It stages segment payload in a 32 KB buffer of sixteen 256x64 SRAM banks behind four 256-bit ports, allocates the buffer with a buddy allocator, keeps a descriptor for every unacknowledged segment on a list per connection, and frees the segments that each cumulative acknowledgment covers. It is one flat ASAP7 block with one clock at 900 MHz, 22 SRAM macros and about 48,000 standard cells.
+
+![placed toe_slice](runs/placed.png)
+
+The block is **not signed off**. The RTL, the testbench, the protocol models and the flow through detailed placement are in place. Clock tree, routing, GDS and the full sign-off run are not done yet.
+
+## Targets and results
+
+| target | requirement | measured | run |
+|---|---|---|---|
+| clock | 900 MHz at SS, 0.63 V, 100 C | placed WNS see runs/ | runs/placed.rst |
+| data port throughput | one beat a cycle per port without collisions | 999 beats per 1000 cycles, smallest port | bench `test=workload` |
+| retirement | at least 450 segments per 1000 cycles | see runs/ | bench `test=workload` |
+| read latency | at most 7 cycles, every port and bank | see runs/ | bench `test=workload` |
+| SLVT share | at most 32% of cells | not measured after repair yet | |
+| outline | 1.3 tall to 1 wide, 52% starting utilization | see doc/floorplan.rst | runs/placed.rst |
+| keep-out | 30 x 30 um on the south edge, nothing below M5 | checked on the placed database | `make check` |
+| static IR drop | 3% per rail | not run | |
+
+## Layout of the repository
+
+| folder | content |
+|---|---|
+| `rtl/` | the design, one module per file |
+| `sim/` | simulation models of the SRAM macros with the pins of their LEF views |
+| `tb/`, `model/toe_model.sv` | the self-checking testbench and its reference model |
+| `model/murphi/` | Murphi models of the list protocol (`make model`) |
+| `constraints/` | SDC for the `func` and `shift` modes |
+| `flow/` | ORFS settings and the block's own Tcl by stage |
+| `tools/` | the floorplan check and the layout picture |
+| `signoff/` | sign-off configuration, locked limits and open items |
+| `doc/` | plan, interface, floorplan note, design review, protocol models |
+| `runs/` | run table and run records |
+
+## Use
+
+`make ci` is the test command. It runs the sign-off command's specification, bench, coverage and mutant checks, the flow through global placement, the early sign-off on the placed database and the floorplan check. `.ci/run` installs what it needs and calls it.
+
+Other targets: `make synth`, `make floorplan`, `make place`, `make check`, `make model` (the Murphi models, outside CI), `make -f Makefile.bench bench` and `bench-engines` (the bench with one and four walk engines).
+
+## Tools
+
+The project needs the installed `signoff` command, which is its sign-off, together with ORFS and OpenROAD, Yosys with its built-in slang front end, Verilator 5.046, KLayout with its Python module, and rumur (Debian package) for the protocol models.
