@@ -34,5 +34,10 @@ step early signoff run signoff/toe_slice.toml --early "$build/placed.odb" \
 step floorplan make check
 step floorplan_bad make check-bad
 
+# control outputs known after reset, SLVT share and a flush of every chain
+step xcheck make xcheck
+step vt make vt
+step scan make scan
+
 echo "$passed passed, $failed failed"
 test "$failed" -eq 0

@@ -14,4 +14,4 @@ sed -E 's/_ASAP7_75t_(L|SL)\b/_ASAP7_75t_R/g' "$netlist" > "$work/netlist.v"
 iverilog -g2012 -o "$work/xcheck.vvp" -s toe_xcheck_tb \
   tests/xcheck/toe_xcheck_tb.sv "$work/netlist.v" sim/*.sv "$kit"/asap7sc7p5t_*.v
 vvp -n "$work/xcheck.vvp" "$@" | tee "$work/xcheck.log"
-tail -n 1 "$work/xcheck.log" | grep -q '^XCHECK PASS$'
+grep -v '^$finish' "$work/xcheck.log" | tail -n 1 | grep -q '^XCHECK PASS$'

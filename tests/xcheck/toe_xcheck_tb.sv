@@ -134,7 +134,7 @@ module toe_xcheck_tb;
       $display("XCHECK PASS");
     else
       $display("XCHECK FAIL");
-    $finish;
+    $finish(0);
   end
 
 endmodule

@@ -1,0 +1,38 @@
+Runs
+====
+
+Each row is a run of the flow on the full design at 8 threads. Slack is setup at SS (WC libraries) with 5% derates and 33 ps uncertainty, with ideal clocks before the clock tree. Area is standard-cell area without the macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold WNS (ps)
+     - overflow
+     - DRC
+     - cell area (um2)
+     - record
+   * - first synthesis, two engines
+     - 450d152
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 6,670
+     - synthesis-walk-engines.rst
+   * - first placement
+     - b709ca3
+     - detailed placement
+     - +40.8
+     - 0
+     - not run
+     - not run
+     - not run
+     - 7,686 after scan
+     - placement.rst
