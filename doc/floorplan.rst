@@ -8,14 +8,14 @@ Outline
 
 The core is sized from the synthesized netlist. Its cell area is counted with every flop replaced by its scan flop, the macro area is added, and the sum is divided by the starting utilization of 52%. The width is the square root of that area over 1.3, rounded to a multiple of 0.432 um, and the height is 1.3 times the width, rounded to a multiple of 2.16 um. These steps keep both core edges on the site grid, the row grid and the M4 and M5 tracks. The die adds a margin of 2.16 um on every side.
 
-The north band must hold the free stack above the buddy file, 70 um together, so the core is never lower than the bank array and that stack, 239.76 um after rounding. Where this floor binds, the width follows from the height at the same aspect ratio and the utilization comes out below 52%. The floorplan stage prints the figures, and once the outline is frozen its width and height are set in ``TOE_CORE_SIZE`` instead.
+The north band must hold one bank height above the bank array, so the core is never lower than 211.68 um after rounding. Where this floor binds, the width follows from the height at the same aspect ratio and the utilization comes out below 52%. It does not bind for the present netlist. The floorplan stage prints the figures, and once the outline is frozen its width and height are set in ``TOE_CORE_SIZE`` instead.
 
 .. list-table::
    :header-rows: 1
 
    * - quantity
      - first estimate
-     - RTL as run through the flow
+     - ``make place`` in build/toe_slice
    * - macros
      - 14,630 um2
      - 14,630 um2
@@ -24,13 +24,13 @@ The north band must hold the free stack above the buddy file, 70 um together, so
      - 7,686 um2
    * - core
      - 184.032 x 239.760 um
-     - 184.464 x 239.760 um, raised by the floor
+     - 181.872 x 235.440 um
    * - die
      - 188.352 x 244.080 um
-     - 188.784 x 244.080 um
+     - 186.192 x 239.760 um
    * - utilization
      - 51.1%
-     - 50.5%
+     - 52.1%
 
 Bank array
 ----------
@@ -56,14 +56,14 @@ The 16 banks (``fakeram_256x64``, 16.72 x 42 um) form a 4 x 4 array flush with t
      - MY
      - east channel
 
-The width left beside the array is split one quarter to each side channel and one half to the spine, because the spine serves two columns of pins and holds the group multiplexers and arbiters. With the present outline the side channels are 29.38 um and the spine 58.83 um wide. No gap between a macro and the core edge or another macro is narrower than 14 um, since the tap cells leave shorter row segments bare.
+The width left beside the array is split one quarter to each side channel and one half to the spine, because the spine serves two columns of pins and holds the group multiplexers and arbiters. With the present outline the side channels are 28.70 um and the spine 57.58 um wide. No gap between a macro and the core edge or another macro is narrower than 14 um, since the tap cells leave shorter row segments bare.
 
 Macro positions are on the M4 track grid, so the left-edge pins of every copy, mirrored or not, lie on tracks. The bank height of 42 um is a whole number of M4 tracks.
 
 North band
 ----------
 
-The band above the array is the core height less 168 um, 71.76 um at the present outline. Its macros stand flush with the north core edge.
+The band above the array is the core height less 168 um, 67.44 um at the present outline. Every macro in it is one bank height or less and stands flush with the north core edge.
 
 .. list-table::
    :header-rows: 1
@@ -94,10 +94,10 @@ The band above the array is the core height less 168 um, 71.76 um at the present
      - MY, pins to the east channel
    * - buddy file
      - ``u_buddy.u_map.u_macro``
-     - below the free stack
-     - MY, pins to the east channel
+     - north-east corner, in the east channel
+     - R0, pins to the free stack
 
-The buddy file keeps one M4 track (48 nm) below the free stack, because the macro placer moves each macro by up to half a track to put its pins on the tracks. The walk engines, the acknowledgment queue and the lock sit in the spine between the pins of ``descA`` and ``connA``.
+The free stack and the buddy file face each other across the east channel, about 20 um apart, and the allocator logic sits between their pins. The buddy file is fed by both command channels and by the release queue of the descriptor manager, and the east commands enter just below it. Its east edge is flush with the core edge. The macro placer moves each macro up by less than an M4 track to put its pins on the tracks, so the buddy file is asked for one track below the north edge and ends less than one track (48 nm) below it. The walk engines, the acknowledgment queue and the lock sit in the spine between the pins of ``descA`` and ``connA``.
 
 Keep-out
 --------
@@ -123,7 +123,7 @@ Pins
    * - east
      - ``dma_wr_``, ``dma_rd_``, ``dma_cmd_``
      - M4
-     - as on the west edge
+     - as on the west edge, but commands only in the part of the north band below the buddy file
    * - north
      - ``ack_``, ``reg_``, ``clk``, ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
      - M5

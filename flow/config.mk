@@ -24,6 +24,10 @@ export GDS_ALLOW_EMPTY = fake.*
 # stay under 32% of the cells
 export ASAP7_USE_VT = LVT RVT SLVT
 export CORNER = WC
+# repair and reports see both corners, the macros' typical views in each
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # the platform assigns DONT_USE_CELLS outright. DFFHQx4 has no scan twin, and
 # scan flops and clock gates come from the flow's own scripts only.

@@ -28,11 +28,9 @@ set spine_middle [expr {($spine_left + $spine_right) / 2}]
 set array_top [expr {$core_bottom + 4 * $bank_height}]
 
 # north band
-set stack_height [expr {double([[[ord::get_db] findMaster fakeram7_256x32] getHeight] +
-                               [[[ord::get_db] findMaster fakeregfile_64x64] getHeight]) / $dbu}]
-if {$core_top - $array_top < $stack_height} {
-  error [format "north band of %.2f um is lower than the free stack and buddy file (%.2f um)" \
-    [expr {$core_top - $array_top}] $stack_height]
+if {$core_top - $array_top < $bank_height} {
+  error [format "north band of %.2f um is lower than a bank (%.2f um)" \
+    [expr {$core_top - $array_top}] $bank_height]
 }
 
 # macros
@@ -66,11 +64,9 @@ foreach inst [$block getInsts] {
       lassign [list [expr {$column(3) + $bank_width - $width}] [expr {$core_top - $height}] MY] x y orientation
     }
     "fakeregfile_64x64 *u_buddy*" {
-      # place_macro moves a macro by up to half a track to put its pins on
-      # the M4 tracks, so the buddy file keeps one track from the free stack
-      set free_height [expr {double([[[ord::get_db] findMaster fakeram7_256x32] getHeight]) / $dbu}]
-      set y [expr {$core_top - $free_height - $height - 0.048}]
-      lassign [list [expr {$column(3) + $bank_width - $width}] $y MY] x y orientation
+      # place_macro puts the pins on the M4 tracks by moving the macro up by
+      # less than a track, so it is asked for one track below the edge
+      lassign [list [expr {$core_right - $width}] [expr {$core_top - $height - 0.048}] R0] x y orientation
     }
     default {
       error "no place planned for macro $name ([$master getName])"
@@ -115,9 +111,12 @@ set section(west,row1) [list [expr {$core_bottom + $bank_height}] [expr {$core_b
 set section(west,row2) [list [expr {$core_bottom + 2 * $bank_height}] [expr {$core_bottom + 3 * $bank_height}]]
 set section(west,row3) [list [expr {$core_bottom + 3 * $bank_height}] $array_top]
 set section(west,band) [list $array_top $core_top]
-foreach part {row0 row1 row2 row3 band} {
+foreach part {row0 row1 row2 row3} {
   set section(east,$part) $section(west,$part)
 }
+# the buddy file stands against the east edge, so the east commands keep below it
+set buddy_height [expr {double([[[ord::get_db] findMaster fakeregfile_64x64] getHeight]) / $dbu}]
+set section(east,band) [list $array_top [expr {$core_top - $buddy_height}]]
 set section(north,spine) [list $spine_left $spine_right]
 
 set file [open $::env(TOE_PIN_ORDER)]

@@ -34,13 +34,10 @@ if {[info exists ::env(TOE_CORE_SIZE)] && [llength $::env(TOE_CORE_SIZE)] == 2} 
   set height [expr {2.16 * round($width * $aspect / 2.16)}]
   set source "synthesized netlist"
 
-  # the north band must hold the free stack above the buddy file, so the core
-  # is never lower than the bank array and that stack, whatever the utilization
-  set stack 0
-  foreach {name count} {fakeram_256x64 4 fakeram7_256x32 1 fakeregfile_64x64 1} {
-    set stack [expr {$stack + $count * double([[$db findMaster $name] getHeight]) / $dbu}]
-  }
-  set lowest [expr {2.16 * ceil(($stack + 0.048) / 2.16)}]
+  # the north band must hold a bank's height above the bank array, whatever the
+  # utilization
+  set bank_height [expr {double([[$db findMaster fakeram_256x64] getHeight]) / $dbu}]
+  set lowest [expr {2.16 * ceil(5 * $bank_height / 2.16)}]
   if {$height < $lowest} {
     set height $lowest
     set width [expr {0.432 * round($height / $aspect / 0.432)}]

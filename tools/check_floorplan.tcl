@@ -95,7 +95,7 @@ foreach inst [$block getInsts] {
     set planned [expr {$group % 2 ? "MY" : "R0"}]
   } else {
     foreach {pattern role planned} {*u_desc_a* descA MY *u_desc_b* descB R0 *u_conn_a* connA R0
-                                    *u_conn_b* connB R0 *u_free_stack* free MY *u_buddy* buddy MY} {
+                                    *u_conn_b* connB R0 *u_free_stack* free MY *u_buddy* buddy R0} {
       if {[string match $pattern $name]} break
       set role ""
     }
@@ -142,10 +142,13 @@ if {[array size bank] != 16 || [array size place] != 6} {
   if {abs($middle - ($spine_left + $spine_right) / 2) > 0.05 || abs([lindex $place(connA) 3] - $core_top) > 0.01} {
     fail "connA is not in the middle of the spine's north edge"
   }
-  if {abs([lindex $place(free) 2] - [lindex $bank(3,0) 2]) > 0.01 || abs([lindex $place(buddy) 2] - [lindex $bank(3,0) 2]) > 0.01 ||
-      abs([lindex $place(free) 3] - $core_top) > 0.01 || [lindex $place(buddy) 3] > [lindex $place(free) 1] ||
-      [lindex $place(free) 1] - [lindex $place(buddy) 3] > 0.1} {
-    fail "free stack and buddy file are not stacked above G3 at the north edge"
+  if {abs([lindex $place(free) 2] - [lindex $bank(3,0) 2]) > 0.01 || abs([lindex $place(free) 3] - $core_top) > 0.01} {
+    fail "free stack is not above G3 at the north edge"
+  }
+  # the macro placer leaves the buddy file up to one M4 track below the edge
+  set gap [expr {$core_top - [lindex $place(buddy) 3]}]
+  if {abs([lindex $place(buddy) 2] - $core_right) > 0.01 || $gap < 0 || $gap > 0.05} {
+    fail "buddy file is not in the north-east corner"
   }
 }
 
@@ -241,6 +244,9 @@ foreach bterm [$block getBTerms] {
   }
   if {[string match *_cmd_* $name] && $bank_height > 0 && $y < $core_bottom + 4 * $bank_height} {
     fail "pin $name is below the north band"
+  }
+  if {[string match dma_cmd_* $name] && [info exists place(buddy)] && $y > [lindex $place(buddy) 1]} {
+    fail "pin $name is beside the buddy file"
   }
   if {$edge eq "north" && [info exists spine_left] && ($x < $spine_left || $x > $spine_right)} {
     fail "pin $name is not above the spine"
