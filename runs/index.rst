@@ -26,7 +26,7 @@ Each row is a run of the flow on the full design at 8 threads. Slack is setup at
      - 
      - 6,670
      - synthesis-walk-engines.rst
-   * - first placement
+   * - first placement, stacked north band
      - b709ca3
      - detailed placement
      - +40.8
@@ -35,4 +35,14 @@ Each row is a run of the flow on the full design at 8 threads. Slack is setup at
      - not run
      - not run
      - 7,686 after scan
+     - placement.rst
+   * - buddy file in the north-east corner
+     - b709ca3
+     - detailed placement
+     - -0.5
+     - -1.7
+     - -17.0 (ideal clocks)
+     - not run
+     - not run
+     - 7,858 (design area 22,488 with macros)
      - placement.rst
