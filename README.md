@@ -4,20 +4,24 @@
 
 ![placed toe_slice](runs/placed.png)
 
-The block is **not signed off**. The RTL, the testbench, the protocol models and the flow through detailed placement are in place. Clock tree, routing, GDS and the full sign-off run are not done yet.
+The block is **not signed off**. The RTL, the testbench, the protocol models and the flow through detailed placement are in place and pass their checks. The clock tree, routing, GDS and the whole sign-off run are not done yet, and RTL freeze has not been declared.
 
 ## Targets and results
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| clock | 900 MHz at SS, 0.63 V, 100 C | placed WNS see runs/ | runs/placed.rst |
-| data port throughput | one beat a cycle per port without collisions | 999 beats per 1000 cycles, smallest port | bench `test=workload` |
-| retirement | at least 450 segments per 1000 cycles | see runs/ | bench `test=workload` |
-| read latency | at most 7 cycles, every port and bank | see runs/ | bench `test=workload` |
-| SLVT share | at most 32% of cells | not measured after repair yet | |
-| outline | 1.3 tall to 1 wide, 52% starting utilization | see doc/floorplan.rst | runs/placed.rst |
-| keep-out | 30 x 30 um on the south edge, nothing below M5 | checked on the placed database | `make check` |
-| static IR drop | 3% per rail | not run | |
+| clock | 900 MHz at SS, 0.63 V, 100 C, 5% OCV | setup WNS -0.5 ps, TNS -1.7 ps after detailed placement, ideal clocks (bar before routing: -55 ps) | runs/placement.rst, commit 80f43bb |
+| hold | met at FF | -17.0 ps on macro inputs with ideal clocks; needs the clock tree | runs/placement.rst |
+| data port throughput | at least 950 beats per 1000 cycles, all four ports streaming | 999, smallest port | bench `test=workload`, runs/bench-function.rst |
+| retirement | at least 450 segments per 1000 cycles | 481 with one walk engine | bench `test=workload` |
+| read latency | at most 7 cycles, every port and bank | 6 in the workload, 7 in the contended case of `test=data` | bench |
+| cells | about 48,000 | 48,300 after synthesis | runs/synthesis-walk-engines.rst |
+| SLVT share | at most 32% of cells | 0% after placement (99.9% LVT) | `make vt` |
+| outline | 1.3 tall to 1 wide, 52% starting utilization | core 181.872 x 235.440 um, 52.12% | `make check`, runs/placement.rst |
+| keep-out | 30 x 30 um on the south edge, nothing below M5 | placement and M1 to M4 blockages checked on the placed database | `make check` |
+| scan | full scan, 16 chains | 16 chains of 769 and 770 flops, flushed in simulation | `make scan` |
+| static IR drop | 3% per rail | not run (hand estimate 1.4% in doc/floorplan.rst) | |
+| routing, DRC, LVS, sign-off | SIGNOFF PASS | not reached | |
 
 ## Layout of the repository
 
