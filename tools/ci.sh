@@ -23,8 +23,10 @@ step() {
 step function signoff run signoff/toe_slice.toml --only lock,design,bench,coverage,mutants \
   -j "$cores" --out build/signoff/ci_function
 
-# flow through global placement, held to its constraints
-step flow make gpl NUM_CORES="$cores"
+# flow through global placement, held to its constraints, then legalised,
+# because global placement leaves cells over the keep-out that only the
+# detailed placer moves out
+step flow make place NUM_CORES="$cores"
 
 # constraints and taps on the placed database
 step early signoff run signoff/toe_slice.toml --early "$build/placed.odb" \
