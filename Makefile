@@ -20,7 +20,7 @@ export TOE_RTL_FILES := $(abspath $(RTL_FILES))
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(BUILD) NUM_CORES=$(NUM_CORES)
 
-.PHONY: all synth floorplan gpl place check check-bad clean FORCE
+.PHONY: all synth floorplan gpl place cts grt route final check check-bad clean FORCE
 all: place
 
 # stage inputs
@@ -34,6 +34,10 @@ FLOORPLAN_INPUTS = flow/outline.tcl flow/floorplan.tcl flow/pin_order.txt flow/s
 GPL_INPUTS = flow/scan_stitch.tcl
 CHECKS_INPUTS = flow/checks.tcl constraints/func.sdc constraints/shift.sdc
 PLACE_INPUTS = flow/global_connect.tcl
+CTS_INPUTS = flow/clock_tree.tcl flow/clock_repair.tcl $(SYNTH_INPUTS)
+GRT_INPUTS = flow/congestion.tcl
+ROUTE_INPUTS =
+FINAL_INPUTS = flow/final_report.tcl flow/final_timing.tcl
 TOOLS := $(shell yosys -V 2>/dev/null; $(OPENROAD) -version 2>/dev/null) $(filter-out NUM_CORES=% BUILD=% RTL_FILES=%,$(MAKEOVERRIDES))
 
 content_hash = $(shell (echo '$(TOOLS) $(1)'; sed '/^[[:space:]]*\#/d' $(SHARED_INPUTS) $(1)) | sha256sum | cut -c1-32)
@@ -85,6 +89,41 @@ $(STAMPS)/place.done: $(STAMPS)/place.hash $(STAMPS)/checks.done
 	cp $(RESULTS)/3_place.odb $(BUILD)/placed.odb
 	touch $@
 
+# hold margin in ps for the repairs after the tree and at global route. The
+# settings' 15 put a buffer on most scan hops and ran the repair into its
+# buffer limit (RSZ-0060). A change here reruns nothing by itself, so remove
+# the cts stamp after one.
+HOLD_MARGIN = 5
+
+# clock tree, with timing repaired against the built tree
+cts: $(STAMPS)/cts.done
+$(STAMPS)/cts.done: $(STAMPS)/cts.hash $(STAMPS)/place.done
+	$(ORFS) HOLD_SLACK_MARGIN=$(HOLD_MARGIN) do-4_1_cts do-4_cts
+	cp $(RESULTS)/4_cts.odb $(BUILD)/clocked.odb
+	touch $@
+
+# global route with repair, then detailed route and filler cells
+grt: $(STAMPS)/grt.done
+$(STAMPS)/grt.done: $(STAMPS)/grt.hash $(STAMPS)/cts.done
+	$(ORFS) HOLD_SLACK_MARGIN=$(HOLD_MARGIN) POST_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/congestion.tcl do-5_1_grt
+	touch $@
+
+route: $(STAMPS)/route.done
+$(STAMPS)/route.done: $(STAMPS)/route.hash $(STAMPS)/grt.done
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $(RESULTS)/5_route.odb $(BUILD)/routed.odb
+	touch $@
+
+# fill, final report, netlist and GDS from the final database
+final: $(STAMPS)/final.done
+$(STAMPS)/final.done: $(STAMPS)/final.hash $(STAMPS)/route.done
+	$(ORFS) POST_FINAL_REPORT_TCL=$(CURDIR)/flow/final_timing.tcl \
+	  do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	cp $(RESULTS)/6_final.odb $(BUILD)/final.odb
+	cp $(RESULTS)/6_final.gds $(BUILD)/final.gds
+	cp $(RESULTS)/6_final.v $(BUILD)/final.v
+	touch $@
+
 # floorplan and scan targets on the newest placed database
 CHECK = TOE_FLOORPLAN_ODB=$(RESULTS)/2_floorplan.odb $(OPENROAD) -no_init -exit -no_splash tools/check_floorplan.tcl
 
@@ -106,6 +145,7 @@ FORCE:
 
 clean:
 	rm -rf $(BUILD)/results $(BUILD)/logs $(BUILD)/reports $(BUILD)/objects $(STAMPS) \
-	  $(BUILD)/synth.v $(BUILD)/placed.odb $(BUILD)/turned.* $(BUILD)/moved.*
+	  $(BUILD)/synth.v $(BUILD)/placed.odb $(BUILD)/turned.* $(BUILD)/moved.* \
+	  $(BUILD)/clocked.odb $(BUILD)/routed.odb $(BUILD)/final.*
 
 include Makefile.ci

@@ -173,4 +173,59 @@ The static drop was estimated by hand for about 150 mW at the typical corner: 5 
 Taps
 ----
 
-Tap cells stand every 25 um along the rows with a halo of 2 um around each macro. The banks are flush with the south edge and abut in pairs, the north band macros are flush with the north edge, and the channels are wider than 14 um, so no bare row segment remains.
+Tap cells stand every 25 um along the rows with a halo of 2 um around each macro. The banks are flush with the south edge and abut in pairs, the north band macros are flush with the north edge or, for the buddy file, less than a row below it, and the channels are wider than 14 um, so no bare row segment remains.
+
+Clock tree
+----------
+
+One tree is built from the ``clk`` pin in the middle of the north edge, of ``BUFx12_ASAP7_75t_L`` only. Its wires are estimated on M5 (19 ohm/um) in place of the platform's 51 ohm/um.
+
+Before the tree is built, every clock gate whose registers lie in more than one tile of 42 x 46 um is copied once for each further tile, and each copy is placed at the centre of its registers. A copy carries the gate's name with ``_tileN`` appended, and its output net the same suffix. Without the copies, a gate whose registers span four bank rows reached them about 100 ps later than a local gate, and the tree builder does not balance that.
+
+The 23 clock pins of the 22 macros are disconnected before the tree is built, because the tree builder would give them a tree of their own. Afterwards each pin is connected to the branch of its former net whose arrival at the fast corner is nearest to 50 ps ahead of the 40 closest registers on that net, with 0.2 ps added for every um between the branch's driver and the pin. The early clock gives the macros' 50 ps of input hold without hold buffers.
+
+Timing is repaired after the tree with the constraints read again, so that the port budgets count from the built tree, and with a hold margin of 5 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``make cts`` in build/toe_slice
+     - value
+   * - clock gate copies
+     - 156
+   * - register clock latency, slow corner
+     - up to 491 ps
+   * - skew between registers, setup
+     - 249 ps
+   * - macro clocks ahead of their registers, fast corner
+     - -9 to 45 ps, 26 ps on average
+   * - hold buffers
+     - 6,927
+   * - setup and hold slack
+     - -43.8 ps (``rst_n``), 4.5 ps
+
+Global route
+------------
+
+Over the banks M6 is the only horizontal signal layer, so the bank rows are where global routing is tightest. Five of the router's extra iterations in, 174 gcells over the side column pairs of rows 0 and 1 still overflowed horizontally, and further iterations cleared them. ``flow/congestion.tcl`` sums the global router's usage against capacity per bank row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``make grt`` in build/toe_slice
+     - M6 over the banks
+     - M2, M4 and M6 over the whole row
+   * - row 0
+     - 73.4%
+     - 69.4%
+   * - row 1
+     - 80.4%
+     - 66.1%
+   * - row 2
+     - 79.3%
+     - 65.7%
+   * - row 3
+     - 71.9%
+     - 65.1%
+
+Every row has gcells at full use and none over it.

@@ -66,5 +66,21 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/global_connect.tcl
 export TOE_SCAN_CHAINS = 16
 
+# clock tree
+# the port budgets follow the built tree, so the constraints are read again
+# after it and timing is repaired there, not by the stage itself
+export PRE_CTS_TCL = $(FLOW_DIR)/clock_tree.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/clock_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels -buf_list BUFx12_ASAP7_75t_L
+export HOLD_SLACK_MARGIN = 15
+
+# routing
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# final
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_report.tcl
+
 # reports
 export SKIP_REPORT_METRICS = 1
