@@ -46,3 +46,23 @@ Each row is a run of the flow on the full design at 8 threads. Slack is setup at
      - not run
      - 7,858 (design area 22,488 with macros)
      - placement.rst
+   * - clock tree
+     - b709ca3
+     - clock tree
+     - -43.8 (``rst_n``), clk +0.8
+     - -43.8
+     - +4.5
+     - 
+     - not run
+     - 8,723
+     - clock-tree.rst
+   * - global route
+     - b709ca3
+     - global route
+     - -59.2 (``rst_n``)
+     - -59.2
+     - +5.0
+     - 0
+     - not run
+     - 8,783
+     - global-route.rst
