@@ -53,9 +53,10 @@ set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 
 # reset
 # rst_n is asynchronous at the pin and feeds only the first stage of
-# u_reset_sync. Its arrival is put at the clock edge so that the path exists,
-# and its wire and buffers are bounded instead of given a budget.
-set_input_delay {*}$outside 0 [get_ports rst_n]
+# u_reset_sync. Its wire and buffers are bounded instead of given a budget.
+# The arrival sits on the ideal clock edge, because a reference pin would add
+# the tree's latency to a bound that ignores clock latency.
+set_input_delay -clock clk 0 [get_ports rst_n]
 set_max_delay -ignore_clock_latency 400 -from [get_ports rst_n]
 # an asynchronous source has no hold relation with clk, and the second
 # synchroniser stage absorbs a late change
