@@ -54,4 +54,8 @@ after 11,581 hold buffers, with hold WNS stuck at -63.6 ps on ``u_buddy.history_
 
 Register clock pins are reached at 180 to 266 ps at FF (mean 206 ps) and up to 491 ps at SS. The skew is still high. The SRAM clock pins lead their registers by -9 to 45 ps, 26 ps on average, short of the planned 50 ps, and two of them (bank g0 s0 and the buddy file's ``rclk``) are slightly late. The hold buffers, 6,927, are the price of that.
 
-The only setup miss is ``rst_n`` into the synchroniser's first stage. Its input delay is counted from the mean register clock arrival (about 404 ps at SS), while ``set_max_delay -ignore_clock_latency 400`` bounds the path. This is a fault of the constraint, not of the tree, and is open.
+The only setup miss is ``rst_n`` into the synchroniser's first stage. Its input delay is counted from the mean register clock arrival (about 404 ps at SS), while ``set_max_delay -ignore_clock_latency 400`` bounds the path. This is a fault of the constraint, not of the tree. Commit after 610cffd takes the arrival on the ideal clock edge instead. Timed again on the clock tree database with that constraint (not a new flow run)::
+
+    u_reset_sync.meta_n$_DFF_P_/D (SDFHx1_ASAP7_75t_L)  376.5   26.6  349.9 (MET)
+
+The flow has not been rerun with it, so the stage figures above still carry the old miss.
