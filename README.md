@@ -4,14 +4,16 @@
 
 ![placed toe_slice](runs/placed.png)
 
-The block is **not signed off**. The RTL, the testbench, the protocol models and the flow through detailed placement are in place and pass their checks. The clock tree, routing, GDS and the whole sign-off run are not done yet, and RTL freeze has not been declared.
+The block is **not signed off**. The RTL, the testbench, the protocol models and the flow through detailed placement are in place and pass their checks, and the clock tree and global route have been run. Detailed routing, the GDS and the whole sign-off run are not done yet, and RTL freeze has not been declared. `make signoff` is the target that will rebuild the level to GDS and run the sign-off command and the project's own checks.
 
 ## Targets and results
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| clock | 900 MHz at SS, 0.63 V, 100 C, 5% OCV | setup WNS -0.5 ps, TNS -1.7 ps after detailed placement, ideal clocks (bar before routing: -55 ps) | runs/placement.rst, commit 80f43bb |
-| hold | met at FF | -17.0 ps on macro inputs with ideal clocks; needs the clock tree | runs/placement.rst |
+| clock | 900 MHz at SS, 0.63 V, 100 C, 5% OCV | setup WNS -0.5 ps, TNS -1.7 ps after detailed placement with ideal clocks (bar before routing: -55 ps); after global route every clk path is met and only the reset input missed (-59.2 ps), a constraint fault since corrected but not yet rerun | runs/placement.rst, runs/global-route.rst |
+| hold | met at FF | +5.0 ps after the clock tree and global route repair (6,927 and 557 hold buffers) | runs/clock-tree.rst, runs/global-route.rst |
+| clock tree | one tree, skew small enough for the port budgets | insertion 180 to 266 ps at FF, up to 491 ps at SS; setup skew 249 ps | runs/clock-tree.rst |
+| global route | no overflow | 0 overflow, M6 over the banks at 72 to 80% per bank row | runs/global-route.rst |
 | data port throughput | at least 950 beats per 1000 cycles, all four ports streaming | 999, smallest port | bench `test=workload`, runs/bench-function.rst |
 | retirement | at least 450 segments per 1000 cycles | 481 with one walk engine | bench `test=workload` |
 | read latency | at most 7 cycles, every port and bank | 6 in the workload, 7 in the contended case of `test=data` | bench |
@@ -21,7 +23,7 @@ The block is **not signed off**. The RTL, the testbench, the protocol models and
 | keep-out | 30 x 30 um on the south edge, nothing below M5 | placement and M1 to M4 blockages checked on the placed database | `make check` |
 | scan | full scan, 16 chains | 16 chains of 769 and 770 flops, flushed in simulation | `make scan` |
 | static IR drop | 3% per rail | not run (hand estimate 1.4% in doc/floorplan.rst) | |
-| routing, DRC, LVS, sign-off | SIGNOFF PASS | not reached | |
+| detailed routing, DRC, LVS, sign-off | SIGNOFF PASS | not reached: detailed routing was not finished in the session, and no whole sign-off run exists | |
 
 ## Layout of the repository
 
