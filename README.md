@@ -25,6 +25,13 @@ The block is **not signed off**. The RTL, the testbench, the protocol models and
 | static IR drop | 3% per rail | not run (hand estimate 1.4% in doc/floorplan.rst) | |
 | detailed routing, DRC, LVS, sign-off | SIGNOFF PASS | not reached: detailed routing was not finished in the session, and no whole sign-off run exists | |
 
+## Open items
+
+- The locked limits give a planned size of 96,000 cells, twice the requirements' "about 48,000". The row `limits_cells` in signoff/pending keeps that open. The design follows the requirements.
+- Detailed routing, fill, GDS, the final views and a whole `signoff run` have not been run. The figures of the clock tree and global route stages were made before the reset input's constraint was corrected.
+- The SRAM clock pins lead their registers by 26 ps on average after the tree, short of the planned 50 ps, and the tree's skew (249 ps for setup) is high.
+- Two mutants survive within the bars (runs/bench-function.rst), and a HOLD left waiting across a CLOSE and a new OPEN with the same initial sequence number can match the new connection's segment (doc/design_review.rst).
+
 ## Layout of the repository
 
 | folder | content |
