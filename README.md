@@ -49,7 +49,7 @@ The block is **not signed off**. The RTL, the testbench, the protocol models and
 
 ## Use
 
-`make ci` is the test command. It runs the sign-off command's specification, bench, coverage and mutant checks, the flow through global and detailed placement, the early sign-off on the placed database, the floorplan check and its two bad copies, the four-state check after reset, the SLVT share and a flush of every scan chain. `.ci/run` installs what it needs and calls it.
+`make ci` is the test command. It runs the sign-off command's specification, bench, coverage and mutant checks, the flow through global and detailed placement, the early sign-off on the placed database, the floorplan check and its two bad copies, the four-state check after reset, the SLVT share and a flush of every scan chain. `.ci/run` installs what it needs and calls it. In a fresh clone with an empty HOME and three threads it took about 36 minutes and ended with `8 passed, 0 failed` (commit 8aebef6); the mutant check and the flow take most of it.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make check`, `make model` (the Murphi models, outside CI), `make -f Makefile.bench bench` and `bench-engines` (the bench with one and four walk engines).
 
