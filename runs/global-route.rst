@@ -40,4 +40,10 @@ Congestion per bank row, as usage over capacity in tracks, summed over the row's
 
 Every row has gcells at full use and none over it. M6 over the banks carries about 80% of its tracks in the busiest rows, above the plan's estimate of 270 of 650 tracks. The M6 straps at three times the kit's spacing leave that room.
 
-Detailed routing was started and stopped by hand at 60% of its first pass, after 14:34, with 7,510 violations and 22 GB of memory, because it would not have ended in the session. No DRC count exists yet.
+Detailed routing was started and stopped by hand at 60% of its first pass, after 14:34, with 7,510 violations and 22 GB of memory, because it would not have ended in time. A second start at 12 threads, from the same global route, spent 8 minutes on pin access and ended its first pass after about 46 minutes in all::
+
+    Completing 100% with 12225 violations.
+    [INFO DRT-0199]   Number of violations = 18353.
+    [INFO DRT-0195] Start 1st optimization iteration.
+
+It was still in its first optimization pass when the session stopped, so no DRC count of a finished route exists.
