@@ -117,6 +117,8 @@ There is one clock, ``clk``, from the north edge. It runs at 1.111 ns in the fun
 
 The tree is a single tree from the north pin with its wires on M5. Clock gates (ICG, with SE on ``scan_en``) are inferred on wide registers with an enable. The SRAM clock pins are taken off the macro tree and hung on the register tree about 50 ps ahead of their bank registers, because the macro inputs need 50 ps of hold at every corner. That skew, rather than thousands of hold buffers, meets it, and the read capture registers gain the same time.
 
+The built tree is measured at both corners on the final database with its parasitics. The latest clock arrival at a register or macro pin must stay within 500 ps at SS, so that the chip's tree can match the slice's clock pin with its own buffers, and the register arrivals may spread by at most 200 ps at either corner. Every SRAM clock pin must arrive 0 to 100 ps before the mean arrival of the registers that it exchanges data with. Later than its registers, the macro's inputs lose hold, and more than 100 ps ahead, their setup loses the same time. ``make clocks`` measures these figures, and ``make clocks-bad`` shows the check failing on a copy with one bank on the clock root and one flop behind a chain of buffers.
+
 ``rst_n`` is asynchronous at the pin and is sampled by two flops. The synchronised reset is distributed as data to synchronous resets, since no ASAP7 scan flop has an asynchronous reset.
 
 Every flop is replaced by a scan flop after the floorplan and stitched by location into 16 chains after placement. The chains never end on the synchroniser's first stage.
