@@ -20,7 +20,7 @@ export TOE_RTL_FILES := $(abspath $(RTL_FILES))
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(BUILD) NUM_CORES=$(NUM_CORES)
 
-.PHONY: all synth floorplan gpl place cts grt route final check check-bad clean FORCE
+.PHONY: all synth floorplan gpl place cts grt route final views check check-bad clean FORCE
 all: place
 
 # stage inputs
@@ -38,6 +38,7 @@ CTS_INPUTS = flow/clock_tree.tcl flow/clock_repair.tcl $(SYNTH_INPUTS)
 GRT_INPUTS = flow/congestion.tcl
 ROUTE_INPUTS =
 FINAL_INPUTS = flow/final_report.tcl flow/final_timing.tcl
+VIEWS_INPUTS = flow/views.tcl constraints/func.sdc constraints/toe_slice.sdc
 TOOLS := $(shell yosys -V 2>/dev/null; $(OPENROAD) -version 2>/dev/null) $(filter-out NUM_CORES=% BUILD=% RTL_FILES=%,$(MAKEOVERRIDES))
 
 content_hash = $(shell (echo '$(TOOLS) $(1)'; sed '/^[[:space:]]*\#/d' $(SHARED_INPUTS) $(1)) | sha256sum | cut -c1-32)
@@ -124,11 +125,32 @@ $(STAMPS)/final.done: $(STAMPS)/final.hash $(STAMPS)/route.done
 	cp $(RESULTS)/6_final.v $(BUILD)/final.v
 	touch $@
 
+# hand-off views: GDS, netlist, parasitics and constraints from the final
+# stage, then the timing model and report of each corner in a session of its
+# own, and the abstract
+VIEWS = $(BUILD)/views
+views: $(STAMPS)/views.done
+$(STAMPS)/views.done: $(STAMPS)/views.hash $(STAMPS)/final.done
+	rm -rf $(VIEWS)
+	mkdir -p $(VIEWS)
+	for corner in slow fast; do \
+	  $(ORFS) run CORNERS=$$corner RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=7_views_$$corner \
+	    TOE_VIEW_DB=$(CURDIR)/$(RESULTS)/6_final.odb TOE_VIEW_SPEF=$(CURDIR)/$(RESULTS)/6_final.spef \
+	    TOE_VIEW_SDC=$(CURDIR)/constraints/func.sdc TOE_VIEWS=$(CURDIR)/$(VIEWS); \
+	  grep -q '^corner '$$corner $(LOGS)/7_views_$$corner.log || exit 1; \
+	done
+	test -s $(VIEWS)/toe_slice_slow.lib -a -s $(VIEWS)/toe_slice_fast.lib -a -s $(VIEWS)/toe_slice.lef
+	cp $(RESULTS)/6_final.gds $(VIEWS)/toe_slice.gds
+	cp $(RESULTS)/6_final.v $(VIEWS)/toe_slice.v
+	cp $(RESULTS)/6_final.spef $(VIEWS)/toe_slice.spef
+	cp constraints/func.sdc constraints/shift.sdc constraints/toe_slice.sdc flow/pin_order.txt $(VIEWS)
+	touch $@
+
 # floorplan and scan targets on the newest placed database
 CHECK = TOE_FLOORPLAN_ODB=$(RESULTS)/2_floorplan.odb $(OPENROAD) -no_init -exit -no_splash tools/check_floorplan.tcl
 
 check:
-	TOE_PLACED_ODB=$(BUILD)/placed.odb $(CHECK)
+	TOE_PLACED_ODB=$(CHECK_SOURCE) $(CHECK)
 
 # the same check must fail on a copy with descA turned and on one with a pin moved
 check-bad:
@@ -146,6 +168,6 @@ FORCE:
 clean:
 	rm -rf $(BUILD)/results $(BUILD)/logs $(BUILD)/reports $(BUILD)/objects $(STAMPS) \
 	  $(BUILD)/synth.v $(BUILD)/placed.odb $(BUILD)/turned.* $(BUILD)/moved.* \
-	  $(BUILD)/clocked.odb $(BUILD)/routed.odb $(BUILD)/final.*
+	  $(BUILD)/clocked.odb $(BUILD)/routed.odb $(BUILD)/final.* $(VIEWS)
 
 include Makefile.ci

@@ -1,0 +1,38 @@
+# One corner a session. With both corners loaded, the fast model takes the
+# slow corner's clock-to-output and hides hold misses at the top.
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(TOE_VIEW_DB)
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+set corner $::env(CORNERS)
+set views $::env(TOE_VIEWS)
+read_spef $::env(TOE_VIEW_SPEF)
+set ::clock_tree_built 1
+read_sdc $::env(TOE_VIEW_SDC)
+set_propagated_clock [all_clocks]
+
+# timing at this corner
+set report $views/toe_slice_$corner.timing.rpt
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1 > $report
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+report_clock_skew -setup -digits 1 >> $report
+report_clock_skew -hold -digits 1 >> $report
+puts "corner $corner: setup WNS [format %.1f [sta::worst_slack -max]] ps,\
+  TNS [format %.1f [sta::total_negative_slack -max]] ps,\
+  hold WNS [format %.1f [sta::worst_slack -min]] ps"
+
+# timing model
+# The neighbour's driver and load come with the top's own netlist. Left in,
+# the clock port's driver would be counted into every arc of the model.
+set_drive 0 [all_inputs]
+set_load 0 [all_outputs]
+set_clock_latency -source 0 [all_clocks]
+write_timing_model -scene $corner -library_name toe_slice_$corner $views/toe_slice_$corner.lib
+
+# abstract and constraints
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $views/toe_slice.lef
+}
