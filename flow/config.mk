@@ -46,6 +46,10 @@ export TOE_CLOCK_GATE_MIN_FLOPS = 4
 export TOE_UTILIZATION = 52
 export TOE_ASPECT = 1.3
 export TOE_CORE_MARGIN = 2.16
+# Bank rows stand apart by this much. Stacked flush, the lowest M4 pin of a
+# bank lies on the top edge of the bank below, and no access to it keeps the
+# M4 spacing rule, so the router loops on those pins to its last iteration.
+export TOE_BANK_ROW_GAP = 2.16
 # frozen core width and height in um, empty while the outline follows synthesis
 export TOE_CORE_SIZE ?=
 export TOE_PIN_ORDER = $(FLOW_DIR)/pin_order.txt

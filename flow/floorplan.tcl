@@ -14,6 +14,7 @@ set die_top [expr {double([$die yMax]) / $dbu}]
 set bank [[ord::get_db] findMaster fakeram_256x64]
 set bank_width [expr {double([$bank getWidth]) / $dbu}]
 set bank_height [expr {double([$bank getHeight]) / $dbu}]
+set bank_pitch [expr {$bank_height + $::env(TOE_BANK_ROW_GAP)}]
 
 # columns
 # the spine serves two columns of pins and is twice as wide as a side channel
@@ -25,7 +26,7 @@ set spine_right [expr {$core_right - $channel - 2 * $bank_width}]
 set column(2) $spine_right
 set column(3) [expr {$column(2) + $bank_width}]
 set spine_middle [expr {($spine_left + $spine_right) / 2}]
-set array_top [expr {$core_bottom + 4 * $bank_height}]
+set array_top [expr {$core_bottom + 3 * $bank_pitch + $bank_height}]
 
 # north band
 if {$core_top - $array_top < $bank_height} {
@@ -45,7 +46,7 @@ foreach inst [$block getInsts] {
     "fakeram_256x64 *g_group*g_bank*" {
       regexp {g_group\\?\[(\d)\\?\].*g_bank\\?\[(\d)\\?\]} $name -> group slice
       set x $column($group)
-      set y [expr {$core_bottom + $slice * $bank_height}]
+      set y [expr {$core_bottom + $slice * $bank_pitch}]
       set orientation [expr {$group % 2 ? "MY" : "R0"}]
     }
     "fakeram_256x64 *u_desc_b*" {
@@ -106,10 +107,10 @@ foreach row [$block getRows] {
 }
 
 # pins
-set section(west,row0) [list $core_bottom [expr {$core_bottom + $bank_height}]]
-set section(west,row1) [list [expr {$core_bottom + $bank_height}] [expr {$core_bottom + 2 * $bank_height}]]
-set section(west,row2) [list [expr {$core_bottom + 2 * $bank_height}] [expr {$core_bottom + 3 * $bank_height}]]
-set section(west,row3) [list [expr {$core_bottom + 3 * $bank_height}] $array_top]
+set section(west,row0) [list $core_bottom [expr {$core_bottom + $bank_pitch}]]
+set section(west,row1) [list [expr {$core_bottom + $bank_pitch}] [expr {$core_bottom + 2 * $bank_pitch}]]
+set section(west,row2) [list [expr {$core_bottom + 2 * $bank_pitch}] [expr {$core_bottom + 3 * $bank_pitch}]]
+set section(west,row3) [list [expr {$core_bottom + 3 * $bank_pitch}] $array_top]
 set section(west,band) [list $array_top $core_top]
 foreach part {row0 row1 row2 row3} {
   set section(east,$part) $section(west,$part)

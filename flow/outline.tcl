@@ -37,7 +37,7 @@ if {[info exists ::env(TOE_CORE_SIZE)] && [llength $::env(TOE_CORE_SIZE)] == 2} 
   # the north band must hold a bank's height above the bank array, whatever the
   # utilization
   set bank_height [expr {double([[$db findMaster fakeram_256x64] getHeight]) / $dbu}]
-  set lowest [expr {2.16 * ceil(5 * $bank_height / 2.16)}]
+  set lowest [expr {2.16 * ceil((5 * $bank_height + 3 * $::env(TOE_BANK_ROW_GAP)) / 2.16)}]
   if {$height < $lowest} {
     set height $lowest
     set width [expr {0.432 * round($height / $aspect / 0.432)}]

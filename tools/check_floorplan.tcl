@@ -4,6 +4,7 @@ set aspect_target 1.3
 set aspect_tolerance 0.01
 set chain_count 16
 set keepout_size 30.0
+set smallest_row_gap 1.0
 
 set failures {}
 proc fail {message} {
@@ -46,6 +47,11 @@ foreach {name expected} [list TOE_UTILIZATION [expr {int($utilization_target)}] 
   if {![dict exists $settings $name] || [dict get $settings $name] ne $expected} {
     fail "flow setting $name is [expr {[dict exists $settings $name] ? [dict get $settings $name] : {unset}}], not $expected"
   }
+}
+
+set row_gap [dict get $settings TOE_BANK_ROW_GAP]
+if {$row_gap < $smallest_row_gap} {
+  fail "bank rows $row_gap um apart, less than $smallest_row_gap um"
 }
 
 # utilization and aspect at the floorplan
@@ -115,7 +121,7 @@ if {[array size bank] != 16 || [array size place] != 6} {
   for {set slice 0} {$slice < 4} {incr slice} {
     for {set group 0} {$group < 4} {incr group} {
       set y [lindex $bank($group,$slice) 1]
-      if {abs($y - ($core_bottom + $slice * $bank_height)) > 0.01} {
+      if {abs($y - ($core_bottom + $slice * ($bank_height + $row_gap))) > 0.01} {
         fail "bank G${group}S$slice is not in bank row $slice"
       }
       if {abs([lindex $bank($group,$slice) 0] - [lindex $bank($group,0) 0]) > 0.01} {
@@ -237,12 +243,12 @@ foreach bterm [$block getBTerms] {
   }
   if {$edge ne "north" && [regexp {_(?:data|rsp_data)\[(\d+)\]$} $name -> bit] && [string match *_r*_* $name] && $bank_height > 0} {
     set slice [expr {$bit / 64}]
-    set low [expr {$core_bottom + $slice * $bank_height}]
-    if {$y < $low || $y > $low + $bank_height} {
+    set low [expr {$core_bottom + $slice * ($bank_height + $row_gap)}]
+    if {$y < $low || $y > $low + $bank_height + $row_gap} {
       fail "pin $name is not beside bank row $slice"
     }
   }
-  if {[string match *_cmd_* $name] && $bank_height > 0 && $y < $core_bottom + 4 * $bank_height} {
+  if {[string match *_cmd_* $name] && $bank_height > 0 && $y < $core_bottom + 4 * $bank_height + 3 * $row_gap} {
     fail "pin $name is below the north band"
   }
   if {[string match dma_cmd_* $name] && [info exists place(buddy)] && $y > [lindex $place(buddy) 1]} {
