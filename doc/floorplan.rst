@@ -8,7 +8,25 @@ Outline
 
 The core is sized from the synthesized netlist. Its cell area is counted with every flop replaced by its scan flop, the macro area is added, and the sum is divided by the starting utilization of 52%. The width is the square root of that area over 1.3, rounded to a multiple of 0.432 um, and the height is 1.3 times the width, rounded to a multiple of 2.16 um. These steps keep both core edges on the site grid, the row grid and the M4 and M5 tracks. The die adds a margin of 2.16 um on every side.
 
-The north band must hold one bank height above the bank array, so the core is never lower than 211.68 um after rounding. Where this floor binds, the width follows from the height at the same aspect ratio and the utilization comes out below 52%. It does not bind for the present netlist. The floorplan stage prints the figures, and once the outline is frozen its width and height are set in ``TOE_CORE_SIZE`` instead.
+The north band must hold one bank height above the bank array, so the core is never lower than 211.68 um after rounding. Where this floor binds, the width follows from the height at the same aspect ratio and the utilization comes out below 52%. It does not bind for the present netlist. The floorplan stage prints the figures. The outline was frozen with the RTL of commit b709ca3, and its width and height are now set in ``TOE_CORE_SIZE``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - outline at RTL freeze
+     - width
+     - height
+     - area
+   * - core
+     - 181.872 um
+     - 235.440 um
+     - 42,820 um2
+   * - die
+     - 186.192 um
+     - 239.760 um
+     - 44,641 um2
+
+These are the figures that the formula gives for the frozen RTL at 52% and 1.3 (52.12% and 1.295 after rounding), printed by the floorplan stage of the routed run recorded in runs/route-and-signoff.rst.
 
 .. list-table::
    :header-rows: 1

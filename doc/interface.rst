@@ -1,7 +1,7 @@
 Interface of toe_slice
 ======================
 
-``toe_slice`` stages TCP segment payload for one 100 Gb/s slice of the DPU's transport offload. It holds a 32 KB buffer, allocates space in it with a buddy allocator, keeps a descriptor for every segment awaiting acknowledgment on a per-connection retransmission list, and frees the segments that each cumulative acknowledgment covers. This document states what is seen at the ports and registers. Timing budgets are in the plan.
+``toe_slice`` stages TCP segment payload for one 100 Gb/s slice of the DPU's transport offload. It holds a 32 KB buffer, allocates space in it with a buddy allocator, keeps a descriptor for every segment awaiting acknowledgment on a per-connection retransmission list, and frees the segments that each cumulative acknowledgment covers. This document states what is seen at the ports and registers. Timing budgets are in the plan. The interface and the RTL are frozen at commit b709ca3, and a later change needs a reason from a report, a review or a failing test.
 
 All ports are synchronous to ``clk``. Every input is captured in a flip-flop and every output comes from one. A valid/ready channel transfers in a cycle in which both are high. An initiator must hold its fields stable while valid is high and ready is low, and must not lower valid before the transfer.
 

@@ -152,7 +152,7 @@ The tightest internal loops are the walk (macro output, the wrapped compare, the
 Floorplan
 ---------
 
-The 22 macros cover 14,630 um2: twenty 256x64 macros of 16.72 by 42 um, the 256x32 free stack of 8.36 by 42 um and the 64x64 register file of 8.36 by 28 um. With about 8,200 um2 of standard cells after scan, 52% utilization and a height 1.3 times the width, the core is about 184 um wide and 239 um tall. The first full synthesis gave 7,686 um2 after scan and a core of 181.872 by 235.440 um. The outline is frozen from the synthesis at RTL freeze and recorded in the floorplan note.
+The 22 macros cover 14,630 um2: twenty 256x64 macros of 16.72 by 42 um, the 256x32 free stack of 8.36 by 42 um and the 64x64 register file of 8.36 by 28 um. With about 8,200 um2 of standard cells after scan, 52% utilization and a height 1.3 times the width, the core is about 184 um wide and 239 um tall. The first full synthesis gave 7,686 um2 after scan and a core of 181.872 by 235.440 um. RTL freeze was declared on the RTL of commit b709ca3, and the outline was frozen with it at a core of 181.872 by 235.440 um inside a die of 186.192 by 239.760 um. A later change to the RTL needs a reason from a report, a review or a failing test.
 
 The 16 banks form a 4 by 4 array flush with the south edge. Each row holds one slice of every beat and each column one group. Columns G0 and G1 stand back to back west of a central spine, and G2 and G3 east of it. G0 faces its pins to the west channel, G1 and G2 to the spine, and G3 to the east channel. The port data pins of slice s are placed on the west and east edges at the height of row s, so each slice runs straight across its row. The group multiplexers and arbiters sit in the spine. Over the banks M6 is the only horizontal signal layer, so the M6 power straps over the array are kept sparse.
 

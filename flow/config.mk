@@ -50,8 +50,8 @@ export TOE_CORE_MARGIN = 2.16
 # bank lies on the top edge of the bank below, and no access to it keeps the
 # M4 spacing rule, so the router loops on those pins to its last iteration.
 export TOE_BANK_ROW_GAP = 2.16
-# frozen core width and height in um, empty while the outline follows synthesis
-export TOE_CORE_SIZE ?=
+# core width and height in um, frozen with the RTL
+export TOE_CORE_SIZE ?= 181.872 235.440
 export TOE_PIN_ORDER = $(FLOW_DIR)/pin_order.txt
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/outline.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_replace.tcl
@@ -82,6 +82,10 @@ export HOLD_SLACK_MARGIN = 15
 # routing
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+# A marker the router can't remove costs 2 to 16 minutes an iteration until
+# the 64th, so the run ends at the 20th and the sign-off lists what is left.
+# The first full route reached its last count at the 6th.
+export DETAILED_ROUTE_END_ITERATION = 20
 
 # final
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_report.tcl

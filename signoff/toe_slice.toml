@@ -1,5 +1,7 @@
 include = "signoff/toe_slice.limits.toml"
 design = "design.json"
+# 48,000 cells: the proofs and the final-netlist simulations need twice the stock time-outs
+patience = 2
 
 [files]
 synth = "build/toe_slice/synth.v"
