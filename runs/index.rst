@@ -66,3 +66,33 @@ Each row is a run of the flow on the full design at 8 threads. Slack is setup at
      - not run
      - 8,783
      - global-route.rst
+   * - clock tree, ``rst_n`` arrival on the ideal edge
+     - b709ca3
+     - clock tree
+     - +0.8
+     - 0
+     - +4.5
+     - 
+     - not run
+     - 8,723
+     - detailed-route.rst
+   * - global route, same run
+     - b709ca3
+     - global route
+     - +0.4
+     - 0
+     - +5.0
+     - 0
+     - not run
+     - not recorded
+     - detailed-route.rst
+   * - detailed route, bank rows stacked flush
+     - b709ca3
+     - detailed route, stopped at iteration 23
+     - not read
+     - not read
+     - not read
+     - 0
+     - 12 (M4 spacing at the bank row boundaries)
+     - 
+     - detailed-route.rst
