@@ -26,7 +26,7 @@ The north band must hold one bank height above the bank array, so the core is ne
      - 239.760 um
      - 44,641 um2
 
-These are the figures that the formula gives for the frozen RTL at 52% and 1.3 (52.12% and 1.295 after rounding), printed by the floorplan stage of the routed run recorded in runs/route-and-signoff.rst.
+These are the figures that the formula gives for the frozen RTL at 52% and 1.3 (52.12% and 1.295 after rounding), printed by the floorplan stage of both full runs recorded in runs/detailed-route.rst.
 
 .. list-table::
    :header-rows: 1
@@ -53,7 +53,7 @@ These are the figures that the formula gives for the frozen RTL at 52% and 1.3 (
 Bank array
 ----------
 
-The 16 banks (``fakeram_256x64``, 16.72 x 42 um) form a 4 x 4 array flush with the south core edge. Row s holds slice s of every group, and column g holds group g. Columns G0 and G1 stand back to back west of the spine, and G2 and G3 east of it, so that every column faces its pins to a channel.
+The 16 banks (``fakeram_256x64``, 16.72 x 42 um) form a 4 x 4 array flush with the south core edge. Row s holds slice s of every group, and column g holds group g. The rows stand 2.16 um apart, because the lowest M4 pin of a bank lies on its bottom edge, and a bank stacked flush on another leaves no legal access to that pin. Columns G0 and G1 stand back to back west of the spine, and G2 and G3 east of it, so that every column faces its pins to a channel.
 
 .. list-table::
    :header-rows: 1
@@ -81,7 +81,7 @@ Macro positions are on the M4 track grid, so the left-edge pins of every copy, m
 North band
 ----------
 
-The band above the array is the core height less 168 um, 67.44 um at the present outline. Every macro in it is one bank height or less and stands flush with the north core edge.
+The band above the array is the core height less 174.48 um (four banks and three gaps), 60.96 um at the present outline. Every macro in it is one bank height or less and stands flush with the north core edge.
 
 .. list-table::
    :header-rows: 1
@@ -191,7 +191,7 @@ The static drop was estimated by hand for about 150 mW at the typical corner: 5 
 Taps
 ----
 
-Tap cells stand every 25 um along the rows with a halo of 2 um around each macro. The banks are flush with the south edge and abut in pairs, the north band macros are flush with the north edge or, for the buddy file, less than a row below it, and the channels are wider than 14 um, so no bare row segment remains.
+Tap cells stand every 25 um along the rows with a halo of 2 um around each macro. The banks are flush with the south edge, abut in column pairs and leave full-width rows in the gaps between bank rows, the north band macros are flush with the north edge or, for the buddy file, less than a row below it, and the channels are wider than 14 um, so no bare row segment remains.
 
 Clock tree
 ----------

@@ -154,9 +154,9 @@ Floorplan
 
 The 22 macros cover 14,630 um2: twenty 256x64 macros of 16.72 by 42 um, the 256x32 free stack of 8.36 by 42 um and the 64x64 register file of 8.36 by 28 um. With about 8,200 um2 of standard cells after scan, 52% utilization and a height 1.3 times the width, the core is about 184 um wide and 239 um tall. The first full synthesis gave 7,686 um2 after scan and a core of 181.872 by 235.440 um. RTL freeze was declared on the RTL of commit b709ca3, and the outline was frozen with it at a core of 181.872 by 235.440 um inside a die of 186.192 by 239.760 um. A later change to the RTL needs a reason from a report, a review or a failing test.
 
-The 16 banks form a 4 by 4 array flush with the south edge. Each row holds one slice of every beat and each column one group. Columns G0 and G1 stand back to back west of a central spine, and G2 and G3 east of it. G0 faces its pins to the west channel, G1 and G2 to the spine, and G3 to the east channel. The port data pins of slice s are placed on the west and east edges at the height of row s, so each slice runs straight across its row. The group multiplexers and arbiters sit in the spine. Over the banks M6 is the only horizontal signal layer, so the M6 power straps over the array are kept sparse.
+The 16 banks form a 4 by 4 array flush with the south edge, with 2.16 um between bank rows for access to the lowest pins. Each row holds one slice of every beat and each column one group. Columns G0 and G1 stand back to back west of a central spine, and G2 and G3 east of it. G0 faces its pins to the west channel, G1 and G2 to the spine, and G3 to the east channel. The port data pins of slice s are placed on the west and east edges at the height of row s, so each slice runs straight across its row. The group multiplexers and arbiters sit in the spine. Over the banks M6 is the only horizontal signal layer, so the M6 power straps over the array are kept sparse.
 
-The north band, about 71 um tall, holds the control macros. ``descA`` stands above G1 facing the spine and ``connA`` in the middle of the spine's north edge, with the walk engines, the acknowledgment queue and the lock between their pins, so the walk loop runs through ``descA`` alone. ``connB`` stands above G2 facing the spine. ``descB``, which only POST and HOLD use, stands above G0 facing the west channel. The free stack stands above G3 facing the east channel, and the register file stands in the east channel against the north edge, facing the free stack across the allocator logic, because stacking the two would need 70 um of band and push the outline below 52% utilization. The command pins sit at the north ends of the west and east edges, and the acknowledgment, register, clock and scan pins on the north edge above the spine.
+The north band, 60.96 um tall at the frozen outline, holds the control macros. ``descA`` stands above G1 facing the spine and ``connA`` in the middle of the spine's north edge, with the walk engines, the acknowledgment queue and the lock between their pins, so the walk loop runs through ``descA`` alone. ``connB`` stands above G2 facing the spine. ``descB``, which only POST and HOLD use, stands above G0 facing the west channel. The free stack stands above G3 facing the east channel, and the register file stands in the east channel against the north edge, facing the free stack across the allocator logic, because stacking the two would need 70 um of band and push the outline below 52% utilization. The command pins sit at the north ends of the west and east edges, and the acknowledgment, register, clock and scan pins on the north edge above the spine.
 
 A 30 by 30 um area centred on the south edge is kept free for the chip's process and thermal monitor. It falls inside the spine between the bank rows of G1 and G2 and carries a hard placement blockage and routing blockages on M1 to M4.
 

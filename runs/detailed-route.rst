@@ -72,4 +72,50 @@ Every marker lies on the boundary between two banks of one column, at the three 
 Fix
 ---
 
-The bank rows now stand 2.16 um apart (``TOE_BANK_ROW_GAP`` in the flow settings), which keeps every bank on the row and track grid and takes 6.48 um from the north band. The outline's lowest height and the floorplan check count the gaps. The fix was placed and checked in a separate build; it was not routed in this session, so the routed database of this run keeps the 12 markers.
+The bank rows now stand 2.16 um apart (``TOE_BANK_ROW_GAP`` in the flow settings, commit f37f864), which keeps every bank on the row and track grid and takes 6.48 um from the north band. The outline's lowest height and the floorplan check count the gaps. The outline itself is unchanged and is now set from ``TOE_CORE_SIZE``. The router also stops at its 20th iteration, so that markers it can't remove cost at most about an hour.
+
+Second run, bank rows apart
+---------------------------
+
+``make views NUM_CORES=12`` on commit d55faa5, from the floorplan on. ``make check`` passed on the placed database of the same floorplan built at 3 threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - flush rows (first run)
+     - rows 2.16 um apart
+   * - global placement WNS, ideal clocks
+     - +3.4 ps
+     - +35.5 ps (3-thread build)
+   * - clock tree: clk setup, hold at FF
+     - +0.8 ps, +4.5 ps
+     - +0.5 ps, +1.6 ps
+   * - hold buffers after the tree, at global route
+     - 6,927 and 571
+     - 6,868 and 620
+   * - setup skew
+     - 249 ps
+     - 240 ps
+   * - global route: overflow, wire
+     - 0, 609,994 um
+     - 0, 614,981 um
+   * - clock slack after global route repair
+     - +0.364 ps
+     - +0.224 ps
+   * - M6 over the banks, per bank row
+     - 72.0 to 80.3%
+     - 66.9 to 70.6%
+
+The flow's own figure for the SRAM clock lead after the tree, against the 40 registers nearest on the old clock net, ranged from -8.2 ps (free stack) to 45.7 ps, short of the planned 50 ps.
+
+The router's first pass on the new floorplan took 31:52 (pin access included in the stage's 5 minutes before it) and left 17,599 markers, against 18,031 on the flush rows::
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    EOL                  0    781      0    134      0     75      0      7      0      7      0      0
+    Metal Spacing       92    357      0   1046      0    236      0    100      0      9      0      0
+    Recheck             15   3470      0   2193      0    551      0    102      0     25      0      1
+    Short                0   1523     50    429      8    152     15     55      1     35      0      0
+    eolKeepOut           0   4968      0    517      0    300      0     39      0     24      0      0
+
+The run was stopped in its first optimization pass when the session ended, so the bank row fix has not yet been shown clean by a finished route, and no GDS, final netlist, views or whole sign-off run exist. A finished route needs about two hours at 12 threads, and fill, the final report, the views and the whole sign-off run come on top, so the next run must start at the beginning of a session.

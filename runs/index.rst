@@ -96,3 +96,23 @@ Each row is a run of the flow on the full design at 8 threads. Slack is setup at
      - 12 (M4 spacing at the bank row boundaries)
      - 
      - detailed-route.rst
+   * - clock tree, bank rows 2.16 um apart
+     - b709ca3
+     - clock tree
+     - +0.5
+     - 0
+     - +1.6
+     - 
+     - not run
+     - 8,930 (design area 23,560 with macros)
+     - detailed-route.rst
+   * - global route, same run
+     - b709ca3
+     - global route
+     - +0.2
+     - 0
+     - +5.0
+     - 0
+     - not run
+     - not recorded
+     - detailed-route.rst

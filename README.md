@@ -4,33 +4,37 @@
 
 ![placed toe_slice](runs/placed.png)
 
-The block is **not signed off**. The RTL, the testbench, the protocol models and the flow through detailed placement are in place and pass their checks, and the clock tree and global route have been run. Detailed routing, the GDS and the whole sign-off run are not done yet, and RTL freeze has not been declared. `make signoff` is the target that will rebuild the level to GDS and run the sign-off command and the project's own checks.
+The block is **not signed off**. RTL freeze is declared at commit b709ca3, and the outline is frozen with it at a core of 181.872 x 235.440 um (die 186.192 x 239.760 um). The RTL, the testbench, the protocol models and the flow through global route pass their checks. The first detailed route ended on 12 M4 spacing markers that no route could remove, because the banks of a column were stacked flush (runs/detailed-route.rst). The bank rows now stand 2.16 um apart. The run with that floorplan passed the clock tree and global route and was in its second routing pass when the session ended, so no GDS, no hand-off views and no whole `signoff run` exist yet.
 
 ## Targets and results
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| clock | 900 MHz at SS, 0.63 V, 100 C, 5% OCV | setup WNS -0.5 ps, TNS -1.7 ps after detailed placement with ideal clocks (bar before routing: -55 ps); after global route every clk path is met and only the reset input missed (-59.2 ps), a constraint fault since corrected but not yet rerun | runs/placement.rst, runs/global-route.rst |
-| hold | met at FF | +5.0 ps after the clock tree and global route repair (6,927 and 557 hold buffers) | runs/clock-tree.rst, runs/global-route.rst |
-| clock tree | one tree, skew small enough for the port budgets | insertion 180 to 266 ps at FF, up to 491 ps at SS; setup skew 249 ps | runs/clock-tree.rst |
-| global route | no overflow | 0 overflow, M6 over the banks at 72 to 80% per bank row | runs/global-route.rst |
-| data port throughput | at least 950 beats per 1000 cycles, all four ports streaming | 999, smallest port | bench `test=workload`, runs/bench-function.rst |
-| retirement | at least 450 segments per 1000 cycles | 481 with one walk engine | bench `test=workload` |
-| read latency | at most 7 cycles, every port and bank | 6 in the workload, 7 in the contended case of `test=data` | bench |
-| cells | about 48,000 | 48,300 after synthesis | runs/synthesis-walk-engines.rst |
+| clock | 900 MHz at SS, 0.63 V, 100 C, 5% OCV | setup +0.5 ps after the clock tree, +0.2 ps after global route (flow timing, estimated parasitics, commit d55faa5); not yet timed on extracted parasitics | runs/detailed-route.rst |
+| hold | met at FF | +1.6 ps after the clock tree, +5.0 ps after global route (6,868 and 620 hold buffers) | runs/detailed-route.rst |
+| reset input | bounded delay into the synchroniser | +343.7 ps at SS after the clock tree | runs/detailed-route.rst |
+| clock tree | one tree; insertion at most 500 ps at SS, register skew at most 200 ps, SRAM clocks 0 to 100 ps ahead of their registers (plan) | insertion 436.9 ps and register skew 107.8 ps at SS, 271.9 and 76.7 ps at FF, SRAM clock lead 4.4 to 95.9 ps; passes (placement estimate on the clock tree database of commit d55faa5) | `make clocks` |
+| global route | no overflow | 0 overflow, 614,981 um, M6 over the banks 67 to 71% per bank row | runs/detailed-route.rst |
+| detailed route | no marker | flush bank rows: 12 M4 spacing markers at the bank row boundaries, stopped at iteration 23. Rows apart: 17,599 after the first pass, stopped in the second | runs/detailed-route.rst |
+| data port throughput | at least 950 beats per 1000 cycles, all four ports streaming | 999, smallest port | runs/signoff.csv, runs/bench-function.rst |
+| retirement | at least 450 segments per 1000 cycles | 481 with one walk engine | runs/signoff.csv |
+| read latency | at most 7 cycles, every port and bank | 6 in the workload, 7 in the contended case of `test=data` | runs/signoff.csv |
+| function | bench, coverage (90%), mutants (26 of 30, 14 of 20) | bench 14 of 14, coverage passes, mutants 28 of 30 and 20 of 20; gate simulation of the synthesized netlist passes all 11 runs | `signoff --only lock,design,bench,coverage,mutants,size`, `--only gatesim` |
+| cells | about 48,000 | 48,278 in the synthesized netlist | runs/signoff.csv |
 | SLVT share | at most 32% of cells | 0% after placement (99.9% LVT) | `make vt` |
-| outline | 1.3 tall to 1 wide, 52% starting utilization | core 181.872 x 235.440 um, 52.12% | `make check`, runs/placement.rst |
+| outline | 1.3 tall to 1 wide, 52% starting utilization | core 181.872 x 235.440 um, 52.12%, aspect 1.295 | floorplan stage, `make check` |
 | keep-out | 30 x 30 um on the south edge, nothing below M5 | placement and M1 to M4 blockages checked on the placed database | `make check` |
 | scan | full scan, 16 chains | 16 chains of 769 and 770 flops, flushed in simulation | `make scan` |
 | static IR drop | 3% per rail | not run (hand estimate 1.4% in doc/floorplan.rst) | |
-| detailed routing, DRC, LVS, sign-off | SIGNOFF PASS | not reached: detailed routing was not finished in the session, and no whole sign-off run exists | |
+| DRC, LVS, sign-off | SIGNOFF PASS | not reached | |
 
 ## Open items
 
+- No routed database, GDS, hand-off views or whole `signoff run` exist yet. The first detailed route was stopped at its 23rd iteration with 12 markers that came from the floorplan, and the run with the corrected floorplan was stopped in its second pass when the session ended. `make final`, `make views`, `make clocks` on extracted parasitics and `make signoff` have therefore not run.
+- The SRAM clock pins lead their registers by 4.4 ps (free stack, FF) to 95.9 ps, short of the planned 50 ps at FF for some. On the earlier floorplan two macros were up to 9.3 ps late at FF. The tap is now chosen against the registers on the macro's data pins (runs/sram-clock-tap.rst), which has been run through global route only.
 - The locked limits give a planned size of 96,000 cells, twice the requirements' "about 48,000". The row `limits_cells` in signoff/pending keeps that open. The design follows the requirements.
-- Detailed routing, fill, GDS, the final views and a whole `signoff run` have not been run. The figures of the clock tree and global route stages were made before the reset input's constraint was corrected.
-- The SRAM clock pins lead their registers by 26 ps on average after the tree, short of the planned 50 ps, and the tree's skew (249 ps for setup) is high.
 - Two mutants survive within the bars (runs/bench-function.rst), and a HOLD left waiting across a CLOSE and a new OPEN with the same initial sequence number can match the new connection's segment (doc/design_review.rst).
+- Detailed routing takes about two hours at 12 threads, most of it in the first two passes on M2.
 
 ## Layout of the repository
 
@@ -42,16 +46,18 @@ The block is **not signed off**. The RTL, the testbench, the protocol models and
 | `model/murphi/` | Murphi models of the list protocol (`make model`) |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | ORFS settings and the block's own Tcl by stage |
-| `tools/` | the floorplan check and the layout picture |
+| `tools/` | the floorplan, clock tree and SLVT checks and the layout picture |
 | `signoff/` | sign-off configuration, locked limits and open items |
 | `doc/` | plan, interface, floorplan note, design review, protocol models |
 | `runs/` | run table and run records |
 
 ## Use
 
-`make ci` is the test command. It runs the sign-off command's specification, bench, coverage and mutant checks, the flow through global and detailed placement, the early sign-off on the placed database, the floorplan check and its two bad copies, the four-state check after reset, the SLVT share and a flush of every scan chain. `.ci/run` installs what it needs and calls it. In a fresh clone with an empty HOME and three threads it took about 36 minutes and ended with `8 passed, 0 failed` (commit 8aebef6); the mutant check and the flow take most of it.
+`make ci` is the test command. It runs the sign-off command's specification, bench, coverage and mutant checks, the flow through global and detailed placement, the early sign-off on the placed database, the floorplan check and its two bad copies, the four-state check after reset, the SLVT share and a flush of every scan chain. `.ci/run` installs what it needs and calls it. In a fresh clone with an empty HOME and three threads it took 27 minutes and ended with `8 passed, 0 failed` (commit c93c311); the mutant check and the flow take most of it.
 
-Other targets: `make synth`, `make floorplan`, `make place`, `make check`, `make model` (the Murphi models, outside CI), `make -f Makefile.bench bench` and `bench-engines` (the bench with one and four walk engines).
+Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make final` (GDS and final netlist), `make views` (the hand-off views: GDS, netlist, SPEF, SDC, abstract LEF and a timing model and report for each corner, written in a session of its own), `make check`, `make clocks` (insertion, skew and SRAM clock lead at both corners), `make model` (the Murphi models, outside CI), `make -f Makefile.bench bench` and `bench-engines` (the bench with one and four walk engines). Each own check has a target that must fail on a bad input: `check-bad`, `xcheck-bad`, `scan-bad`, `vt-bad` and `clocks-bad`.
+
+`make signoff` rebuilds the level to GDS and the views, runs the whole `signoff run`, then the floorplan, four-state, SLVT, scan and clock checks on the final database and netlist, and prints its wall time. It has not been run to the end.
 
 ## Tools
 
