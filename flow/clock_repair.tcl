@@ -25,9 +25,10 @@ proc location {iterm} {
 
 # macro clocks
 # Each SRAM clock pin goes onto the branch of its old net whose arrival is
-# closest to 50 ps ahead of the nearest registers on that net, because the
-# macros' inputs need 50 ps of hold at every corner and an early clock gives
-# it without hold buffers. Nearness counts too, so the tap is a local buffer.
+# closest to 50 ps ahead of the registers that exchange data with the macro,
+# because the macros' inputs need 50 ps of hold at every corner and an early
+# clock gives it without hold buffers. Nearness counts too, so the tap is a
+# local buffer.
 set lead 50.0
 set ::macro_taps {}
 foreach entry $::macro_clocks {
@@ -38,31 +39,69 @@ foreach entry $::macro_clocks {
   # the tree below the old net, through the buffers the builder added
   set nets [list $root]
   set queue [list $root]
-  set sinks {}
   while {[llength $queue]} {
     set queue [lassign $queue net]
     foreach load [$net getITerms] {
       if {![$load isInputSignal]} continue
-      set master [[[$load getInst] getMaster] getName]
-      if {[string match BUF* $master]} {
+      if {[string match BUF* [[[$load getInst] getMaster] getName]]} {
         set output [[$load getInst] findITerm Y]
         if {[$output getNet] ne "NULL"} {
           lappend nets [$output getNet]
           lappend queue [$output getNet]
         }
-      } elseif {[regexp {^(SDF|DFF)} $master]} {
-        lassign [location $load] x y
-        lappend sinks [list [expr {hypot($x - $macro_x, $y - $macro_y)}] $load]
       }
     }
   }
 
-  set near [lrange [lsort -real -index 0 $sinks] 0 39]
-  set total 0.0
-  foreach sink $near {
-    set total [expr {$total + [early_arrival [lindex $sink 1]]}]
+  # registers on the macro's data pins, found through the timing arcs of its
+  # clock pin while that pin is still off the tree
+  set clock_pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  set inputs {}
+  set outputs {}
+  set edges [[lindex [$clock_pin vertices] 0] out_edge_iterator]
+  while {[$edges has_next]} {
+    set edge [$edges next]
+    switch -- [$edge role] {
+      setup {
+        lappend inputs [$edge to_pin]
+      }
+      "Reg Clk to Q" {
+        lappend outputs [$edge to_pin]
+      }
+    }
   }
-  set registers [expr {[llength $near] ? $total / [llength $near] : 0.0}]
+  $edges finish
+  set neighbours {}
+  if {[llength $inputs]} {
+    foreach start [get_fanin -to $inputs -startpoints_only -flat] {
+      if {![$start is_top_level_port]} {
+        dict set neighbours [get_full_name [$start instance]] [$start instance]
+      }
+    }
+  }
+  if {[llength $outputs]} {
+    foreach end [get_fanout -from $outputs -endpoints_only -flat] {
+      if {![$end is_top_level_port]} {
+        dict set neighbours [get_full_name [$end instance]] [$end instance]
+      }
+    }
+  }
+  set total 0.0
+  set count 0
+  foreach neighbour [dict values $neighbours] {
+    set inst [sta::sta_to_db_inst $neighbour]
+    if {[[$inst getMaster] isBlock]} continue
+    set clock [$inst findITerm CLK]
+    if {$clock eq "NULL"} continue
+    set arrival [early_arrival $clock]
+    if {$arrival eq ""} continue
+    set total [expr {$total + $arrival}]
+    incr count
+  }
+  if {!$count} {
+    error "macro clock [[$iterm getInst] getName]/[[$iterm getMTerm] getName] has no clocked register on its data pins"
+  }
+  set registers [expr {$total / $count}]
   set target [expr {$registers - $lead}]
 
   set best ""
