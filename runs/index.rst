@@ -116,3 +116,13 @@ Each row is a run of the flow on the full design at 8 threads. Slack is setup at
      - not run
      - not recorded
      - detailed-route.rst
+   * - SRAM tap on the data-pin registers, 3 threads
+     - b709ca3
+     - global route
+     - +0.3
+     - 0
+     - +5.0
+     - 0
+     - not run
+     - not recorded
+     - sram-clock-tap.rst

@@ -31,7 +31,7 @@ The block is **not signed off**. RTL freeze is declared at commit b709ca3, and t
 ## Open items
 
 - No routed database, GDS, hand-off views or whole `signoff run` exist yet. The first detailed route was stopped at its 23rd iteration with 12 markers that came from the floorplan, and the run with the corrected floorplan was stopped in its second pass when the session ended. `make final`, `make views`, `make clocks` on extracted parasitics and `make signoff` have therefore not run.
-- The SRAM clock pins lead their registers by 4.4 ps (free stack, FF) to 95.9 ps, short of the planned 50 ps at FF for some. On the earlier floorplan two macros were up to 9.3 ps late at FF. The tap is now chosen against the registers on the macro's data pins (runs/sram-clock-tap.rst), which has been run through global route only.
+- On the run of commit d55faa5 the SRAM clock pins lead their registers by 4.4 ps (free stack, FF) to 95.9 ps, short of the planned 50 ps at FF for some, and on the earlier floorplan two macros were up to 9.3 ps late at FF. Since commit 6150511 the tap is chosen against the registers on the macro's data pins, which gave 20.1 to 50.0 ps at FF and 367 fewer hold buffers through global route in a 3-thread build (runs/sram-clock-tap.rst). It has not been routed.
 - The locked limits give a planned size of 96,000 cells, twice the requirements' "about 48,000". The row `limits_cells` in signoff/pending keeps that open. The design follows the requirements.
 - Two mutants survive within the bars (runs/bench-function.rst), and a HOLD left waiting across a CLOSE and a new OPEN with the same initial sequence number can match the new connection's segment (doc/design_review.rst).
 - Detailed routing takes about two hours at 12 threads, most of it in the first two passes on M2.
