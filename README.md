@@ -2,7 +2,7 @@
 
 `toe_slice` is the transport offload buffer and retransmission slice of the DPU, one for each 100 Gb/s of offloaded TCP. It stages segment payload in a 32 KB buffer of sixteen 256x64 SRAM banks behind four 256-bit ports, allocates the buffer with a buddy allocator, keeps a descriptor for every unacknowledged segment on a list per connection, and frees the segments that each cumulative acknowledgment covers. It is one flat ASAP7 block with one clock at 900 MHz, 22 SRAM macros and about 48,000 standard cells.
 
-![placed toe_slice](runs/placed.png)
+![toe_slice after detailed placement, bank rows 2.16 um apart (commit d55faa5)](runs/placed-row-gap.png)
 
 The block is **not signed off**. RTL freeze is declared at commit b709ca3, and the outline is frozen with it at a core of 181.872 x 235.440 um (die 186.192 x 239.760 um). The RTL, the testbench, the protocol models and the flow through global route pass their checks. The first detailed route ended on 12 M4 spacing markers that no route could remove, because the banks of a column were stacked flush (runs/detailed-route.rst). The bank rows now stand 2.16 um apart. The run with that floorplan passed the clock tree and global route and was in its second routing pass when the session ended, so no GDS, no hand-off views and no whole `signoff run` exist yet.
 
