@@ -1,7 +1,12 @@
-# the report reads the parasitics once for both corners, which leaves the fast
-# corner's hold a few ps off, so each corner reads them again for itself
+# The stock report reads the parasitics once for both corners, which leaves
+# the fast corner's hold a few ps off, so each corner reads them again for
+# itself. This runs after the stock report, once the file is written.
+set spef $::env(RESULTS_DIR)/6_final.spef
+if {![file exists $spef]} {
+  error "final timing: no parasitics at $spef"
+}
 foreach corner {slow fast} {
-  read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+  read_spef -corner $corner $spef
 }
 
 foreach corner {slow fast} {

@@ -10,7 +10,15 @@ set corner $::env(CORNERS)
 set views $::env(TOE_VIEWS)
 read_spef $::env(TOE_VIEW_SPEF)
 set ::clock_tree_built 1
+# The neighbour's driver comes with the top's own netlist. OpenSTA keeps a
+# driving cell ahead of set_drive, and write_timing_model would count the
+# clock port's driver into every arc, so the constraints are read here with
+# set_driving_cell as a no-op.
+rename set_driving_cell toe_set_driving_cell
+proc set_driving_cell {args} {}
 read_sdc $::env(TOE_VIEW_SDC)
+rename set_driving_cell {}
+rename toe_set_driving_cell set_driving_cell
 set_propagated_clock [all_clocks]
 
 # timing at this corner
@@ -25,9 +33,9 @@ puts "corner $corner: setup WNS [format %.1f [sta::worst_slack -max]] ps,\
   hold WNS [format %.1f [sta::worst_slack -min]] ps"
 
 # timing model
-# The neighbour's driver and load come with the top's own netlist. Left in,
-# the clock port's driver would be counted into every arc of the model.
+# the neighbour's load comes with the top's own netlist too
 set_drive 0 [all_inputs]
+set_load 0 [all_inputs]
 set_load 0 [all_outputs]
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -scene $corner -library_name toe_slice_$corner $views/toe_slice_$corner.lib
