@@ -20,7 +20,7 @@ export TOE_RTL_FILES := $(abspath $(RTL_FILES))
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(BUILD) NUM_CORES=$(NUM_CORES)
 
-.PHONY: all synth floorplan gpl place cts grt route final views check check-bad clean FORCE
+.PHONY: all synth floorplan gpl place cts grt route final eco views check check-bad clean FORCE
 all: place
 
 # stage inputs
@@ -38,6 +38,7 @@ CTS_INPUTS = flow/clock_tree.tcl flow/clock_repair.tcl $(SYNTH_INPUTS)
 GRT_INPUTS = flow/congestion.tcl
 ROUTE_INPUTS =
 FINAL_INPUTS = flow/final_report.tcl flow/final_timing.tcl
+ECO_INPUTS = flow/eco.tcl flow/eco.mk constraints/flow.sdc constraints/toe_slice.sdc $(FINAL_INPUTS)
 VIEWS_INPUTS = flow/views.tcl constraints/func.sdc constraints/toe_slice.sdc
 TOOLS := $(shell yosys -V 2>/dev/null; $(OPENROAD) -version 2>/dev/null) $(filter-out NUM_CORES=% BUILD=% RTL_FILES=%,$(MAKEOVERRIDES))
 
@@ -125,24 +126,46 @@ $(STAMPS)/final.done: $(STAMPS)/final.hash $(STAMPS)/route.done
 	cp $(RESULTS)/6_final.v $(BUILD)/final.v
 	touch $@
 
+# ECO round on the final database, as a flow variant of its own, whose final
+# stage then gives the final database, netlist, parasitics and GDS
+include flow/eco.mk
+ECO_RESULTS = $(BUILD)/results/asap7/toe_slice/eco
+ECO_LOGS = $(BUILD)/logs/asap7/toe_slice/eco
+ECO_SPEF_SLOW ?= $(RESULTS)/6_final.spef
+ECO_SPEF_FAST ?= $(RESULTS)/6_final.spef
+eco: $(STAMPS)/eco.done
+$(STAMPS)/eco.done: $(STAMPS)/eco.hash $(STAMPS)/final.done
+	rm -rf $(ECO_RESULTS) $(ECO_LOGS)
+	mkdir -p $(ECO_RESULTS) $(ECO_LOGS)
+	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+	  TOE_ECO_DB=$(CURDIR)/$(RESULTS)/6_final.odb TOE_ECO_SDC=$(CURDIR)/constraints/flow.sdc \
+	  TOE_ECO_SPEF_SLOW=$(abspath $(ECO_SPEF_SLOW)) TOE_ECO_SPEF_FAST=$(abspath $(ECO_SPEF_FAST)) \
+	  TOE_ECO_STEPS="$(ECO_STEPS)" TOE_ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) TOE_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
+	grep -q '^eco done' $(ECO_LOGS)/6_0_eco.log
+	$(ORFS) FLOW_VARIANT=eco POST_FINAL_REPORT_TCL=$(CURDIR)/flow/final_timing.tcl do-6_report do-gds
+	cp $(ECO_RESULTS)/6_final.odb $(BUILD)/final.odb
+	cp $(ECO_RESULTS)/6_final.gds $(BUILD)/final.gds
+	cp $(ECO_RESULTS)/6_final.v $(BUILD)/final.v
+	touch $@
+
 # hand-off views: GDS, netlist, parasitics and constraints from the final
 # stage, then the timing model and report of each corner in a session of its
 # own, and the abstract
 VIEWS = $(BUILD)/views
 views: $(STAMPS)/views.done
-$(STAMPS)/views.done: $(STAMPS)/views.hash $(STAMPS)/final.done
+$(STAMPS)/views.done: $(STAMPS)/views.hash $(STAMPS)/eco.done
 	rm -rf $(VIEWS)
 	mkdir -p $(VIEWS)
 	for corner in slow fast; do \
 	  $(ORFS) run CORNERS=$$corner RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=7_views_$$corner \
-	    TOE_VIEW_DB=$(CURDIR)/$(RESULTS)/6_final.odb TOE_VIEW_SPEF=$(CURDIR)/$(RESULTS)/6_final.spef \
+	    TOE_VIEW_DB=$(CURDIR)/$(ECO_RESULTS)/6_final.odb TOE_VIEW_SPEF=$(CURDIR)/$(ECO_RESULTS)/6_final.spef \
 	    TOE_VIEW_SDC=$(CURDIR)/constraints/func.sdc TOE_VIEWS=$(CURDIR)/$(VIEWS); \
 	  grep -q '^corner '$$corner $(LOGS)/7_views_$$corner.log || exit 1; \
 	done
 	test -s $(VIEWS)/toe_slice_slow.lib -a -s $(VIEWS)/toe_slice_fast.lib -a -s $(VIEWS)/toe_slice.lef
-	cp $(RESULTS)/6_final.gds $(VIEWS)/toe_slice.gds
-	cp $(RESULTS)/6_final.v $(VIEWS)/toe_slice.v
-	cp $(RESULTS)/6_final.spef $(VIEWS)/toe_slice.spef
+	cp $(ECO_RESULTS)/6_final.gds $(VIEWS)/toe_slice.gds
+	cp $(ECO_RESULTS)/6_final.v $(VIEWS)/toe_slice.v
+	cp $(ECO_RESULTS)/6_final.spef $(VIEWS)/toe_slice.spef
 	cp constraints/func.sdc constraints/shift.sdc constraints/toe_slice.sdc flow/pin_order.txt $(VIEWS)
 	touch $@
 
