@@ -129,6 +129,15 @@ foreach net [$block getNets] {
   incr rerouted
 }
 puts "eco: $rerouted nets to route again"
+if {$changed == 0 && $rerouted == 0} {
+  global_route -end_incremental
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  write_db $::env(RESULTS_DIR)/6_1_fill.odb
+  write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+  puts "eco done: nothing to repair, database unchanged"
+  exit
+}
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
