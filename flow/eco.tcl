@@ -77,6 +77,7 @@ if {$steps eq ""} {
   exit
 }
 set before [eco_cells]
+set old_nets [eco_nets $before]
 
 remove_fillers
 global_route -start_incremental
@@ -113,9 +114,7 @@ foreach inst $held {
 check_placement -verbose
 
 # nets whose pins changed lose their wires
-set after [eco_cells]
-set old_nets [eco_nets $before]
-set new_nets [eco_nets $after]
+set new_nets [eco_nets [eco_cells]]
 set rerouted 0
 foreach net [$block getNets] {
   set name [$net getName]
