@@ -127,7 +127,8 @@ $(STAMPS)/final.done: $(STAMPS)/final.hash $(STAMPS)/route.done
 	touch $@
 
 # ECO round on the final database, as a flow variant of its own, whose final
-# stage then gives the final database, netlist, parasitics and GDS
+# stage then gives the final database, netlist, parasitics and GDS. Where the
+# round changes nothing, the final stage's outputs are taken as they are.
 include flow/eco.mk
 ECO_RESULTS = $(BUILD)/results/asap7/toe_slice/eco
 ECO_LOGS = $(BUILD)/logs/asap7/toe_slice/eco
@@ -142,7 +143,13 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.hash $(STAMPS)/final.done
 	  TOE_ECO_SPEF_SLOW=$(abspath $(ECO_SPEF_SLOW)) TOE_ECO_SPEF_FAST=$(abspath $(ECO_SPEF_FAST)) \
 	  TOE_ECO_STEPS="$(ECO_STEPS)" TOE_ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) TOE_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
 	grep -q '^eco done' $(ECO_LOGS)/6_0_eco.log
-	$(ORFS) FLOW_VARIANT=eco POST_FINAL_REPORT_TCL=$(CURDIR)/flow/final_timing.tcl do-6_report do-gds
+	if grep -q '^eco done: .*database unchanged' $(ECO_LOGS)/6_0_eco.log; then \
+	  for f in 6_final.odb 6_final.gds 6_final.v 6_final.spef 6_final.def 6_final.sdc; do \
+	    cp $(RESULTS)/$$f $(ECO_RESULTS)/$$f || exit 1; \
+	  done; \
+	else \
+	  $(ORFS) FLOW_VARIANT=eco POST_FINAL_REPORT_TCL=$(CURDIR)/flow/final_timing.tcl do-6_report do-gds || exit 1; \
+	fi
 	cp $(ECO_RESULTS)/6_final.odb $(BUILD)/final.odb
 	cp $(ECO_RESULTS)/6_final.gds $(BUILD)/final.gds
 	cp $(ECO_RESULTS)/6_final.v $(BUILD)/final.v
