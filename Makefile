@@ -40,7 +40,10 @@ ROUTE_INPUTS =
 FINAL_INPUTS = flow/final_report.tcl flow/final_timing.tcl
 ECO_INPUTS = flow/eco.tcl flow/eco.mk constraints/flow.sdc constraints/toe_slice.sdc $(FINAL_INPUTS)
 VIEWS_INPUTS = flow/views.tcl constraints/func.sdc constraints/toe_slice.sdc
-TOOLS := $(shell yosys -V 2>/dev/null; $(OPENROAD) -version 2>/dev/null) $(filter-out NUM_CORES=% BUILD=% RTL_FILES=%,$(MAKEOVERRIDES))
+# settings given on make's command line count too, except those that don't
+# change what a stage builds
+NO_STAGE_INPUTS = NUM_CORES=% BUILD=% RTL_FILES=% SIGNOFF_FLAGS=% NETLIST=% CHECK_SOURCE=% CLOCK_ODB=% CLOCK_SPEF=%
+TOOLS := $(shell yosys -V 2>/dev/null; $(OPENROAD) -version 2>/dev/null) $(filter-out $(NO_STAGE_INPUTS),$(MAKEOVERRIDES))
 
 content_hash = $(shell (echo '$(TOOLS) $(1)'; sed '/^[[:space:]]*\#/d' $(SHARED_INPUTS) $(1)) | sha256sum | cut -c1-32)
 
