@@ -8,6 +8,13 @@ if {![file exists $spef]} {
 foreach corner {slow fast} {
   read_spef -corner $corner $spef
 }
+# The SDC that the stage loads was written at the clock tree, with the port
+# budgets' reference pins chosen there. Read again, the budgets count from
+# the mean arrival on this layout, as in sign-off: a stale reference pin read
+# scan_in[6] 17 ps later than a fresh one (final stage of commit 0ea6a76).
+set ::clock_tree_built 1
+read_sdc $::env(TOE_SDC_FILE)
+set_propagated_clock [all_clocks]
 
 foreach corner {slow fast} {
   puts "corner $corner"
