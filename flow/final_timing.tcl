@@ -8,13 +8,13 @@ if {![file exists $spef]} {
 foreach corner {slow fast} {
   read_spef -corner $corner $spef
 }
-# The SDC that the stage loads was written at the clock tree, with the port
-# budgets' reference pins chosen there. Read again, the budgets count from
-# the mean arrival on this layout, as in sign-off: a stale reference pin read
-# scan_in[6] 17 ps later than a fresh one (final stage of commit 0ea6a76).
-set ::clock_tree_built 1
-read_sdc $::env(TOE_SDC_FILE)
-set_propagated_clock [all_clocks]
+# The SDC that the stage loads was written at the clock tree, so the port
+# budgets' reference pins are those chosen there, not the mean arrival on
+# this layout: hold on scan_in[6] read -10.8 ps here and +6.1 ps in a fresh
+# session with the flow SDC (final database of commit 0ea6a76). Read again on
+# top, the constraints add their input delays to the old ones (-12.2 ps), and
+# a read after unset_input_delay crashed OpenSTA, so these figures stay on
+# the stage's SDC, and the views (flow/views.tcl) time each corner afresh.
 
 foreach corner {slow fast} {
   puts "corner $corner"
