@@ -185,7 +185,9 @@ CHECK = TOE_FLOORPLAN_ODB=$(RESULTS)/2_floorplan.odb $(OPENROAD) -no_init -exit 
 check:
 	TOE_PLACED_ODB=$(CHECK_SOURCE) $(CHECK)
 
-# the same check must fail on a copy with descA turned and on one with a pin moved
+# the same check must fail on a copy with descA turned, on one with a pin
+# moved and on one with an M3 wire across the keep-out, whose two points both
+# lie outside it
 check-bad:
 	echo 'read_db $(BUILD)/placed.odb; set bad [[ord::get_db_block] findInst u_desc.u_desc_a.u_macro];' \
 	  '$$bad setPlacementStatus PLACED; $$bad setOrient R0; write_db $(BUILD)/turned.odb' > $(BUILD)/turned.tcl
@@ -195,12 +197,20 @@ check-bad:
 	  '-pin_size {0.024 0.5} -force_to_die_boundary; write_db $(BUILD)/moved.odb' > $(BUILD)/moved.tcl
 	$(OPENROAD) -no_init -exit -no_splash $(BUILD)/moved.tcl
 	! TOE_PLACED_ODB=$(BUILD)/moved.odb $(CHECK)
+	echo 'read_db $(BUILD)/placed.odb; set block [ord::get_db_block];' \
+	  'set box [[lindex [$$block getBlockages] 0] getBBox]; set y [expr {([$$box yMin] + [$$box yMax]) / 2}];' \
+	  'set net [odb::dbNet_create $$block toe_bad_wire]; set encoder [odb::dbWireEncoder];' \
+	  '$$encoder begin [odb::dbWire_create $$net]; $$encoder newPath [[ord::get_db_tech] findLayer M3] ROUTED;' \
+	  '$$encoder addPoint [expr {[$$box xMin] - 2000}] $$y; $$encoder addPoint [expr {[$$box xMax] + 2000}] $$y;' \
+	  '$$encoder end; write_db $(BUILD)/wired.odb' > $(BUILD)/wired.tcl
+	$(OPENROAD) -no_init -exit -no_splash $(BUILD)/wired.tcl
+	! TOE_PLACED_ODB=$(BUILD)/wired.odb $(CHECK)
 
 FORCE:
 
 clean:
 	rm -rf $(BUILD)/results $(BUILD)/logs $(BUILD)/reports $(BUILD)/objects $(STAMPS) \
-	  $(BUILD)/synth.v $(BUILD)/placed.odb $(BUILD)/turned.* $(BUILD)/moved.* \
+	  $(BUILD)/synth.v $(BUILD)/placed.odb $(BUILD)/turned.* $(BUILD)/moved.* $(BUILD)/wired.* \
 	  $(BUILD)/clocked.odb $(BUILD)/routed.odb $(BUILD)/final.* $(VIEWS)
 
 include Makefile.ci

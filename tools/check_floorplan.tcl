@@ -277,19 +277,42 @@ foreach net [$block getNets] {
   }
   set wire [$net getWire]
   if {$wire eq "NULL"} continue
+  # Only POINT and POINT_EXT carry a point: at PATH, JUNCTION and via
+  # opcodes the decoder still holds the last one, which read wires of other
+  # layers as M1 to M4 in the keep-out. Each segment between two points of a
+  # path is tested whole. Patch rectangles (RECT) are not read: the decoder
+  # gives their corners only by reference, which Tcl can't take, and they
+  # stand at points of their path, which are.
   set decoder [odb::dbWireDecoder]
   $decoder begin $wire
-  while {[$decoder next] != $odb::dbWireDecoder_END_DECODE} {
+  set last {}
+  set flagged 0
+  while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]} {
+      set last {}
+      continue
+    }
     set layer [$decoder getLayer]
     if {$layer eq "NULL"} continue
     set level [$layer getRoutingLevel]
-    if {$level > $max_level} {
-      fail "net [$net getName] is routed on [$layer getName], above M7"
-      break
+    if {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
+      if {$level > $max_level} {
+        fail "net [$net getName] is routed on [$layer getName], above M7"
+        break
+      }
+      lassign [$decoder getPoint] x y
+      set segment [list $x $y $x $y]
+      if {$last ne ""} {
+        lassign $last x0 y0
+        set segment [list [expr {min($x0, $x)}] [expr {min($y0, $y)}] [expr {max($x0, $x)}] [expr {max($y0, $y)}]]
+      }
+      set last [list $x $y]
+    } else {
+      continue
     }
     if {$level >= 1 && $level <= 4 && [info exists keepout]} {
-      lassign [$decoder getPoint] x y
-      if {$x > $left && $x < $right && $y > $bottom && $y < $top} {
+      lassign $segment x0 y0 x1 y1
+      if {$x0 < $right && $x1 > $left && $y0 < $top && $y1 > $bottom} {
         fail "net [$net getName] is routed on [$layer getName] in the keep-out"
         break
       }
