@@ -126,3 +126,23 @@ Each row is a run of the flow on the full design at 8 threads. Slack is setup at
      - not run
      - not recorded
      - sram-clock-tap.rst
+   * - first full pass: route, final stage and whole sign-off, 12 threads
+     - b709ca3
+     - detailed route clean at iteration 6, GDS, whole ``signoff run`` (FAIL: ir, slack, electrical)
+     - -11.1 (sign-off, SS, extracted)
+     - -344.6
+     - -12.0 (sign-off, SS; -6.7 at FF)
+     - 0
+     - 0 (router and sign-off deck)
+     - 8,742.5 (utilization 55.1% with macros)
+     - full-pass.rst
+   * - ECO trial on that final database
+     - b709ca3
+     - repair done, reroute stopped at 30% of its first pass
+     - +19.2 (flow estimate)
+     - 0
+     - +5.0 (flow estimate)
+     - 
+     - not reached
+     - not recorded
+     - full-pass.rst
