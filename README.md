@@ -2,39 +2,46 @@
 
 `toe_slice` is the transport offload buffer and retransmission slice of the DPU, one for each 100 Gb/s of offloaded TCP. It stages segment payload in a 32 KB buffer of sixteen 256x64 SRAM banks behind four 256-bit ports, allocates the buffer with a buddy allocator, keeps a descriptor for every unacknowledged segment on a list per connection, and frees the segments that each cumulative acknowledgment covers. It is one flat ASAP7 block with one clock at 900 MHz, 22 SRAM macros and about 48,000 standard cells.
 
-![toe_slice after detailed placement, bank rows 2.16 um apart (commit d55faa5)](runs/placed-row-gap.png)
+![toe_slice after detailed routing and fill (final DEF of the first full pass, runs/full-pass.rst)](runs/routed.png)
 
-The block is **not signed off**. RTL freeze is declared at commit b709ca3, and the outline is frozen with it at a core of 181.872 x 235.440 um (die 186.192 x 239.760 um). The RTL, the testbench, the protocol models and the flow through global route pass their checks. The first detailed route ended on 12 M4 spacing markers that no route could remove, because the banks of a column were stacked flush (runs/detailed-route.rst). The bank rows now stand 2.16 um apart. The run with that floorplan passed the clock tree and global route and was in its second routing pass when the session ended, so no GDS, no hand-off views and no whole `signoff run` exist yet.
+The block is **not signed off**. RTL freeze is declared at commit b709ca3, and the outline is frozen with it at a core of 181.872 x 235.440 um (die 186.192 x 239.760 um). The first full pass routed the whole design clean (0 router violations at iteration 6), streamed the GDS, wrote the hand-off views and ran the whole `signoff run` in both modes, `func` and `shift` (runs/full-pass.rst). The verdict was **SIGNOFF FAIL**: 25 checks passed, among them equiv, rtl, gatesim, drc, lvs, routing and clocks, and three failed: ir (6.6% at the buddy register file), slack (setup -11.1 ps on 36 endpoints, hold -12.0 ps on two scan inputs) and electrical (2 to 21 pins up to 8% over the slew limit). Each miss is a row in signoff/pending with its figure and cause.
 
 ## Targets and results
 
+Figures from the whole `signoff run` inside `make signoff` on the routed design of the first full pass (route on commit 6547dc5, final stage and sign-off on commit e32ac7f; runs/full-pass.rst, runs/signoff.csv) unless a row says otherwise.
+
 | target | requirement | measured | run |
 |---|---|---|---|
-| clock | 900 MHz at SS, 0.63 V, 100 C, 5% OCV | setup +0.5 ps after the clock tree, +0.2 ps after global route (flow timing, estimated parasitics, commit d55faa5); not yet timed on extracted parasitics | runs/detailed-route.rst |
-| hold | met at FF | +1.6 ps after the clock tree, +5.0 ps after global route (6,868 and 620 hold buffers) | runs/detailed-route.rst |
-| reset input | bounded delay into the synchroniser | +343.7 ps at SS after the clock tree | runs/detailed-route.rst |
-| clock tree | one tree; insertion at most 500 ps at SS, register skew at most 200 ps, SRAM clocks 0 to 100 ps ahead of their registers (plan) | insertion 436.9 ps and register skew 107.8 ps at SS, 271.9 and 76.7 ps at FF, SRAM clock lead 4.4 to 95.9 ps; passes (placement estimate on the clock tree database of commit d55faa5) | `make clocks` |
-| global route | no overflow | 0 overflow, 614,981 um, M6 over the banks 67 to 71% per bank row | runs/detailed-route.rst |
-| detailed route | no marker | flush bank rows: 12 M4 spacing markers at the bank row boundaries, stopped at iteration 23. Rows apart: 17,599 after the first pass, stopped in the second | runs/detailed-route.rst |
-| data port throughput | at least 950 beats per 1000 cycles, all four ports streaming | 999, smallest port | runs/signoff.csv, runs/bench-function.rst |
+| clock | 900 MHz at SS, 0.63 V, 100 C, 5% OCV | **missed**: setup -11.1 ps at SS in `func` (36 of 26,464 endpoints, -344.6 ps in all, descriptor hold registers); +162.3 ps at TT, +221.7 ps at FF; `shift` +344.6 ps at SS | `signoff run`, slack |
+| hold | met at every corner | **missed**: -12.0 ps at SS, -6.6 ps at TT, -6.7 ps at FF on `scan_in[6]` and `scan_in[14]` paths (2 and 5 endpoints), the same in both modes | `signoff run`, slack |
+| reset input | bounded delay into the synchroniser | +344.6 ps at SS (flow report, final stage) | runs/full-pass.rst |
+| clock tree | one tree; insertion at most 500 ps at SS, register skew at most 200 ps, SRAM clocks 0 to 100 ps ahead of their registers (plan) | insertion 394.2 ps at SS and 234.8 ps at FF, register skew 100.0 and 58.7 ps, SRAM clocks 17.5 to 47.8 ps ahead at FF; sign-off clocks passes (latency 342 ps, port skew 47 ps, clock slew 24.5 ps) | `make clocks`, `signoff run` |
+| electrical | Liberty and SDC limits | **missed**: slew over 0.32 ns on 2 pins at SS, 11 at TT, 21 at FF, worst 0.345 ns | `signoff run`, electrical |
+| global route | no overflow | 0 overflow, 614,070 um, M6 over the banks 67 to 71% per bank row | runs/full-pass.rst |
+| detailed route | no marker | 0 violations at iteration 6, 2:08:26 at 12 threads; 509,393 um, 572,857 vias | runs/full-pass.rst |
+| DRC, LVS | clean | drc 0 violations, lvs passes, routing passes | `signoff run` |
+| static IR drop | 3% per rail | **missed**: 6.6% on VDD and VSS at the buddy register file, which one M5 strap feeds; 3.1 to 3.5% in the rows below it | `signoff run`, ir |
+| power | on the workload at 900 MHz | 193.2 mW at TT (166.0 mW in the macros, 2.9 mW leakage) | `signoff run`, power |
+| data port throughput | at least 950 beats per 1000 cycles, all four ports streaming | 999, smallest port | runs/signoff.csv |
 | retirement | at least 450 segments per 1000 cycles | 481 with one walk engine | runs/signoff.csv |
 | read latency | at most 7 cycles, every port and bank | 6 in the workload, 7 in the contended case of `test=data` | runs/signoff.csv |
-| function | bench, coverage (90%), mutants (26 of 30, 14 of 20) | bench 14 of 14, coverage passes, mutants 28 of 30 and 20 of 20; gate simulation of the synthesized netlist passes all 11 runs | `signoff --only lock,design,bench,coverage,mutants,size`, `--only gatesim` |
-| cells | about 48,000 | 48,278 in the synthesized netlist | runs/signoff.csv |
-| SLVT share | at most 32% of cells | 0% after placement (99.9% LVT) | `make vt` |
-| outline | 1.3 tall to 1 wide, 52% starting utilization | core 181.872 x 235.440 um, 52.12%, aspect 1.295 | floorplan stage, `make check` |
-| keep-out | 30 x 30 um on the south edge, nothing below M5 | placement and M1 to M4 blockages checked on the placed database | `make check` |
-| scan | full scan, 16 chains | 16 chains of 769 and 770 flops, flushed in simulation | `make scan` |
-| static IR drop | 3% per rail | not run (hand estimate 1.4% in doc/floorplan.rst) | |
-| DRC, LVS, sign-off | SIGNOFF PASS | not reached | |
+| function | bench, coverage (90%), mutants (85% of 30, 70% of 20), gate simulation | bench 14 of 14; lines 99.4%, branches 98.0%; mutants 28 of 30 and 20 of 20; gatesim 22 of 22 on the synthesized and final netlists; equiv and rtl pass | `signoff run` |
+| cells | about 48,000 | 48,278 in the synthesized netlist; 57,780 placed after the tree and repair | runs/signoff.csv |
+| SLVT share | at most 32% of cells | 1.20% of 57,780 cells on the final database | `make vt` |
+| outline | 1.3 tall to 1 wide, 52% starting utilization | core 181.872 x 235.440 um, 52.12%, aspect 1.295; 55.1% after the tree and repair | floorplan stage, `make check`, `signoff run` |
+| keep-out | 30 x 30 um on the south edge, nothing below M5 | no cell, row, supply shape or M1 to M4 wire in it on the final database | `make check` (after commit 697459f) |
+| scan | full scan, 16 chains | 16 chains of 769 and 770 flops, flushed on the final netlist in 834 cycles | `make scan` |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL: 25 passed, ir, slack and electrical failed | `signoff run` |
 
 ## Open items
 
-- No routed database, GDS, hand-off views or whole `signoff run` exist yet. The first detailed route was stopped at its 23rd iteration with 12 markers that came from the floorplan, and the run with the corrected floorplan was stopped in its second pass when the session ended. `make final`, `make views`, `make clocks` on extracted parasitics and `make signoff` have therefore not run.
-- On the run of commit d55faa5 the SRAM clock pins lead their registers by 4.4 ps (free stack, FF) to 95.9 ps, short of the planned 50 ps at FF for some, and on the earlier floorplan two macros were up to 9.3 ps late at FF. Since commit 6150511 the tap is chosen against the registers on the macro's data pins, which gave 20.1 to 50.0 ps at FF and 367 fewer hold buffers through global route in a 3-thread build (runs/sram-clock-tap.rst). It has not been routed.
+- Timing: setup -11.1 ps (36 endpoints), hold -12.0 ps (7 endpoints on two scan inputs) and slew (up to 21 pins) miss at sign-off. The ECO stage (`make eco`, flow/eco.tcl) repaired setup to +19.2 ps and hold to +5.0 ps in its trial, but the router's first pass then went over the whole block again, about as slow as the first route, and the trial was stopped. The round is off (`ECO_STEPS` empty in flow/eco.mk) until a session has the two to three hours it needs; a design step for the slews is in the script and has not run.
+- IR drop: the buddy register file takes all its supply through one M5 strap. A macro grid with denser straps over it changes the floorplan stage and needs a rerun from there.
+- `make signoff` has run from the routed database on (2,877 s for the final stage, views, the whole `signoff run` and the own checks). The stages before it ran in this and the earlier session: the floorplan and placement about 12 minutes, the clock tree 5:20, global route 17:06 and detailed route 2:08:26, so a rebuild from a clean checkout takes about three and a half hours at 12 threads. It has not run in one piece.
+- In that `make signoff`, `make check` failed on 54 nets that it read as routed through the keep-out: the check read stale points of its wire decoder. Fixed in commit 697459f, after which it passes on the final database; the recorded `make signoff` predates the fix.
+- The views' timing reports are timed with no input driver, as the timing model is written, so their port hold figures (-19.9 ps at SS) are worse than sign-off's.
 - The locked limits give a planned size of 96,000 cells, twice the requirements' "about 48,000". The row `limits_cells` in signoff/pending keeps that open. The design follows the requirements.
 - Two mutants survive within the bars (runs/bench-function.rst), and a HOLD left waiting across a CLOSE and a new OPEN with the same initial sequence number can match the new connection's segment (doc/design_review.rst).
-- Detailed routing takes about two hours at 12 threads, most of it in the first two passes on M2.
 
 ## Layout of the repository
 
@@ -53,11 +60,11 @@ The block is **not signed off**. RTL freeze is declared at commit b709ca3, and t
 
 ## Use
 
-`make ci` is the test command. It runs the sign-off command's specification, bench, coverage and mutant checks, the flow through global and detailed placement, the early sign-off on the placed database, the floorplan check and its two bad copies, the four-state check after reset, the SLVT share and a flush of every scan chain. `.ci/run` installs what it needs and calls it. In a fresh clone with an empty HOME and three threads it took 27 minutes and ended with `8 passed, 0 failed` (commit c93c311); the mutant check and the flow take most of it.
+`make ci` is the test command. It runs the sign-off command's specification, bench, coverage and mutant checks, the flow through global and detailed placement, the early sign-off on the placed database, the floorplan check and its three bad copies, the four-state check after reset, the SLVT share and a flush of every scan chain. `.ci/run` installs what it needs and calls it. In a fresh clone with an empty HOME and three threads it took 27 minutes and ended with `8 passed, 0 failed` (commit c93c311); the mutant check and the flow take most of it.
 
-Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make final` (GDS and final netlist), `make views` (the hand-off views: GDS, netlist, SPEF, SDC, abstract LEF and a timing model and report for each corner, written in a session of its own), `make check`, `make clocks` (insertion, skew and SRAM clock lead at both corners), `make model` (the Murphi models, outside CI), `make -f Makefile.bench bench` and `bench-engines` (the bench with one and four walk engines). Each own check has a target that must fail on a bad input: `check-bad`, `xcheck-bad`, `scan-bad`, `vt-bad` and `clocks-bad`.
+Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make final` (GDS and final netlist), `make eco` (one ECO round on the final database, set in flow/eco.mk and off for now), `make views` (the hand-off views: GDS, netlist, SPEF, SDC, abstract LEF and a timing model and report for each corner, written in a session of its own), `make check`, `make clocks` (insertion, skew and SRAM clock lead at both corners), `make model` (the Murphi models, outside CI), `make -f Makefile.bench bench` and `bench-engines` (the bench with one and four walk engines). Each own check has a target that must fail on a bad input: `check-bad`, `xcheck-bad`, `scan-bad`, `vt-bad` and `clocks-bad`.
 
-`make signoff` rebuilds the level to GDS and the views, runs the whole `signoff run`, then the floorplan, four-state, SLVT, scan and clock checks on the final database and netlist, and prints its wall time. It has not been run to the end.
+`make signoff` rebuilds the level to GDS, the ECO round and the views, runs the whole `signoff run` (`SIGNOFF_FLAGS=--record` records it), then the floorplan, four-state, SLVT, scan and clock checks on the final database and netlist, and prints its wall time. From the routed database on it took 2,877 s at 12 threads (runs/full-pass.rst).
 
 ## Tools
 
