@@ -166,12 +166,12 @@ views: $(STAMPS)/views.done
 $(STAMPS)/views.done: $(STAMPS)/views.hash $(STAMPS)/eco.done
 	rm -rf $(VIEWS)
 	mkdir -p $(VIEWS)
-	for corner in slow fast; do \
-	  $(ORFS) run CORNERS=$$corner RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=7_views_$$corner \
+	for corner in slow fast; do for part in report model; do \
+	  $(ORFS) run CORNERS=$$corner RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=7_views_$${corner}_$$part \
 	    TOE_VIEW_DB=$(CURDIR)/$(ECO_RESULTS)/6_final.odb TOE_VIEW_SPEF=$(CURDIR)/$(ECO_RESULTS)/6_final.spef \
-	    TOE_VIEW_SDC=$(CURDIR)/constraints/func.sdc TOE_VIEWS=$(CURDIR)/$(VIEWS); \
-	  grep -q '^corner '$$corner $(LOGS)/7_views_$$corner.log || exit 1; \
-	done
+	    TOE_VIEW_SDC=$(CURDIR)/constraints/func.sdc TOE_VIEWS=$(CURDIR)/$(VIEWS) TOE_VIEW_PART=$$part; \
+	  grep -q '^corner '$$corner $(LOGS)/7_views_$${corner}_$$part.log || exit 1; \
+	done; done
 	test -s $(VIEWS)/toe_slice_slow.lib -a -s $(VIEWS)/toe_slice_fast.lib -a -s $(VIEWS)/toe_slice.lef
 	cp $(ECO_RESULTS)/6_final.gds $(VIEWS)/toe_slice.gds
 	cp $(ECO_RESULTS)/6_final.v $(VIEWS)/toe_slice.v
