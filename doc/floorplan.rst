@@ -188,6 +188,8 @@ The M6 to M7 and M8 to M9 vias use cut pitches of 0.078 and 0.114 um, because th
 
 The static drop was estimated by hand for about 150 mW at the typical corner: 5 mW for each of the 21 SRAMs and 2 mW for the register file, about 23 mW of logic at 10% activity from the placed netlist, and 20 mW for the clock tree. That is about 5 uA per um2 of core and 10 uA per um2 over a bank. The largest share is along an M5 strap between two M6 crossings over a bank, about 7 mV, and the layers above add about 3 mV, for a worst drop of about 10 mV (1.4% of 0.7 V) against the limit of 3%.
 
+The sign-off run of the first full pass measured 6.6% on each rail, 46 mV at the register file (runs/full-pass.rst). The estimate missed how the register file is fed: it is 8.36 um wide, so only one core M5 strap crosses it, with 28 vias to its M4 supply stripes, and all of its 5.0 mW (2.5 times the estimate) comes through that strap. The rows just below it read 3.1 to 3.5%. A macro grid with denser M5 straps over the register file is the planned fix; it changes the floorplan stage.
+
 Taps
 ----
 

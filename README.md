@@ -21,7 +21,7 @@ Figures from the whole `signoff run` inside `make signoff` on the routed design 
 | detailed route | no marker | 0 violations at iteration 6, 2:08:26 at 12 threads; 509,393 um, 572,857 vias | runs/full-pass.rst |
 | DRC, LVS | clean | drc 0 violations, lvs passes, routing passes | `signoff run` |
 | static IR drop | 3% per rail | **missed**: 6.6% on VDD and VSS at the buddy register file, which one M5 strap feeds; 3.1 to 3.5% in the rows below it | `signoff run`, ir |
-| power | on the workload at 900 MHz | 193.2 mW at TT (166.0 mW in the macros, 2.9 mW leakage) | `signoff run`, power |
+| power | on the workload at 900 MHz | 193.2 mW at TT (2.9 mW leakage; each SRAM about 2.6 mW, the register file 5.0 mW) | `signoff run`, power |
 | data port throughput | at least 950 beats per 1000 cycles, all four ports streaming | 999, smallest port | runs/signoff.csv |
 | retirement | at least 450 segments per 1000 cycles | 481 with one walk engine | runs/signoff.csv |
 | read latency | at most 7 cycles, every port and bank | 6 in the workload, 7 in the contended case of `test=data` | runs/signoff.csv |
