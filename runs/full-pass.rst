@@ -132,6 +132,12 @@ The failed items, each a row in signoff/pending::
     electrical  slew/func/FF | 21 pins over; worst _72160_/A1 0.3454 ns (at most 0.32), _72177_/A1 0.3454 ns (at most 0.32)
     electrical  slew/shift/SS, TT, FF: the same figures as func
 
+With those rows in signoff/pending (commit f3f4060), a second whole run on the same database, ``signoff run signoff/toe_slice.toml -j 12`` without ``--record``, gave::
+
+    SIGNOFF OPEN toe_slice (not signed off): 26 passed; open: ir, slack, electrical; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The 26th pass is record: every recorded figure within 2% of runs/signoff.csv.
+
 Diagnosis:
 
 - IR drop: the worst node is the buddy register file, 8.36 x 28 um in the north-east corner. Only one core M5 strap (x 180.79 to 180.91 um) crosses it, with 28 vias to its M4 supply stripes, so its whole supply comes through that strap. The next worst nodes, 3.1% on VDD and 3.5% on VSS, lie in the rows just below it at the east edge. A macro grid with denser M5 straps over the register file is the fix; it changes the floorplan stage.

@@ -4,7 +4,7 @@
 
 ![toe_slice after detailed routing and fill (final DEF of the first full pass, runs/full-pass.rst)](runs/routed.png)
 
-The block is **not signed off**. RTL freeze is declared at commit b709ca3, and the outline is frozen with it at a core of 181.872 x 235.440 um (die 186.192 x 239.760 um). The first full pass routed the whole design clean (0 router violations at iteration 6), streamed the GDS, wrote the hand-off views and ran the whole `signoff run` in both modes, `func` and `shift` (runs/full-pass.rst). The verdict was **SIGNOFF FAIL**: 25 checks passed, among them equiv, rtl, gatesim, drc, lvs, routing and clocks, and three failed: ir (6.6% at the buddy register file), slack (setup -11.1 ps on 36 endpoints, hold -12.0 ps on two scan inputs) and electrical (2 to 21 pins up to 8% over the slew limit). Each miss is a row in signoff/pending with its figure and cause.
+The block is **not signed off**. RTL freeze is declared at commit b709ca3, and the outline is frozen with it at a core of 181.872 x 235.440 um (die 186.192 x 239.760 um). The first full pass routed the whole design clean (0 router violations at iteration 6), streamed the GDS, wrote the hand-off views and ran the whole `signoff run` in both modes, `func` and `shift` (runs/full-pass.rst). The verdict was **SIGNOFF FAIL**: 25 checks passed, among them equiv, rtl, gatesim, drc, lvs, routing and clocks, and three failed: ir (6.6% at the buddy register file), slack (setup -11.1 ps on 36 endpoints, hold -12.0 ps on two scan inputs) and electrical (2 to 21 pins up to 8% over the slew limit). Each miss is a row in signoff/pending with its figure and cause, and a second whole run on the same database with those rows gave **SIGNOFF OPEN** (26 passed, the record check among them).
 
 ## Targets and results
 
@@ -31,7 +31,7 @@ Figures from the whole `signoff run` inside `make signoff` on the routed design 
 | outline | 1.3 tall to 1 wide, 52% starting utilization | core 181.872 x 235.440 um, 52.12%, aspect 1.295; 55.1% after the tree and repair | floorplan stage, `make check`, `signoff run` |
 | keep-out | 30 x 30 um on the south edge, nothing below M5 | no cell, row, supply shape or M1 to M4 wire in it on the final database | `make check` (after commit 697459f) |
 | scan | full scan, 16 chains | 16 chains of 769 and 770 flops, flushed on the final netlist in 834 cycles | `make scan` |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL: 25 passed, ir, slack and electrical failed | `signoff run` |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL: 25 passed, ir, slack and electrical failed; SIGNOFF OPEN in a second run with the misses listed | `signoff run` |
 
 ## Open items
 
