@@ -60,7 +60,7 @@ Figures from the whole `signoff run` inside `make signoff` on the routed design 
 
 ## Use
 
-`make ci` is the test command. It runs the sign-off command's specification, bench, coverage and mutant checks, the flow through global and detailed placement, the early sign-off on the placed database, the floorplan check and its three bad copies, the four-state check after reset, the SLVT share and a flush of every scan chain. `.ci/run` installs what it needs and calls it. In a fresh clone with an empty HOME and three threads it took 27 minutes and ended with `8 passed, 0 failed` (commit c93c311); the mutant check and the flow take most of it.
+`make ci` is the test command. It runs the sign-off command's specification, bench, coverage and mutant checks, the flow through global and detailed placement, the early sign-off on the placed database, the floorplan check and its three bad copies, the four-state check after reset, the SLVT share and a flush of every scan chain. `.ci/run` installs what it needs and calls it. In a fresh clone with an empty HOME and three threads it took 38 minutes, beside a 12-thread `signoff run`, and ended with `8 passed, 0 failed` (commit f3f4060); the mutant check and the flow take most of it.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make final` (GDS and final netlist), `make eco` (one ECO round on the final database, set in flow/eco.mk and off for now), `make views` (the hand-off views: GDS, netlist, SPEF, SDC, abstract LEF and a timing model and report for each corner, written in a session of its own), `make check`, `make clocks` (insertion, skew and SRAM clock lead at both corners), `make model` (the Murphi models, outside CI), `make -f Makefile.bench bench` and `bench-engines` (the bench with one and four walk engines). Each own check has a target that must fail on a bad input: `check-bad`, `xcheck-bad`, `scan-bad`, `vt-bad` and `clocks-bad`.
 
