@@ -88,12 +88,14 @@ Timing of the final stage (flow/final_timing.tcl, each corner with its own paras
     _79782_/SE (ICGx1_ASAP7_75t_L)       1193.2  984.3  208.9 (MET)
     u_buddy.history_word[23]$_DFF_P_/SI (SDFHx1_ASAP7_75t_L)  248.9  242.3   -6.6 (VIOLATED)
 
-The views (flow/views.tcl, one session a corner, constraints read afresh with no input driver, as the timing model is written) printed::
+The views (flow/views.tcl, one session a corner) first read the constraints without the input drivers for both the report and the model, and printed hold -19.9 ps at SS and -9.9 ps at FF on port paths with ideal inputs. Since commit f667b18 each corner has one session that times the block with the SDC's drivers and one that writes the model without them. ``make views NUM_CORES=12`` on commit b589131 (which reran the final stage for its changed report script, the ECO stage with no steps, and the views) printed::
 
-    corner slow: setup WNS -11.1 ps, TNS -344.6 ps, hold WNS -19.9 ps
-    corner fast: setup WNS 229.5 ps, TNS 0.0 ps, hold WNS -9.9 ps
+    corner slow: setup WNS -11.1 ps, TNS -344.6 ps, hold WNS -12.0 ps
+    corner slow: model written
+    corner fast: setup WNS 221.7 ps, TNS 0.0 ps, hold WNS -6.7 ps
+    corner fast: model written
 
-Their hold figures are port paths timed with ideal input transitions (``scan_in[6]``, ``dma_cmd_req_seq[16]``), which the sign-off times with its BUFx4 driver.
+which are sign-off's figures for ``func`` at SS and FF.
 
 ECO trial
 ---------

@@ -39,7 +39,7 @@ Figures from the whole `signoff run` inside `make signoff` on the routed design 
 - IR drop: the buddy register file takes all its supply through one M5 strap. A macro grid with denser straps over it changes the floorplan stage and needs a rerun from there.
 - `make signoff` has run from the routed database on (2,877 s for the final stage, views, the whole `signoff run` and the own checks). The stages before it ran in this and the earlier session: the floorplan and placement about 12 minutes, the clock tree 5:20, global route 17:06 and detailed route 2:08:26, so a rebuild from a clean checkout takes about three and a half hours at 12 threads. It has not run in one piece.
 - In that `make signoff`, `make check` failed on 54 nets that it read as routed through the keep-out: the check read stale points of its wire decoder. Fixed in commit 697459f, after which it passes on the final database; the recorded `make signoff` predates the fix.
-- The views' timing reports are timed with no input driver, as the timing model is written, so their port hold figures (-19.9 ps at SS) are worse than sign-off's.
+- The final stage's own timing report reads the SDC written at the clock tree, whose port budgets keep the reference pins chosen there (hold -10.8 ps on `scan_in[6]` against sign-off's -12.0 ps). The views (`make views`) time each corner afresh and give sign-off's figures: setup -11.1 ps and hold -12.0 ps at SS, +221.7 and -6.7 ps at FF.
 - The locked limits give a planned size of 96,000 cells, twice the requirements' "about 48,000". The row `limits_cells` in signoff/pending keeps that open. The design follows the requirements.
 - Two mutants survive within the bars (runs/bench-function.rst), and a HOLD left waiting across a CLOSE and a new OPEN with the same initial sequence number can match the new connection's segment (doc/design_review.rst).
 
