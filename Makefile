@@ -33,9 +33,9 @@ SYNTH_INPUTS = constraints/flow.sdc constraints/toe_slice.sdc
 FLOORPLAN_INPUTS = flow/outline.tcl flow/floorplan.tcl flow/pin_order.txt flow/scan_replace.tcl flow/pdn.tcl
 GPL_INPUTS = flow/scan_stitch.tcl
 CHECKS_INPUTS = flow/checks.tcl constraints/func.sdc constraints/shift.sdc
-PLACE_INPUTS = flow/global_connect.tcl
-CTS_INPUTS = flow/clock_tree.tcl flow/clock_repair.tcl $(SYNTH_INPUTS)
-GRT_INPUTS = flow/congestion.tcl
+PLACE_INPUTS = flow/global_connect.tcl flow/repair.mk
+CTS_INPUTS = flow/clock_tree.tcl flow/clock_repair.tcl flow/repair.mk $(SYNTH_INPUTS)
+GRT_INPUTS = flow/congestion.tcl flow/repair.mk
 ROUTE_INPUTS =
 FINAL_INPUTS = flow/final_report.tcl flow/final_timing.tcl
 ECO_INPUTS = flow/eco.tcl flow/eco.mk constraints/flow.sdc constraints/toe_slice.sdc $(FINAL_INPUTS)
@@ -88,29 +88,24 @@ $(STAMPS)/checks.done: $(STAMPS)/checks.hash $(STAMPS)/gpl.done
 	touch $@
 
 # detailed placement
+include flow/repair.mk
 place: $(STAMPS)/place.done
 $(STAMPS)/place.done: $(STAMPS)/place.hash $(STAMPS)/checks.done
-	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	$(ORFS) $(REPAIR_SETTINGS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	cp $(RESULTS)/3_place.odb $(BUILD)/placed.odb
 	touch $@
-
-# hold margin in ps for the repairs after the tree and at global route. The
-# settings' 15 put a buffer on most scan hops and ran the repair into its
-# buffer limit (RSZ-0060). A change here reruns nothing by itself, so remove
-# the cts stamp after one.
-HOLD_MARGIN = 5
 
 # clock tree, with timing repaired against the built tree
 cts: $(STAMPS)/cts.done
 $(STAMPS)/cts.done: $(STAMPS)/cts.hash $(STAMPS)/place.done
-	$(ORFS) HOLD_SLACK_MARGIN=$(HOLD_MARGIN) do-4_1_cts do-4_cts
+	$(ORFS) $(REPAIR_SETTINGS) do-4_1_cts do-4_cts
 	cp $(RESULTS)/4_cts.odb $(BUILD)/clocked.odb
 	touch $@
 
 # global route with repair, then detailed route and filler cells
 grt: $(STAMPS)/grt.done
 $(STAMPS)/grt.done: $(STAMPS)/grt.hash $(STAMPS)/cts.done
-	$(ORFS) HOLD_SLACK_MARGIN=$(HOLD_MARGIN) POST_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/congestion.tcl do-5_1_grt
+	$(ORFS) $(REPAIR_SETTINGS) POST_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/congestion.tcl do-5_1_grt
 	touch $@
 
 route: $(STAMPS)/route.done
@@ -144,7 +139,8 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.hash $(STAMPS)/final.done
 	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
 	  TOE_ECO_DB=$(CURDIR)/$(RESULTS)/6_final.odb TOE_ECO_SDC=$(CURDIR)/constraints/flow.sdc \
 	  TOE_ECO_SPEF_SLOW=$(abspath $(ECO_SPEF_SLOW)) TOE_ECO_SPEF_FAST=$(abspath $(ECO_SPEF_FAST)) \
-	  TOE_ECO_STEPS="$(ECO_STEPS)" TOE_ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) TOE_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
+	  TOE_ECO_STEPS="$(ECO_STEPS)" TOE_ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) TOE_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	  TOE_ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) TOE_ECO_CAP_MARGIN=$(ECO_CAP_MARGIN)
 	grep -q '^eco done' $(ECO_LOGS)/6_0_eco.log
 	if grep -q '^eco done: .*database unchanged' $(ECO_LOGS)/6_0_eco.log; then \
 	  for f in 6_final.odb 6_final.gds 6_final.v 6_final.spef 6_final.def 6_final.sdc; do \

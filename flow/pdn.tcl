@@ -24,7 +24,19 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# macros
-# the core's M5 straps cross every macro and land on its M4 supply stripes
+# narrow macros
+# The register file and the free stack are 8.36 um wide, so the core's M5
+# straps cross each of them once, and the register file's 5 mW through that
+# one strap dropped 6.6%. Their own straps land on every M4 supply stripe
+# 1.08 um apart and take the place of the core's over them.
+define_pdn_grid -name narrow_macros -voltage_domains CORE -macro -cells {fakeregfile_64x64 fakeram7_256x32} \
+  -halo {2.0 2.0 2.0 2.0}
+add_pdn_stripe -grid narrow_macros -layer M5 -width 0.216 -spacing 0.072 -pitch 1.08 -offset 0.6
+add_pdn_connect -grid narrow_macros -layers {M4 M5}
+add_pdn_connect -grid narrow_macros -layers {M5 M6}
+
+# banks and control macros
+# the core's M5 straps cross each of them at least three times and land on
+# its M4 supply stripes
 define_pdn_grid -name macros -voltage_domains CORE -macro -orient {R0 MY} -halo {2.0 2.0 2.0 2.0} -default
 add_pdn_connect -grid macros -layers {M4 M5}

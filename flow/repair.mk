@@ -1,0 +1,18 @@
+# margins of the timing and design repairs from placement to global route,
+# slack in ps and slew and capacitance in percent of the limit
+
+# Setup closed at +0.27 ps on global route estimates and came out at -11.1 ps
+# after extraction (runs/full-pass.rst), so the repairs aim 15 ps beyond zero.
+SETUP_MARGIN = 15
+
+# The settings' 15 put a buffer on most scan hops and ran the repair into its
+# buffer limit (RSZ-0060). Port paths to late leaves need more than this, and
+# the ECO round repairs them on the extracted layout.
+HOLD_MARGIN = 5
+
+# Long nets came out up to 8% over the 0.32 ns slew limit after extraction.
+SLEW_MARGIN = 20
+CAP_MARGIN = 10
+
+REPAIR_SETTINGS = SETUP_SLACK_MARGIN=$(SETUP_MARGIN) HOLD_SLACK_MARGIN=$(HOLD_MARGIN) \
+  SLEW_MARGIN=$(SLEW_MARGIN) CAP_MARGIN=$(CAP_MARGIN)
