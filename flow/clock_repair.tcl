@@ -135,6 +135,131 @@ foreach entry $::macro_clocks {
     [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$net getName] $distance $registers $arrival]
 }
 
+# scan chains by clock leaf
+# A scan hop between registers on two leaves needs a hold buffer for the skew
+# between them: in the first full pass 2,930 of 8,820 such hops had one,
+# against 2 of 3,483 hops within a leaf. Each chain keeps its flops and both
+# ends, and now visits its flops leaf by leaf, the leaves in the order in
+# which the chain first reached them. The second synchroniser stage stays
+# right behind the first. A flop whose predecessor changes takes its scan
+# input straight from the new one's output, and buffers left without a load
+# are removed.
+
+# the scan input or output buffer pin behind a net, through buffers
+proc scan_load {net pin} {
+  set queue [list $net]
+  set seen {}
+  while {[llength $queue]} {
+    set queue [lassign $queue current]
+    if {$current eq "NULL" || [dict exists $seen [$current getId]]} continue
+    dict set seen [$current getId] 1
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {$pin eq "SI" && [[$iterm getMTerm] getName] eq "SI" && [string match SDFH* $master]} {
+        return $iterm
+      }
+      if {$pin eq "A" && [string match scan_output_* [$inst getName]]} {
+        return $iterm
+      }
+      if {[string match BUF* $master] && ![string match scan_output_* [$inst getName]]} {
+        lappend queue [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return ""
+}
+
+set chain_count $::env(TOE_SCAN_CHAINS)
+set hops_before 0
+set hops_after 0
+set rewired 0
+set old_nets {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set head [$block findNet "scan_chain_${chain}_head"]
+  if {$head eq "NULL"} {
+    error "scan chain $chain: no head net"
+  }
+  set members {}
+  set net $head
+  while {[set iterm [scan_load $net SI]] ne ""} {
+    set flop [$iterm getInst]
+    lappend members $flop
+    set net [[$flop findITerm QN] getNet]
+  }
+  set tail [scan_load $net A]
+  if {$tail eq "" || [$tail getInst] ne [$block findInst "scan_output_$chain"]} {
+    error "scan chain $chain: the walk from its head does not end at scan_output_$chain"
+  }
+
+  set leaves [dict create]
+  set previous ""
+  foreach flop $members {
+    set leaf [[$flop findITerm CLK] getNet]
+    if {$previous ne "" && [string match u_reset_sync* [$flop getName]]
+        && [string match u_reset_sync* [$previous getName]]} {
+      set leaf [[$previous findITerm CLK] getNet]
+    }
+    if {$previous ne "" && $leaf ne [[$previous findITerm CLK] getNet]} {
+      incr hops_before
+    }
+    dict lappend leaves $leaf $flop
+    set previous $flop
+  }
+  set order [concat {*}[dict values $leaves]]
+  incr hops_after [expr {[dict size $leaves] - 1}]
+
+  set old_previous [dict create]
+  set previous ""
+  foreach flop $members {
+    dict set old_previous $flop $previous
+    set previous $flop
+  }
+  set previous ""
+  foreach flop $order {
+    if {[dict get $old_previous $flop] ne $previous} {
+      lappend old_nets [[[$flop findITerm SI] getNet] getName]
+      set source [expr {$previous eq "" ? $head : [[$previous findITerm QN] getNet]}]
+      [$flop findITerm SI] disconnect
+      [$flop findITerm SI] connect $source
+      incr rewired
+    }
+    set previous $flop
+  }
+  if {$previous ne [lindex $members end]} {
+    lappend old_nets [[$tail getNet] getName]
+    $tail disconnect
+    $tail connect [[$previous findITerm QN] getNet]
+  }
+}
+
+# buffers left without a load on the old scan nets
+set removed 0
+foreach name [lsort -unique $old_nets] {
+  set net [$block findNet $name]
+  while {$net ne "NULL" && ![llength [$net getBTerms]]} {
+    set loaded 0
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        set loaded 1
+      } elseif {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$loaded || $driver eq "" || ![string match BUF* [[$driver getMaster] getName]]
+        || [string match scan_* [$driver getName]]} break
+    set input [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    incr removed
+    set net $input
+  }
+}
+puts "scan chains by clock leaf: $hops_before hops between leaves before, $hops_after after,\
+  $rewired scan inputs moved, $removed buffers removed"
+
 # timing repair on the built tree
 # the constraints keep their variables global, and a hook runs inside a proc
 set ::clock_tree_built 1
