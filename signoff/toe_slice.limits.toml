@@ -58,3 +58,7 @@ min = 450
 [[goal]]
 figure = "bench_read_latency_max_cycles"
 max = 7
+
+[[goal]]
+figure = "die_area_um2"
+max = 44642
