@@ -108,9 +108,12 @@ $(STAMPS)/grt.done: $(STAMPS)/grt.hash $(STAMPS)/cts.done
 	$(ORFS) $(REPAIR_SETTINGS) POST_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/congestion.tcl do-5_1_grt
 	touch $@
 
+# the router's markers are written after every iteration, so that the
+# first iterations' can be mapped
+ROUTE_ARGS = -droute_end_iter $$(DETAILED_ROUTE_END_ITERATION) -verbose 1 -drc_report_iter_step 1
 route: $(STAMPS)/route.done
 $(STAMPS)/route.done: $(STAMPS)/route.hash $(STAMPS)/grt.done
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ORFS) DETAILED_ROUTE_ARGS='$(ROUTE_ARGS)' do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(RESULTS)/5_route.odb $(BUILD)/routed.odb
 	touch $@
 

@@ -36,6 +36,8 @@ Units
 
 ``WALK_ENGINES`` sets the number of walk engines (1 to 4). The first full synthesis counted 50,120 cells with two engines and 48,300 with one, so one engine, the count nearest the planned 48,000, is the default. One engine retires a segment every two cycles, which meets the retirement figure's bar of 450 per 1000 cycles, and two engines come near one a cycle.
 
+The size estimate of about 48,000 cells is what ``WALK_ENGINES`` was set against (48,278 in the synthesized netlist of the released setting). The limits' setting ``cells`` (96,000) is a different figure: it is the size ceiling, and the size check holds the synthesized netlist to at most 1.5 times it. It stands at twice the estimate because synthesis settings alone move the count by half.
+
 Memories
 --------
 

@@ -9,28 +9,39 @@ failed=0
 step() {
   local name="$1"
   shift
+  local start=$SECONDS
   echo "=== $name"
   if "$@"; then
     passed=$((passed + 1))
-    echo "=== $name: pass"
+    echo "=== $name: pass, $((SECONDS - start)) s"
   else
     failed=$((failed + 1))
-    echo "=== $name: FAIL"
+    echo "=== $name: FAIL, $((SECONDS - start)) s"
   fi
 }
 
+# The function checks and the flow share nothing, so they run side by side,
+# each on half of the cores.
+function_cores=$(( cores > 1 ? cores / 2 : 1 ))
+flow_cores=$(( cores - function_cores > 0 ? cores - function_cores : 1 ))
+
 # specification, bench, coverage and mutants
-step function signoff run signoff/toe_slice.toml --only lock,design,bench,coverage,mutants \
-  -j "$cores" --out build/signoff/ci_function
+mkdir -p build
+function_log=build/ci_function.log
+( signoff run signoff/toe_slice.toml --only lock,design,bench,coverage,mutants \
+    -j "$function_cores" --out build/signoff/ci_function > "$function_log" 2>&1
+  echo $? > "$function_log.rc" ) &
+function_job=$!
+function_start=$SECONDS
 
 # flow through global placement, held to its constraints, then legalised,
 # because global placement leaves cells over the keep-out that only the
 # detailed placer moves out
-step flow make place NUM_CORES="$cores"
+step flow make place NUM_CORES="$flow_cores"
 
 # constraints and taps on the placed database
 step early signoff run signoff/toe_slice.toml --early "$build/placed.odb" \
-  -j "$cores" --out build/signoff/ci_early
+  -j "$flow_cores" --out build/signoff/ci_early
 
 # floorplan and scan targets, and the same check on two bad copies
 step floorplan make check
@@ -40,6 +51,17 @@ step floorplan_bad make check-bad
 step xcheck make xcheck
 step vt make vt
 step scan make scan
+
+wait "$function_job"
+echo "=== function"
+cat "$function_log"
+if [ "$(cat "$function_log.rc" 2>/dev/null)" = 0 ]; then
+  passed=$((passed + 1))
+  echo "=== function: pass, $((SECONDS - function_start)) s"
+else
+  failed=$((failed + 1))
+  echo "=== function: FAIL, $((SECONDS - function_start)) s"
+fi
 
 echo "$passed passed, $failed failed"
 test "$failed" -eq 0

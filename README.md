@@ -26,7 +26,7 @@ Figures from the whole `signoff run` inside `make signoff` on the routed design 
 | retirement | at least 450 segments per 1000 cycles | 481 with one walk engine | runs/signoff.csv |
 | read latency | at most 7 cycles, every port and bank | 6 in the workload, 7 in the contended case of `test=data` | runs/signoff.csv |
 | function | bench, coverage (90%), mutants (85% of 30, 70% of 20), gate simulation | bench 14 of 14; lines 99.4%, branches 98.0%; mutants 28 of 30 and 20 of 20; gatesim 22 of 22 on the synthesized and final netlists; equiv and rtl pass | `signoff run` |
-| cells | about 48,000 | 48,278 in the synthesized netlist; 57,780 placed after the tree and repair | runs/signoff.csv |
+| cells | about 48,000 | 48,278 in the synthesized netlist; 57,780 placed after the tree and repair. The limits' setting `cells` (96,000) is the size ceiling, and the size check holds the synthesized netlist to 1.5 times it; it stands at twice the estimate because synthesis settings alone move the count by half | runs/signoff.csv |
 | SLVT share | at most 32% of cells | 1.20% of 57,780 cells on the final database | `make vt` |
 | outline | 1.3 tall to 1 wide, 52% starting utilization | core 181.872 x 235.440 um, 52.12%, aspect 1.295; 55.1% after the tree and repair | floorplan stage, `make check`, `signoff run` |
 | keep-out | 30 x 30 um on the south edge, nothing below M5 | no cell, row, supply shape or M1 to M4 wire in it on the final database | `make check` (after commit 697459f) |
@@ -40,7 +40,6 @@ Figures from the whole `signoff run` inside `make signoff` on the routed design 
 - `make signoff` has run from the routed database on (2,877 s for the final stage, views, the whole `signoff run` and the own checks). The stages before it ran in this and the earlier session: the floorplan and placement about 12 minutes, the clock tree 5:20, global route 17:06 and detailed route 2:08:26, so a rebuild from a clean checkout takes about three and a half hours at 12 threads. It has not run in one piece.
 - In that `make signoff`, `make check` failed on 54 nets that it read as routed through the keep-out: the check read stale points of its wire decoder. Fixed in commit 697459f, after which it passes on the final database; the recorded `make signoff` predates the fix.
 - The final stage's own timing report reads the SDC written at the clock tree, whose port budgets keep the reference pins chosen there (hold -10.8 ps on `scan_in[6]` against sign-off's -12.0 ps). The views (`make views`) time each corner afresh and give sign-off's figures: setup -11.1 ps and hold -12.0 ps at SS, +221.7 and -6.7 ps at FF.
-- The locked limits give a planned size of 96,000 cells, twice the requirements' "about 48,000". The row `limits_cells` in signoff/pending keeps that open. The design follows the requirements.
 - Two mutants survive within the bars (runs/bench-function.rst), and a HOLD left waiting across a CLOSE and a new OPEN with the same initial sequence number can match the new connection's segment (doc/design_review.rst).
 
 ## Layout of the repository
