@@ -128,9 +128,13 @@ Weaknesses found later
      - covered by
    * - A HOLD still waiting across a CLOSE and a new OPEN with the same initial sequence number can match a new segment of that connection with the same start sequence number, because STALE compares only connection and start sequence number. Found by reasoning about the message model, which uses the same identity.
      - minor
-     - open, the interface does not exclude it
-     - none
-   * - With one walk engine, a mutant that ignores the lock held by an engine when an acknowledgment is chosen cannot be observed, and concurrent walks run only in ``make bench-engines``, which the mutant check does not use.
+     - open, stated under HOLD in the interface and listed in the test plan
+     - none, the design behaves as stated
+   * - A bank enable that stays high while its group is in reset lets the write caught in that bank's registers reach one slice alone, so the beat reads back partly new. Outside reset, an enable held high repeats the bank's last access and changes only power. Found as a surviving mutant.
      - minor
-     - listed survivor
-     - ``make bench-engines``
+     - the interface states that a write cut off by a reset is kept or dropped as a whole beat
+     - ``test=reset`` (whole beats across a reset in two write streams)
+   * - An acknowledgment queue entry that ignores the dma channel's POST lock on its connection starts a walk beside that POST, and one of the two write-backs of the connection words is lost. With one engine this shows only when the six older entries wait for the net channel's lock. Found as a surviving mutant at entry 6, recorded earlier as one that ignores an engine's lock.
+     - minor
+     - tested
+     - ``test=race`` (acknowledgments queued behind a walk while both channels hold locks)

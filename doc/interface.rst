@@ -124,7 +124,7 @@ The ports are specified for a driver equal to the kit's ``BUFx4_ASAP7_75t_L`` on
 Reset and initialisation
 ------------------------
 
-``rst_n`` is sampled by a two-flop synchroniser. The block is in reset from the second rising edge of ``clk`` at which ``rst_n`` is low until the second rising edge at which it is high again. ``rst_n`` must be low for at least three rising edges. A reset returns every unit to its initial state: all connections closed, all descriptors free, the whole buffer free as sixteen blocks of order 6, the acknowledgment queue empty and every counter zero. Requests and responses in flight are dropped. The contents of the buffer are kept.
+``rst_n`` is sampled by a two-flop synchroniser. The block is in reset from the second rising edge of ``clk`` at which ``rst_n`` is low until the second rising edge at which it is high again. ``rst_n`` must be low for at least three rising edges. A reset returns every unit to its initial state: all connections closed, all descriptors free, the whole buffer free as sixteen blocks of order 6, the acknowledgment queue empty and every counter zero. Requests and responses in flight are dropped. The contents of the buffer are kept. A write accepted in the 15 cycles before the block enters reset may be written or dropped, and a beat never keeps part of one.
 
 Every ready, valid and acknowledge output is low from the third rising edge at which ``rst_n`` is low until the port is ready again after reset. A port never accepts a transfer while the logic behind it is in reset, and a transfer accepted in the cycle before that edge is dropped as in flight.
 
@@ -250,7 +250,7 @@ POST
    Appends a segment to the connection's list. ERROR unless the connection is open, ``req_seq`` equals its ``nxt``, the order is at most 6, the block is aligned, and 1 <= ``req_len`` <= 2^order x 32 - ``req_offset``. A length of 0 is allowed only with FIN, with ``req_offset`` at most the block size. NOSPACE when no descriptor is free. The error checks come first. On success a descriptor is taken from the free stack and returned. Its end sequence number is ``req_seq + req_len + req_fin``, and ``nxt`` becomes that number. A block carries exactly one segment, and the descriptor that names it frees it. A second POST naming a block that is already listed cannot be detected.
 
 HOLD
-   Takes a hold on a descriptor, so that its block is not freed while it is being transmitted. ERROR if the descriptor is not allocated (neither listed nor held). STALE if its connection or start sequence number differs from ``req_conn`` or ``req_seq``, with no hold taken. ERROR if it already has 15 holds. Otherwise adds a hold and returns the descriptor, block, order, offset, length, start sequence number and FIN.
+   Takes a hold on a descriptor, so that its block is not freed while it is being transmitted. ERROR if the descriptor is not allocated (neither listed nor held). STALE if its connection or start sequence number differs from ``req_conn`` or ``req_seq``, with no hold taken. ERROR if it already has 15 holds. Otherwise adds a hold and returns the descriptor, block, order, offset, length, start sequence number and FIN. A HOLD that is still waiting when its connection is closed and opened again with the same initial sequence number cannot be detected. It matches a new segment of that connection with the same descriptor and start sequence number and takes a hold on it.
 
 RELEASE
    Removes a hold. ERROR if the descriptor has no hold. When the last hold is removed from a descriptor that is no longer listed, the descriptor and its block are freed.

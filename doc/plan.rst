@@ -172,3 +172,40 @@ Two Murphi models check the list protocol before the retransmission RTL: one of 
 - ``port_beats_per_kcycle``: the smallest count over the four data ports of beats moved per 1000 cycles while all four stream consecutive beats for at least 10,000 cycles with ready consumers (at least 950);
 - ``retire_per_kcycle``: segments freed per 1000 cycles while four connections of 64 segments each are acknowledged in full, one acknowledgment each (at least 450);
 - ``read_latency_max_cycles``: the largest read latency over every port and bank, including segment starts on all four ports in one cycle (at most 7).
+
+Test plan
+~~~~~~~~~
+
+Each run of the bench is selected by its plusargs and ends with ``BENCH PASS`` when every check held. The sign-off command runs the eleven runs above ``test=wrap``, on the RTL, on both netlists and with every mutant. ``test=wrap`` runs only in ``make -f Makefile.bench bench`` and ``bench-engines``, because it alone takes about 17 s and the sign-off runs must stay within 40 s together.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - content
+   * - ``test=reset``
+     - power-up and reset with an access waiting on every port, reset in traffic at three and ten low edges and during initialisation, writes against the reset edge, and whole beats read back after a reset that cuts two write streams through every group
+   * - ``test=regs``
+     - every register and unused address, the error bits, each counter cleared on its own and against an event in the same cycle, a READ during a walk, and every counter past 4096
+   * - ``test=data``
+     - every beat written and read back, four ports in four groups, write visibility, segment starts on all four ports in one cycle, aged writes, response back-pressure and random traffic
+   * - ``test=alloc``
+     - splitting, refused and repeated frees, exhaustion, and ALLOC on both channels swept over their offset
+   * - ``test=desc``
+     - the POST checks, HOLD, STALE and RELEASE up to the fifteenth hold, FIN, a full descriptor store, and the 24-cycle answer during walks
+   * - ``test=ack``
+     - every row of the acknowledgment table, the sequence wrap, queue order and depth, CLOSE in every cycle of a walk, and the retirement rates
+   * - ``test=race``
+     - the requests that meet, each swept over the offset between them, and seven acknowledgments queued behind a walk while both channels hold POST locks, the seventh for the dma channel's connection
+   * - ``test=model``
+     - the traces of the message and walk models
+   * - ``test=workload``
+     - the three figures above
+   * - ``test=random``, seeds 1 and 2
+     - random commands, acknowledgments and register accesses against the reference model
+   * - ``test=wrap``
+     - every counter past 65,535, read against its event count modulo 2^16
+   * - ``make -f Makefile.bench bench-engines``
+     - the bench with one and with four walk engines
+
+Two cases have no run. A HOLD still waiting across a CLOSE and a new OPEN with the same initial sequence number takes a hold on the new segment, as the interface states under HOLD, so no check could fail on it. A bank enable held high outside reset repeats the bank's last access and changes only power.

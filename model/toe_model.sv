@@ -338,6 +338,13 @@ package toe_model_pkg;
       return 0;
     endfunction
 
+    function bit desc_free(int d);
+      foreach (stack[i])
+        if (stack[i] == d)
+          return 1;
+      return 0;
+    endfunction
+
     function int top_desc();
       return stack_entry(0);
     endfunction

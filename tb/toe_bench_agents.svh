@@ -475,7 +475,7 @@
       if (cand) begin
         if (beat_data[addr][i] == data)
           return 1;
-        expected = {expected, $sformatf(" %h (written in cycle %0d)", beat_data[addr][i][63:0], beat_cycle[addr][i])};
+        expected = {expected, $sformatf(" %h (written in cycle %0d)", beat_data[addr][i], beat_cycle[addr][i])};
       end
     end
     return 0;
@@ -557,7 +557,7 @@
             entry = rd_pending[p].pop_front();
             if (!read_allows(entry.addr, entry.accepted, cycle, rd_rsp_data[p], expected))
               fail($sformatf("%s beat %0d accepted in cycle %0d: expected%s, seen %h", read_name(p), entry.addr,
-                             entry.accepted, expected, rd_rsp_data[p][63:0]));
+                             entry.accepted, expected, rd_rsp_data[p]));
             if (rd_armed[p]) begin
               load = entry.accepted + 1;
               if (rd_answers[p] > 0 && rd_last_answer[p] >= 4 && rd_last_answer[p] - 4 > load)
@@ -713,6 +713,7 @@
   localparam int EXPECT_EXACT = 1;
   localparam int EXPECT_POST = 2;
   localparam int EXPECT_POST_RACE = 3;
+  localparam int EXPECT_POST_FREE = 4;
   localparam int WAIT_LIMIT = 4000;
   logic [1:0] model_last_status = '0;
   int cmd_expect_mode [int];
@@ -733,14 +734,15 @@
         if (seen != cmd_expect_rsp[key])
           fail($sformatf("%s %s accepted in cycle %0d: expected %s, seen %s", channel_name(ch), req_text(req),
                          cmd_done_accepted[key], rsp_text(cmd_expect_rsp[key]), rsp_text(seen)));
-      EXPECT_POST, EXPECT_POST_RACE: begin
+      EXPECT_POST, EXPECT_POST_RACE, EXPECT_POST_FREE: begin
         logic [1:0] status;
         status = model.post_status(req);
         if (seen.status != status)
           fail($sformatf("%s %s: expected status %s, seen %s", channel_name(ch), req_text(req), status_name(status),
                          rsp_text(seen)));
         else if (status == ST_OK) begin
-          if (!model.desc_allowed(seen.desc, cmd_expect_mode[key] == EXPECT_POST_RACE))
+          if (cmd_expect_mode[key] == EXPECT_POST_FREE ? !model.desc_free(seen.desc)
+                                                       : !model.desc_allowed(seen.desc, cmd_expect_mode[key] == EXPECT_POST_RACE))
             fail($sformatf("%s %s: descriptor %0d is not one the free stack may hand out (top %0d)", channel_name(ch),
                            req_text(req), seen.desc, model.top_desc()));
           void'(model.post_with(req, seen.desc));

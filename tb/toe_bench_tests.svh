@@ -164,6 +164,24 @@
     read_beats(beat, 1);
   endtask
 
+  // writes streaming into every group at the reset edge. A write caught in
+  // the pipeline is kept or dropped as a whole beat, so each beat reads back
+  // as its last settled data or one of the writes that the reset cut off.
+  task reset_in_write_stream_round(int lead);
+    stream_write(0, 896, 48);
+    stream_write(1, 962, 48);
+    tick(20 + lead);
+    rst_n = 1'b0;
+    tick(3);
+    while (!quiet)
+      tick();
+    flush_agents();
+    model.reset();
+    rst_n = 1'b1;
+    wait_init();
+    read_beats(896, 128);
+  endtask
+
   task test_reset();
     cycle_limit = 60000;
 
@@ -219,6 +237,11 @@
       reset_after_write_round(0, lag);
       reset_after_write_round(3, lag);
     end
+
+    // whole beats across a reset in two write streams
+    write_beats(896, 128);
+    for (int lead = 0; lead < 8; lead++)
+      reset_in_write_stream_round(lead);
   endtask
 
   // single counter events (connection 20 holds one long segment, 21 an empty
@@ -357,6 +380,50 @@
                    model.count_duplicate, model.count_dropped, model.count_retired));
     if (!(model.count_accepted[12] && model.count_duplicate[12] && model.count_dropped[12] && model.count_retired[12]))
       fail("a counter did not reach 4096");
+  endtask
+
+  // 248 acknowledgments that each retire one segment of four lists, 256
+  // duplicates (connections 230 to 237) and 256 drops (240 to 247 are closed)
+  localparam int WRAP_ROUNDS = 265;
+
+  task wrap_round(int round);
+    for (int i = 0; i < 256; i++) begin
+      void'(ack_model(230 + i % 8, model.conn_una[230 + i % 8]));
+      void'(ack_model(240 + i % 8, 32'd5));
+    end
+    build_connections(224, 62, 16);
+    acks_drained();
+    for (int i = 0; i < 62; i++)
+      for (int k = 0; k < 4; k++)
+        void'(ack_model(224 + k, model.descs[model.conn_list[224 + k][0]].end_seq));
+    settle($sformatf("counters in wrap round %0d", round));
+  endtask
+
+  // every counter driven past 65,535 and read against its event count modulo 2^16
+  task test_wrap();
+    int unsigned events [4];
+    logic [31:0] seen;
+    cycle_limit = 1500000;
+    for (logic [7:0] a = REG_ACK_ACCEPTED; a <= REG_RETIRED; a++)
+      reg_model_write(a, 32'd0);
+    for (int c = 0; c < 8; c++)
+      conn_open(230 + c, 32'hFFFF_F000 + 32'h10 * c);
+    for (int c = 0; c < 4; c++)
+      conn_open(224 + c, 32'h0E00_0000 * c);
+
+    for (int round = 0; round < WRAP_ROUNDS; round++)
+      wrap_round(round);
+
+    events = '{WRAP_ROUNDS * 248, WRAP_ROUNDS * 256, WRAP_ROUNDS * 256, WRAP_ROUNDS * 248};
+    for (int i = 0; i < 4; i++) begin
+      reg_read(REG_ACK_ACCEPTED + 8'(i), seen);
+      note($sformatf("counter 0x%02h after %0d events reads %0d", REG_ACK_ACCEPTED + 8'(i), events[i], seen));
+      if (events[i] <= 65535)
+        fail($sformatf("counter 0x%02h driven by %0d events only", REG_ACK_ACCEPTED + 8'(i), events[i]));
+      if (seen != events[i] % 65536)
+        fail($sformatf("counter 0x%02h after %0d events: expected %0d, seen %0d", REG_ACK_ACCEPTED + 8'(i), events[i],
+                       events[i] % 65536, seen));
+    end
   endtask
 
   task test_regs();
@@ -1678,6 +1745,50 @@
     settle("held block unlisted again");
   endtask
 
+  // six acknowledgments of connection 64 and then one of 65 wait behind a
+  // walk of 66, while net_cmd POSTs to 64 and dma_cmd POSTs to 65 take their
+  // locks in turn. When the walk ends, each entry must wait for its own
+  // connection's lock, wherever it stands in the queue.
+  task queued_behind_locks_round(int walk);
+    int posts;
+    int blocks [$];
+    cmd_rsp_t expected;
+    logic [31:0] seq;
+    posts = walk / 3 + 4;
+    for (int i = 0; i < 2 * posts; i++) begin
+      expected = model.execute(alloc_request(0));
+      void'(cmd_push_expect(i % 2, alloc_request(0), expected));
+      blocks.push_back(expected.block);
+    end
+    cmd_wait_all(0);
+    cmd_wait_all(1);
+    segments(0, 66, walk, 8, 0);
+    segments(1, 65, 2, 8, 0);
+
+    // with more than one engine the walks of 66 and 65 free in either order
+    model.begin_group();
+    void'(ack_model(66, model.conn_nxt[66]));
+    for (int i = 0; i < 6; i++)
+      void'(ack_model(64, model.conn_una[64]));
+    void'(ack_model(65, model.descs[model.conn_list[65][0]].end_seq));
+    model.end_group();
+    for (int ch = 0; ch < 2; ch++) begin
+      seq = model.conn_nxt[64 + ch];
+      for (int i = 0; i < posts; i++) begin
+        void'(cmd_push_expect(ch, post_request(64 + ch, seq, 8, blocks[ch * posts + i], 0), '0, EXPECT_POST_FREE));
+        seq = seq + 8;
+      end
+    end
+    settle($sformatf("queued acknowledgments behind a walk of %0d and two POST streams", walk));
+    conn_check(64, "after POSTs against queued duplicates");
+    conn_check(65, "after POSTs against a queued acknowledgment");
+    model.begin_group();
+    void'(ack_model(64, model.conn_nxt[64]));
+    void'(ack_model(65, model.conn_nxt[65]));
+    model.end_group();
+    settle("queued acknowledgments behind locks, lists emptied");
+  endtask
+
   // requests that meet
   task test_race();
     int desc;
@@ -1939,6 +2050,13 @@
     for (int offset = 0; offset <= 12; offset += 2)
       close_queued_round(offset);
     close_queued_round(80);
+
+    // acknowledgments queued behind a walk while both channels hold locks
+    conn_open(64, 32'h6400_0000);
+    conn_open(65, 32'h6500_0000);
+    conn_open(66, 32'h6600_0000);
+    for (int walk = 8; walk < 24; walk++)
+      queued_behind_locks_round(walk);
 
     // POST against the retirement that frees the last descriptor
     reset_block();

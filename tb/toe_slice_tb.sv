@@ -215,6 +215,7 @@ module toe_slice_tb;
     case (test_name)
       "reset": bench.test_reset();
       "regs": bench.test_regs();
+      "wrap": bench.test_wrap();
       "data": bench.test_data();
       "alloc": bench.test_alloc();
       "desc": bench.test_desc();
