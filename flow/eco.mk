@@ -1,13 +1,22 @@
 # One ECO round on the routed design (flow/eco.tcl), run by `make eco`: what
-# it repairs, any of design setup hold, and its margins in ps. Parasitics are
-# the final stage's extraction unless ECO_SPEF_SLOW and ECO_SPEF_FAST name
-# others, such as the sign-off run's.
+# it repairs, any of design setup hold, and its margins. Parasitics are the
+# final stage's extraction unless ECO_SPEF_SLOW and ECO_SPEF_FAST name others,
+# such as the sign-off run's.
 #
-# Off for now. Its one trial (after commit 0ea6a76) repaired setup from
-# -11.1 to +19.2 ps and hold from -1.0 to +5.0 ps with 69 Vt swaps and 87
-# hold buffers, but the router's first pass then went over the whole block
-# again (30% in 9.5 minutes, 27 GB, as slow as the first route's), so the
-# round would have cost about as much as the route itself and was stopped.
-ECO_STEPS =
-ECO_SETUP_MARGIN = 5
+# The round has run on the final database through legalisation and into the
+# router's first pass, which was stopped there. Its routed result has not been
+# timed or checked.
+ECO_STEPS = design setup hold
+
+# setup and hold margins in ps
+# The cells that the round adds are timed without wires until they are routed,
+# and extraction cost the routed design 11 ps of setup against the global route
+# estimate, so setup is repaired to 20 ps. With the parasitics read before the
+# constraints, the round's hold on the scan inputs that sign-off misses lies
+# within 0.2 ps of sign-off's at SS and FF, which 5 ps covers.
+ECO_SETUP_MARGIN = 20
 ECO_HOLD_MARGIN = 5
+
+# slew and load margins in percent of the limit
+ECO_SLEW_MARGIN = 10
+ECO_CAP_MARGIN = 10

@@ -1,22 +1,15 @@
-# One ECO round on the routed design. Timing is repaired against parasitics
-# extracted from the routed layout, one file a corner; the new and resized
-# cells are legalised with every other cell held; only the nets whose pins
-# changed lose their wires and are routed again. Writes 6_1_fill.odb and
-# 6_1_fill.sdc of its own flow variant, from which the final stage runs.
-#
-# TOE_ECO_DB          routed database (fill included)
-# TOE_ECO_SPEF_SLOW, TOE_ECO_SPEF_FAST  parasitics of that database
-# TOE_ECO_SDC         constraints (the flow's: scan enable free)
-# TOE_ECO_STEPS       any of design setup hold, in that order
-# TOE_ECO_SETUP_MARGIN, TOE_ECO_HOLD_MARGIN  in ps
+# One ECO round on the routed design. Writes 6_1_fill.odb and 6_1_fill.sdc of
+# its own flow variant, from which the final stage runs.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(TOE_ECO_DB)
 source $::env(PLATFORM_DIR)/setRC.tcl
-set ::clock_tree_built 1
-read_sdc $::env(TOE_ECO_SDC)
-set_propagated_clock [all_clocks]
+
+# parasitics before constraints
+# The port budgets take the register nearest the mean clock arrival as their
+# reference when the SDC is read. Without the parasitics that register and its
+# arrival differ from sign-off's, which hid most of the scan input hold misses.
 foreach corner {slow fast} {
   set spef $::env(TOE_ECO_SPEF_[string toupper $corner])
   if {![file exists $spef]} {
@@ -24,6 +17,9 @@ foreach corner {slow fast} {
   }
   read_spef -corner $corner $spef
 }
+set ::clock_tree_built 1
+read_sdc $::env(TOE_ECO_SDC)
+set_propagated_clock [all_clocks]
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
   set_dont_use $::env(DONT_USE_CELLS)
 }
@@ -31,11 +27,69 @@ source $::env(PLATFORM_DIR)/fastroute.tcl
 
 set block [ord::get_db_block]
 
+# endpoints that sign-off reported short of hold
+set watched {
+  {scan_in[6]} {u_buffer.u_net_tx.u_fifo.entry[4][139]$_DFFE_PP_/SI}
+  {scan_in[14]} {u_buddy.history_word[23]$_DFF_P_/SI}
+}
+
 proc eco_report {when} {
-  puts "eco $when: setup WNS [format %.1f [sta::worst_slack -max]] ps,\
-    TNS [format %.1f [sta::total_negative_slack -max]] ps,\
-    hold WNS [format %.1f [sta::worst_slack -min]] ps,\
-    TNS [format %.1f [sta::total_negative_slack -min]] ps"
+  foreach corner {slow fast} {
+    set setup [sta::worst_slack -corner $corner -max]
+    set hold [sta::worst_slack -corner $corner -min]
+    puts "eco $when, $corner: setup WNS [format %.1f $setup] ps,\
+      TNS [format %.1f [sta::total_negative_slack -corner $corner -max]] ps, hold WNS [format %.1f $hold] ps"
+    foreach {from to} $::watched {
+      set pins [get_pins -quiet $to]
+      if {$pins eq ""} {
+        puts "eco $when, $corner: hold $from -> $to, no such pin"
+        continue
+      }
+      set path [find_timing_paths -from [get_ports $from] -to $pins -path_delay min -corner $corner]
+      if {$path eq ""} {
+        puts "eco $when, $corner: hold $from -> $to, no path"
+        continue
+      }
+      puts "eco $when, $corner: hold $from -> $to [format %.1f [get_property $path slack]] ps"
+    }
+  }
+  puts "eco $when: [sta::endpoint_violation_count max] setup and [sta::endpoint_violation_count min] hold endpoints,\
+    [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] load pins over the limit"
+}
+
+# pin and obstruction shapes of each master, by terminal
+proc box_layer {box} {
+  set layer [$box getTechLayer]
+  if {$layer ne "NULL"} {
+    return [$layer getName]
+  }
+  return [[$box getTechVia] getName]
+}
+
+set shapes [dict create]
+proc master_shapes {master} {
+  global shapes
+  set name [$master getName]
+  if {[dict exists $shapes $name]} {
+    return [dict get $shapes $name]
+  }
+  set terms [dict create]
+  foreach mterm [$master getMTerms] {
+    set boxes {}
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend boxes [list [box_layer $box] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    dict set terms [$mterm getName] [lsort $boxes]
+  }
+  set boxes {}
+  foreach box [$master getObstructions] {
+    lappend boxes [list [box_layer $box] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  dict set terms "" [list [$master getWidth] [$master getHeight] [lsort $boxes]]
+  dict set shapes $name $terms
+  return $terms
 }
 
 # each instance's master, place and orientation
@@ -43,13 +97,13 @@ proc eco_cells {} {
   set cells [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
     dict set cells [$inst getName] \
-      [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+      [list [$inst getMaster] [$inst getLocation] [$inst getOrient]]
   }
   return $cells
 }
 
-# each signal net's pins, with their cells' master and place
-proc eco_nets {cells} {
+# each signal net's pins: place, orientation and shapes of each pin's cell
+proc eco_nets {} {
   set nets [dict create]
   foreach net [[ord::get_db_block] getNets] {
     if {[$net getSigType] in {POWER GROUND}} {
@@ -57,8 +111,12 @@ proc eco_nets {cells} {
     }
     set pins {}
     foreach iterm [$net getITerms] {
-      set name [[$iterm getInst] getName]
-      lappend pins "$name/[[$iterm getMTerm] getName] [dict get $cells $name]"
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      set term [[$iterm getMTerm] getName]
+      set terms [master_shapes $master]
+      lappend pins [list [$inst getName] $term [$inst getLocation] [$inst getOrient] \
+        [dict get $terms $term] [dict get $terms ""]]
     }
     foreach bterm [$net getBTerms] {
       lappend pins [$bterm getName]
@@ -76,45 +134,88 @@ if {$steps eq ""} {
   puts "eco done: no steps, database unchanged"
   exit
 }
-set before [eco_cells]
-set old_nets [eco_nets $before]
-
 remove_fillers
+set before [eco_cells]
+set old_nets [eco_nets]
+
 global_route -start_incremental
 if {"design" in $steps} {
-  repair_design
+  set slew_margin $::env(TOE_ECO_SLEW_MARGIN)
+  set cap_margin $::env(TOE_ECO_CAP_MARGIN)
+  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+
+  # repair_design passes over a long net whose driver's own slew is within
+  # the limit (net7009, a BUFx24 to 69 loads, over the limit at its far loads
+  # at the fast corner only). Each net still over the limit is buffered again
+  # with a length bound, which split that one.
+  set report $::env(REPORTS_DIR)/eco_slew.rpt
+  report_check_types -max_slew -violators > $report
+  set stream [open $report]
+  set nets {}
+  foreach line [split [read $stream] "\n"] {
+    if {[regexp {^(\S+)\s.*\(VIOLATED\)} $line -> name]} {
+      set pin [get_pins -quiet $name]
+      if {$pin eq ""} {
+        set pin [get_ports $name]
+      }
+      lappend nets [get_full_name [get_nets -of_objects $pin]]
+    }
+  }
+  close $stream
+  foreach name [lsort -unique $nets] {
+    rsz::repair_net_cmd [get_nets $name] [sta::distance_ui_sta 40] $slew_margin $cap_margin
+  }
+  eco_report "after design"
 }
 if {"setup" in $steps} {
   repair_timing -setup -setup_margin $::env(TOE_ECO_SETUP_MARGIN) -repair_tns 100
+  eco_report "after setup"
 }
 if {"hold" in $steps} {
   repair_timing -hold -hold_margin $::env(TOE_ECO_HOLD_MARGIN)
+  eco_report "after hold"
 }
 
-# only new and resized cells move in legalisation
+# legalisation
+# A cell swapped for a master of the same size (a threshold variant) stays
+# locked, so only new cells and those that changed size can move.
 set held {}
-set changed 0
+set swapped 0
+set resized 0
+set added 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name]
-      && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend held $inst
+  set master [$inst getMaster]
+  if {![dict exists $before $name]} {
+    incr added
+    continue
+  }
+  set old [lindex [dict get $before $name] 0]
+  if {$old ne $master} {
+    if {[$old getWidth] != [$master getWidth] || [$old getHeight] != [$master getHeight]} {
+      incr resized
+      continue
     }
-  } else {
-    incr changed
+    incr swapped
+  }
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
   }
 }
-puts "eco: $changed new or resized cells, [llength $held] held"
+set removed [expr {[dict size $before] - ([llength [$block getInsts]] - $added)}]
+puts "eco: $added cells added, $removed removed, $resized resized, $swapped swapped in place, [llength $held] held"
 detailed_placement
 foreach inst $held {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
 
-# nets whose pins changed lose their wires
-set new_nets [eco_nets [eco_cells]]
+# wires
+# A net keeps its wires while every pin keeps its cell, place, orientation
+# and shapes. Threshold variants share their pin shapes, so a swap alone
+# leaves its nets routed.
+set new_nets [eco_nets]
 set rerouted 0
 foreach net [$block getNets] {
   set name [$net getName]
@@ -128,7 +229,7 @@ foreach net [$block getNets] {
   incr rerouted
 }
 puts "eco: $rerouted nets to route again"
-if {$changed == 0 && $rerouted == 0} {
+if {$added == 0 && $removed == 0 && $resized == 0 && $swapped == 0 && $rerouted == 0} {
   global_route -end_incremental
   filler_placement $::env(FILL_CELLS)
   global_connect
@@ -137,16 +238,122 @@ if {$changed == 0 && $rerouted == 0} {
   puts "eco done: nothing to repair, database unchanged"
   exit
 }
+if {$rerouted == 0} {
+  global_route -end_incremental
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement
+  write_db $::env(RESULTS_DIR)/6_1_fill.odb
+  write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+  puts "eco done: $swapped cells swapped in place, no net routed again"
+  exit
+}
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
 
+# guides
+# Nets that kept their wires lose their guides, because the router takes
+# every net with guides as work and the routed database keeps the guides of
+# the whole block. Its first pass would otherwise cover every net.
+set kept_guides [dict create]
+set kept_lengths [dict create]
+set guided 0
+foreach net [$block getNets] {
+  if {[$net getWire] eq "NULL"} {
+    if {[llength [$net getGuides]] > 0} {
+      incr guided
+    }
+    continue
+  }
+  set guides {}
+  foreach guide [$net getGuides] {
+    lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested]]
+  }
+  dict set kept_guides [$net getName] $guides
+  dict set kept_lengths [$net getName] [[$net getWire] getLength]
+  $net clearGuides
+}
+puts "eco: $guided nets with guides"
+
+# detailed route
+# The router can stop on a pin without an access point (DRT-1231) on a net
+# that kept its wires. That net loses its wires, gets its guides back, and the
+# route runs again.
 set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
 if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
   lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
 }
-detailed_route {*}$route_args
+proc strip_net {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return 0
+  }
+  odb::dbWire_destroy $wire
+  if {[dict exists $::kept_guides [$net getName]]} {
+    foreach guide [dict get $::kept_guides [$net getName]] {
+      odb::dbGuide_create $net {*}$guide
+    }
+    dict unset ::kept_guides [$net getName]
+  }
+  return 1
+}
+
+proc route_again {args} {
+  for {set attempt 1} {1} {incr attempt} {
+    if {![catch {detailed_route {*}$args} message]} {
+      return
+    }
+    if {$attempt == 3 || ![string match *DRT-1231* $message]} {
+      error $message
+    }
+    set stripped 0
+    foreach pin [regexp -all -inline {[^ ()]+/[^ ()]+} $message] {
+      set iterm [[ord::get_db_block] findITerm $pin]
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+        incr stripped [strip_net [$iterm getNet]]
+      }
+    }
+    if {$stripped == 0} {
+      error "eco: no net to strip in: $message"
+    }
+    puts "eco: $stripped nets stripped after DRT-1231, route $attempt again"
+  }
+}
+route_again {*}$route_args
+
+# kept wires
+# The router must leave the nets without guides as they were. A net that
+# lost its wires there stops the round.
+set lost 0
+set changed 0
+dict for {name guides} $kept_guides {
+  set net [$block findNet $name]
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    incr lost
+  } elseif {[$wire getLength] != [dict get $kept_lengths $name]} {
+    incr changed
+  }
+}
+puts "eco: of [dict size $kept_guides] nets that kept their wires, $lost lost them and $changed changed in the router"
+if {$lost} {
+  error "eco: $lost nets lost their wires in the router"
+}
+
+# antenna diodes
+# Nets that gain a diode lose their wires and get their guides back.
 if {[check_antennas]} {
+  set routed_nets [eco_nets]
   repair_antennas
-  detailed_route {*}$route_args
+  set diode_nets [eco_nets]
+  set stripped 0
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {![dict exists $routed_nets $name] || [dict get $routed_nets $name] ne [dict get $diode_nets $name]} {
+      incr stripped [strip_net $net]
+    }
+  }
+  puts "eco: $stripped nets stripped for diodes"
+  route_again {*}$route_args
 }
 filler_placement $::env(FILL_CELLS)
 global_connect
@@ -155,9 +362,12 @@ if {![design_is_routed]} {
   error "eco: unrouted nets remain"
 }
 
-# estimate only: the new wires have no extracted parasitics yet
+# estimate only
+# The new wires have no extraction yet, and the estimate replaces the
+# parasitics of every net, so this report is a global route estimate of the
+# whole block.
 estimate_parasitics -global_routing
-eco_report "after (global route estimate on the rerouted nets)"
+eco_report "after (global route estimate)"
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
 puts "eco done"
