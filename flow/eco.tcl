@@ -168,7 +168,8 @@ if {"design" in $steps} {
   eco_report "after design"
 }
 if {"setup" in $steps} {
-  repair_timing -setup -setup_margin $::env(TOE_ECO_SETUP_MARGIN) -repair_tns 100
+  # threshold swaps only, which keep every wire
+  repair_timing -setup -setup_margin $::env(TOE_ECO_SETUP_MARGIN) -repair_tns 100 -sequence vt_swap
   eco_report "after setup"
 }
 if {"hold" in $steps} {
@@ -320,6 +321,28 @@ proc route_again {args} {
 }
 route_again {*}$route_args
 
+# markers beside kept nets
+# Nets without guides cannot be moved by the router. A kept net named by a
+# marker loses its wires and gets its guides back, and the route runs again.
+proc marker_nets {} {
+  set stream [open $::env(REPORTS_DIR)/eco_route_drc.rpt]
+  set names [regexp -all -inline {net:[^ \n]+} [read $stream]]
+  close $stream
+  return [lsort -unique [lmap name $names {string range $name 4 end}]]
+}
+for {set attempt 1} {$attempt <= 3} {incr attempt} {
+  set stripped 0
+  foreach name [marker_nets] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [dict exists $kept_guides $name]} {
+      incr stripped [strip_net $net]
+    }
+  }
+  if {!$stripped} break
+  puts "eco: $stripped kept nets beside markers stripped, route again"
+  route_again {*}$route_args
+}
+
 # kept wires
 # The router must leave the nets without guides as they were. A net that
 # lost its wires there stops the round.
@@ -360,6 +383,18 @@ global_connect
 check_placement
 if {![design_is_routed]} {
   error "eco: unrouted nets remain"
+}
+
+# the router's markers
+# Nets without guides cannot be moved by the router, so a marker beside them
+# can stay to the last iteration. The round then fails rather than hand a
+# layout with markers to the final stage.
+set stream [open $::env(REPORTS_DIR)/eco_route_drc.rpt]
+set markers [regexp -all -line {^violation type:} [read $stream]]
+close $stream
+puts "eco: $markers router markers left"
+if {$markers} {
+  error "eco: $markers router markers left (reports/eco_route_drc.rpt)"
 }
 
 # estimate only
