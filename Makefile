@@ -39,7 +39,8 @@ GRT_INPUTS = flow/congestion.tcl flow/repair.mk
 ROUTE_INPUTS =
 FINAL_INPUTS = flow/final_report.tcl flow/final_timing.tcl
 ECO_INPUTS = flow/eco.tcl flow/eco.mk constraints/flow.sdc constraints/toe_slice.sdc $(FINAL_INPUTS)
-VIEWS_INPUTS = flow/views.tcl constraints/func.sdc constraints/toe_slice.sdc
+VIEWS_INPUTS = flow/views.tcl constraints/func.sdc constraints/shift.sdc constraints/scan.sdc constraints/toe_slice.sdc \
+  tools/check_model.tcl tools/check_abstract.tcl tools/views_manifest.sh
 # settings given on make's command line count too, except those that don't
 # change what a stage builds
 NO_STAGE_INPUTS = NUM_CORES=% BUILD=% RTL_FILES=% SIGNOFF_FLAGS=% NETLIST=% CHECK_SOURCE=% CLOCK_ODB=% CLOCK_SPEF=%
@@ -157,26 +158,58 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.hash $(STAMPS)/final.done
 	cp $(ECO_RESULTS)/6_final.v $(BUILD)/final.v
 	touch $@
 
-# hand-off views: GDS, netlist, parasitics and constraints from the final
-# stage, then the timing model and report of each corner in a session of its
-# own, and the abstract
+# hand-off views of the final database: the abstract and the pin lists of
+# the three edges, then at each corner the block's own port timing and its
+# models in sessions of their own, GDS, netlist, parasitics and the
+# constraints of each sign-off mode with a manifest, and last the checks of
+# the models and of the abstract
 VIEWS = $(BUILD)/views
+VIEW_CORNERS = slow typ fast
+VIEW_DB = $(ECO_RESULTS)/6_final.odb
+VIEW_RUN = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl TOE_VIEW_DB=$(CURDIR)/$(VIEW_DB) \
+  TOE_VIEW_SPEF=$(CURDIR)/$(ECO_RESULTS)/6_final.spef TOE_VIEW_SDC=$(CURDIR)/constraints/func.sdc \
+  TOE_VIEWS=$(CURDIR)/$(VIEWS)
 views: $(STAMPS)/views.done
 $(STAMPS)/views.done: $(STAMPS)/views.hash $(STAMPS)/eco.done
 	rm -rf $(VIEWS)
-	mkdir -p $(VIEWS)
-	for corner in slow fast; do for part in report model; do \
-	  $(ORFS) run CORNERS=$$corner RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=7_views_$${corner}_$$part \
-	    TOE_VIEW_DB=$(CURDIR)/$(ECO_RESULTS)/6_final.odb TOE_VIEW_SPEF=$(CURDIR)/$(ECO_RESULTS)/6_final.spef \
-	    TOE_VIEW_SDC=$(CURDIR)/constraints/func.sdc TOE_VIEWS=$(CURDIR)/$(VIEWS) TOE_VIEW_PART=$$part; \
+	mkdir -p $(VIEWS)/constraints
+	$(VIEW_RUN) RUN_LOG_NAME_STEM=7_views_abstract TOE_VIEW_PART=abstract
+	grep -q '^abstract written' $(LOGS)/7_views_abstract.log
+	for corner in $(VIEW_CORNERS); do for part in report model; do \
+	  $(VIEW_RUN) CORNERS=$$corner RUN_LOG_NAME_STEM=7_views_$${corner}_$$part TOE_VIEW_PART=$$part; \
 	  grep -q '^corner '$$corner $(LOGS)/7_views_$${corner}_$$part.log || exit 1; \
 	done; done
-	test -s $(VIEWS)/toe_slice_slow.lib -a -s $(VIEWS)/toe_slice_fast.lib -a -s $(VIEWS)/toe_slice.lef
 	cp $(ECO_RESULTS)/6_final.gds $(VIEWS)/toe_slice.gds
 	cp $(ECO_RESULTS)/6_final.v $(VIEWS)/toe_slice.v
-	cp $(ECO_RESULTS)/6_final.spef $(VIEWS)/toe_slice.spef
-	cp constraints/func.sdc constraints/shift.sdc constraints/toe_slice.sdc flow/pin_order.txt $(VIEWS)
+	for corner in $(VIEW_CORNERS); do cp $(ECO_RESULTS)/6_final.spef $(VIEWS)/toe_slice_$$corner.spef || exit 1; done
+	modes=$$(grep -o 'constraints/[A-Za-z0-9_]*\.sdc' signoff/toe_slice.toml | sort -u); \
+	for file in $$modes $$(sed -n 's|^source \(constraints/.*\.sdc\)$$|\1|p' $$modes | sort -u); do \
+	  cp $$file $(VIEWS)/constraints || exit 1; \
+	done
+	tools/views_manifest.sh $(VIEWS) $(VIEW_DB) > $(VIEWS)/manifest.txt
+	$(MAKE) --no-print-directory views-check
 	touch $@
+
+# the models against the block's own port timing at each corner, the
+# abstract and pin lists against the database, and both checks on a bad
+# copy: a model with one setup arc 20 ps later and an abstract with an M3
+# obstruction in the keep-out
+MODEL_CHECK = sta -no_splash -exit tools/check_model.tcl
+ABSTRACT_CHECK = TOE_VIEWS=$(VIEWS) TOE_VIEW_DB=$(VIEW_DB) $(OPENROAD) -no_init -exit -no_splash -threads 1 \
+  tools/check_abstract.tcl
+model_check_env = TOE_MODEL_LIB=$(VIEWS)/toe_slice_$(1).lib TOE_MODEL_PORTS=$(VIEWS)/toe_slice_$(1).ports \
+  TOE_MODEL_NETLIST=$(VIEWS)/toe_slice.v \
+  TOE_MODEL_DRIVER_LIB=$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_INVBUF_LVT_$(2)_nldm_220122.lib.gz
+.PHONY: views-check views-bad
+views-check:
+	$(call model_check_env,slow,SS) $(MODEL_CHECK)
+	$(call model_check_env,typ,TT) $(MODEL_CHECK)
+	$(call model_check_env,fast,FF) $(MODEL_CHECK)
+	$(ABSTRACT_CHECK)
+
+views-bad:
+	! TOE_MODEL_BAD=1 $(call model_check_env,slow,SS) $(MODEL_CHECK)
+	! TOE_ABSTRACT_BAD=1 $(ABSTRACT_CHECK)
 
 # floorplan and scan targets on the newest placed database
 CHECK = TOE_FLOORPLAN_ODB=$(RESULTS)/2_floorplan.odb $(OPENROAD) -no_init -exit -no_splash tools/check_floorplan.tcl

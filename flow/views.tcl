@@ -1,19 +1,218 @@
-# One corner a session. With both corners loaded, the fast model takes the
-# slow corner's clock-to-output and hides hold misses at the top. Each corner
-# has two sessions: TOE_VIEW_PART=report times the block as sign-off does,
-# with the SDC's input drivers, and TOE_VIEW_PART=model writes the timing
-# model and the abstract without them.
+# One session for each part and corner: with several corners loaded, the
+# fast model takes the slow corner's clock-to-output and hides hold misses
+# at the top.
 source $::env(SCRIPTS_DIR)/util.tcl
+set views $::env(TOE_VIEWS)
+set part $::env(TOE_VIEW_PART)
+if {$part ni {abstract report model}} {
+  error "views: TOE_VIEW_PART is abstract, report or model, not '$part'"
+}
+
+proc micron {value} {
+  return [format %.3f [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]]
+}
+
+if {$part eq "abstract"} {
+  read_db $::env(TOE_VIEW_DB)
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+
+  # keep-out
+  set blockages [$block getBlockages]
+  if {[llength $blockages] != 1} {
+    error "views: [llength $blockages] placement blockages, expected the monitor keep-out alone"
+  }
+  set keepout [[lindex $blockages 0] getBBox]
+  puts "keep-out [micron [$keepout xMin]] [micron [$keepout yMin]] [micron [$keepout xMax]] [micron [$keepout yMax]] um"
+
+  # write_abstract_lef covers every layer in full, the keep-out and the M9
+  # supply pins too, so its obstructions are replaced: the die on M5 to M8,
+  # the die less the keep-out below M5, and nothing on M9, which holds only
+  # the supply pins
+  set raw $views/toe_slice.abstract.lef
+  write_abstract_lef -bloat_occupied_layers $raw
+  set open_boxes {}
+  foreach {x0 y0 x1 y1} [list \
+      [$die xMin] [$die yMin] [$keepout xMin] [$die yMax] \
+      [$keepout xMax] [$die yMin] [$die xMax] [$die yMax] \
+      [$keepout xMin] [$keepout yMax] [$keepout xMax] [$die yMax] \
+      [$keepout xMin] [$die yMin] [$keepout xMax] [$keepout yMin]] {
+    if {$x1 > $x0 && $y1 > $y0} {
+      lappend open_boxes "[micron $x0] [micron $y0] [micron $x1] [micron $y1]"
+    }
+  }
+  set full_box "[micron [$die xMin]] [micron [$die yMin]] [micron [$die xMax]] [micron [$die yMax]]"
+  set tech [ord::get_db_tech]
+  set input [open $raw]
+  set output [open $views/toe_slice.lef w]
+  set in_obs 0
+  while {[gets $input line] >= 0} {
+    if {[regexp {^\s*OBS\s*$} $line]} {
+      set in_obs 1
+      puts $output $line
+      continue
+    }
+    if {$in_obs && [regexp {^\s*END\s*$} $line]} {
+      set in_obs 0
+    }
+    if {!$in_obs} {
+      puts $output $line
+      continue
+    }
+    if {![regexp {^\s*LAYER\s+(\S+)\s*;} $line -> name]} continue
+    set level [[$tech findLayer $name] getRoutingLevel]
+    if {$level == 9} continue
+    puts $output "    LAYER $name ;"
+    foreach box [expr {$level >= 5 ? [list $full_box] : $open_boxes}] {
+      puts $output "     RECT  $box ;"
+    }
+  }
+  close $input
+  close $output
+  file delete $raw
+
+  # pin lists
+  # Offsets are those of the pin centres, along the edge from the die corner
+  # named, so that a neighbour can mirror them.
+  set edges {
+    west {south-west corner, south to north}
+    east {south-east corner, south to north}
+    north {north-west corner, west to east}
+  }
+  set found {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    set name [$bterm getName]
+    set pins [$bterm getBPins]
+    if {[llength $pins] != 1 || [llength [[lindex $pins 0] getBoxes]] != 1} {
+      error "views: pin $name has more than one shape"
+    }
+    set box [lindex [[lindex $pins 0] getBoxes] 0]
+    if {[$box xMin] == [$die xMin]} {
+      set edge west
+    } elseif {[$box xMax] == [$die xMax]} {
+      set edge east
+    } elseif {[$box yMax] == [$die yMax]} {
+      set edge north
+    } else {
+      error "views: pin $name does not touch the west, east or north edge"
+    }
+    if {$edge eq "north"} {
+      set offset [expr {([$box xMin] + [$box xMax]) / 2 - [$die xMin]}]
+    } else {
+      set offset [expr {([$box yMin] + [$box yMax]) / 2 - [$die yMin]}]
+    }
+    dict lappend found $edge [list $offset $name [[$box getTechLayer] getName] [string tolower [$bterm getIoType]]]
+  }
+  dict for {edge origin} $edges {
+    set file [open $views/toe_slice_$edge.pins w]
+    puts $file "# $edge edge, offsets in um from the $origin"
+    puts $file [format "%-28s %-5s %10s  %s" pin layer offset direction]
+    set pins [lsort -integer -index 0 [dict get $found $edge]]
+    foreach pin $pins {
+      lassign $pin offset name layer direction
+      puts $file [format "%-28s %-5s %10s  %s" $name $layer [micron $offset] $direction]
+    }
+    close $file
+    puts "abstract: [llength $pins] pins on the $edge edge"
+  }
+  puts "abstract written"
+  exit
+}
+
+# The flow settings name no typical corner, which sign-off times too.
+if {$::env(CORNERS) eq "typ" && ![env_var_exists_and_non_empty TYP_LIB_FILES]} {
+  set ::env(TYP_LIB_FILES) "$::env(TC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)"
+}
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
+set corner $::env(CORNERS)
 read_db $::env(TOE_VIEW_DB)
 source $::env(PLATFORM_DIR)/setRC.tcl
-
-set corner $::env(CORNERS)
-set views $::env(TOE_VIEWS)
 read_spef $::env(TOE_VIEW_SPEF)
 set ::clock_tree_built 1
-set part $::env(TOE_VIEW_PART)
+
+# Port arcs in ps as the model defines them: an input's setup and hold
+# against the clock pin, an output's latest and earliest arrival after the
+# clock edge at the pin. A path search from every port took about a second
+# each, so the inputs take their slack and arrival at the port, and the clock
+# terms of one path. No input path has reconvergence pessimism, since its
+# launch is the ideal edge.
+proc port_arrival {port transition side} {
+  set pin [sta::get_port_pin $port]
+  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] $transition $side]
+  if {$path eq "NULL"} {
+    return ""
+  }
+  return [$path arrival]
+}
+
+proc clock_terms {port} {
+  sta::worst_slack_cmd max
+  sta::worst_slack_cmd min
+  set period [[sta::find_clock clk] period]
+  set terms [list period $period]
+  foreach {side check} {max setup min hold} {
+    # the path end is gone once another search runs, so it is read first
+    set end [lindex [find_timing_paths -rise_from $port -path_delay $side] 0]
+    lassign [list [$end data_arrival_time] [$end margin] [$end target_clk_delay]] data margin clock
+    set arrival [port_arrival $port rise $side]
+    set slack [expr {[get_property $port slack_${side}_rise] * 1e-12}]
+    if {$check eq "setup"} {
+      set arc [expr {$data - $arrival + $margin - $clock}]
+      dict set terms setup [expr {$period - $arrival - $slack - $arc}]
+    } else {
+      set arc [expr {$clock + $margin - $data + $arrival}]
+      dict set terms hold [expr {$arrival - $slack - $arc}]
+    }
+  }
+  return $terms
+}
+
+proc input_arcs {port transition terms} {
+  set arcs {}
+  foreach {side check} {max setup min hold} {
+    set slack [get_property $port slack_${side}_$transition]
+    set arrival [port_arrival $port $transition $side]
+    if {![string is double -strict $slack] || abs($slack) > 1e6 || $arrival eq ""} continue
+    if {$check eq "setup"} {
+      dict set arcs setup [expr {([dict get $terms period] - [dict get $terms setup] - $arrival) * 1e12 - $slack}]
+    } else {
+      dict set arcs hold [expr {($arrival - [dict get $terms hold]) * 1e12 - $slack}]
+    }
+  }
+  return $arcs
+}
+
+# the clock's arrival at the register first by name, which the check of
+# the model needs to take the clock port's driver out of the clock
+proc clock_sink {} {
+  set pins [lsort [lmap pin [all_registers -edge_triggered -clock_pins] {get_full_name $pin}]]
+  set sink [lindex $pins 0]
+  set vertex [lindex [[get_pins $sink] vertices] 0]
+  set times {}
+  foreach side {max min} {
+    lappend times [expr {[[sta::vertex_worst_arrival_path_rf $vertex rise $side] arrival] * 1e12}]
+  }
+  return [format "%s late %.2f early %.2f" $sink {*}$times]
+}
+
+proc output_arcs {port transition} {
+  set arcs {}
+  foreach side {max min} {
+    set arrival [port_arrival $port $transition $side]
+    if {$arrival ne ""} {
+      dict set arcs $side [expr {$arrival * 1e12}]
+    }
+  }
+  return $arcs
+}
+
+proc port_group {name} {
+  regexp {^(net_rx|net_tx|net_cmd|dma_wr|dma_rd|dma_cmd|ack|reg|scan|rst_n)} $name group
+  return $group
+}
+
 if {$part eq "report"} {
   read_sdc $::env(TOE_VIEW_SDC)
   set_propagated_clock [all_clocks]
@@ -23,36 +222,168 @@ if {$part eq "report"} {
   report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
   report_clock_skew -setup -digits 1 >> $report
   report_clock_skew -hold -digits 1 >> $report
+
+  # the port arcs that the model check compares with the model
+  set file [open $views/toe_slice_$corner.ports w]
+  puts $file "# port arcs of toe_slice at corner $corner in ps, from flow/views.tcl on $::env(TOE_VIEW_DB)"
+  set terms [clock_terms [get_ports net_rx_valid]]
+  puts $file [format "# uncertainty %.1f ps setup, %.1f ps hold, from the worst paths of net_rx_valid" \
+    [expr {[dict get $terms setup] * 1e12}] [expr {[dict get $terms hold] * 1e12}]]
+  puts $file "clock [clock_sink]"
+  foreach port [all_inputs] {
+    puts $file [format "slew %-28s rise %7.2f fall %7.2f" [get_full_name $port] \
+      [get_property $port slew_max_rise] [get_property $port slew_max_fall]]
+  }
+  foreach name [lsort [lmap port [all_inputs] {get_full_name $port}]] {
+    if {$name in {clk rst_n scan_en}} continue
+    set port [get_ports $name]
+    foreach transition {rise fall} {
+      set arcs [input_arcs $port $transition $terms]
+      if {![dict exists $arcs setup] || ![dict exists $arcs hold]} {
+        error "views: input $name has no setup or hold check on a $transition"
+      }
+      puts $file [format "input %-28s %-7s %-4s setup %9.2f hold %9.2f" $name [port_group $name] $transition \
+        [dict get $arcs setup] [dict get $arcs hold]]
+    }
+  }
+  foreach name [lsort [lmap port [all_outputs] {get_full_name $port}]] {
+    set port [get_ports $name]
+    foreach transition {rise fall} {
+      set arcs [output_arcs $port $transition]
+      if {![dict exists $arcs max] || ![dict exists $arcs min]} {
+        error "views: output $name has no arrival on a $transition"
+      }
+      puts $file [format "output %-27s %-7s %-4s max %9.2f min %9.2f" $name [port_group $name] $transition \
+        [dict get $arcs max] [dict get $arcs min]]
+    }
+  }
+  close $file
+
   puts "corner $corner: setup WNS [format %.1f [sta::worst_slack -max]] ps,\
     TNS [format %.1f [sta::total_negative_slack -max]] ps,\
     hold WNS [format %.1f [sta::worst_slack -min]] ps"
   exit
 }
-if {$part ne "model"} {
-  error "views: TOE_VIEW_PART is report or model, not '$part'"
-}
 
-# The neighbour's driver comes with the top's own netlist. OpenSTA keeps a
-# driving cell ahead of set_drive, and write_timing_model would count the
-# clock port's driver into every arc, so the constraints are read here with
-# set_driving_cell as a no-op.
-rename set_driving_cell toe_set_driving_cell
-proc set_driving_cell {args} {}
+# The model's arcs are taken at the transition that the specified driver
+# gives each input in the report session, 64 ps at the clock pin at SS.
+# Taken at an ideal edge, the clock reached the registers about 10 ps
+# earlier than in the block's own report.
+set ports $views/toe_slice_$corner.ports
+if {![file exists $ports]} {
+  error "views: no port figures at $ports, the report session runs first"
+}
+set file [open $ports]
+while {[gets $file line] >= 0} {
+  if {[regexp {^slew\s+(\S+)\s+rise\s+(\S+)\s+fall\s+(\S+)} $line -> name rise fall]} {
+    set_input_transition -rise $rise [get_ports $name]
+    set_input_transition -fall $fall [get_ports $name]
+  }
+}
+close $file
+
+# The neighbour's driver and load come with the top's own netlist. OpenSTA
+# keeps a driving cell ahead of set_drive, and write_timing_model would count
+# the clock port's driver into every arc. A load set after the port budgets
+# have timed the block is not seen until the parasitics are read again, and
+# gave every input pin 3 fF too much. So both are left out as the
+# constraints are read.
+foreach command {set_driving_cell set_load} {
+  rename $command toe_$command
+  proc $command {args} {}
+}
 read_sdc $::env(TOE_VIEW_SDC)
-rename set_driving_cell {}
-rename toe_set_driving_cell set_driving_cell
+foreach command {set_driving_cell set_load} {
+  rename $command {}
+  rename toe_$command $command
+}
 set_propagated_clock [all_clocks]
+set_clock_latency -source 0 [all_clocks]
 
 # timing model
-# the neighbour's load comes with the top's own netlist too
-set_drive 0 [all_inputs]
-set_load 0 [all_inputs]
-set_load 0 [all_outputs]
-set_clock_latency -source 0 [all_clocks]
-write_timing_model -scene $corner -library_name toe_slice_$corner $views/toe_slice_$corner.lib
+set model $views/toe_slice_$corner.lib
+write_timing_model -scene $corner -library_name toe_slice_$corner $model
 
-# abstract and constraints
-if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $views/toe_slice.lef
+# write_timing_model leaves out the derates. The delay arcs are derated by
+# the top as the block's own cells are, 5% each way, but no derate reaches a
+# setup or hold arc at the top, so these take the block's derated figures.
+# One table serves both the latest and the earliest arrival of an output,
+# while the block's early paths, with the smaller pin loads of the early
+# analysis, came out about 20 ps faster than 95% of the late ones. The early
+# model therefore moves each output table to the block's early arrival at no
+# load, undone by the top's early derate. The tables count the block's own
+# load on the output net, the pin's capacitance in the model, into their
+# index, so no load means that capacitance.
+set early_derate 0.95
+set early_model $views/toe_slice_${corner}_early.lib
+set input [open $model]
+set text [split [read $input] \n]
+close $input
+set output [open $model w]
+set early_output [open $early_model w]
+set replaced 0
+set moved 0
+set terms [clock_terms [get_ports net_rx_valid]]
+set arcs {}
+set name ""
+set check ""
+set table ""
+set capacitance 0
+foreach line $text {
+  set early_line $line
+  if {[regexp {^\s*pin\("([^"]+)"\)} $line -> name]} {
+    set check ""
+    set table ""
+  } elseif {[regexp {^\s*capacitance : ([0-9.]+);} $line -> capacitance]} {
+  } elseif {[regexp {^(\s*library \()(\w+)(\).*)$} $line -> head library tail]} {
+    set early_line $head${library}_early$tail
+  } elseif {[regexp {timing_type : (setup|hold)_rising;} $line -> check]} {
+  } elseif {[regexp {(rise|fall)_constraint\(scalar\)} $line -> transition]} {
+  } elseif {[regexp {^\s*cell_(rise|fall)\(template_\d+\)} $line -> table]} {
+  } elseif {[regexp {_transition\(} $line]} {
+    set table ""
+  } elseif {$table ne "" && [regexp {index_1\("([^"]+)"\)} $line -> index]} {
+    set index [split [string map {" " ""} $index] ,]
+  } elseif {$check ne "" && $name ne "rst_n" && [regexp {^(\s*values\(")[-0-9.]+("\);)} $line -> head tail]} {
+    if {![dict exists $arcs $name $transition]} {
+      dict set arcs $name $transition [input_arcs [get_ports $name] $transition $terms]
+    }
+    if {![dict exists $arcs $name $transition $check]} {
+      error "views: the model has a $check arc on $name that the block does not time"
+    }
+    set line $head[format %.5f [dict get $arcs $name $transition $check]]$tail
+    set early_line $line
+    incr replaced
+  } elseif {$table ne "" && [regexp {^(\s*values\(")([-0-9.,]+)("\);)} $line -> head values tail]} {
+    set values [split $values ,]
+    set at 0
+    while {$at < [llength $index] - 2 && [lindex $index [expr {$at + 1}]] < $capacitance} {
+      incr at
+    }
+    lassign [lrange $index $at end] load next
+    lassign [lrange $values $at end] first second
+    set unloaded [expr {$first + ($second - $first) * ($capacitance - $load) / ($next - $load)}]
+    set arrival [port_arrival [get_ports $name] $table min]
+    if {$arrival eq ""} {
+      error "views: output $name has no early arrival on a $table"
+    }
+    set shift [expr {$unloaded - $arrival * 1e12 / $early_derate}]
+    set early_line $head[join [lmap value $values {format %.5f [expr {$value - $shift}]}] ,]$tail
+    set table ""
+    incr moved
+  }
+  puts $output $line
+  puts $early_output $early_line
 }
-puts "corner $corner: model written"
+close $output
+close $early_output
+
+# the model session's clock arrival at the same register, beside the block's
+set file [open $ports]
+set lines [lsearch -all -inline -not -regexp [split [string trimright [read $file] \n] \n] {^model_clock }]
+close $file
+set file [open $ports w]
+puts $file [join $lines \n]
+puts $file "model_clock [clock_sink]"
+close $file
+puts "corner $corner: model written, $replaced setup and hold values derated, $moved early output tables moved"
