@@ -713,15 +713,19 @@
 
     // segment starts on all four ports in one cycle, in every group
     for (int group = 0; group < 4; group++) begin
+      clear_latency();
       stream_read(0, 128 + group, 64);
       stream_read(1, 384 + group, 64);
       stream_write(0, 640 + group, 64);
       stream_write(1, 896 + group, 64);
       streams_done();
+      note($sformatf("segment starts on all four ports in group %0d: read latency up to %0d on %s and %0d on %s",
+                     group, lat_max[0][group], read_name(0), lat_max[1][group], read_name(1)));
     end
 
     // both writes aged while both reads keep one group busy
     for (int group = 0; group < 4; group += 3) begin
+      clear_latency();
       wr_wait_max = '{0, 0};
       stream_read(0, group, 256, 4);
       stream_read(1, 512 + group, 256, 4);
