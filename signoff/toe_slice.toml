@@ -16,6 +16,10 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+[[mode]]
+name = "scan"
+sdc = ["constraints/scan.sdc"]
+
 [[macro]]
 name = "fakeram_256x64"
 model = ["sim/fakeram_256x64.sv"]
@@ -37,11 +41,18 @@ reason = "scan flops and chains are inserted after the floorplan; the RTL ties s
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-modes = ["func"]
+modes = ["func", "scan"]
 reason = "asynchronous reset pin, sampled by the two-flop synchroniser u_reset_sync"
 
 [power]
 workload = "test=workload"
+
+# the scan mode runs at the shift clock
+[[timing.clock]]
+name = "clk"
+modes = ["scan"]
+period_ns = 10.0
+uncertainty_ns = [0.010, 0.033]
 
 [[timing.port]]
 name = "scan_*"
@@ -51,13 +62,13 @@ output_ns = [0.0, 0.444]
 
 [[timing.port]]
 name = "scan_*"
-modes = ["shift"]
+modes = ["shift", "scan"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 
 [[timing.port]]
 name = "*"
-modes = ["shift"]
+modes = ["shift", "scan"]
 input_ns = [0.0, 0.4]
 output_ns = [0.0, 0.4]
 
