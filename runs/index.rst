@@ -146,3 +146,23 @@ Each row is a run of the flow on the full design at 8 threads. Slack is setup at
      - not reached
      - not recorded
      - full-pass.rst
+   * - closure rebuild: clock tree with chains by clock leaf, own grid over the narrow macros, repair margins, 10 threads
+     - b709ca3
+     - clock tree
+     - +15.0
+     - 0
+     - +3.2
+     - 
+     - not run
+     - design area 23,350 with macros (55%)
+     - closure-rebuild.rst
+   * - global route, same run
+     - b709ca3
+     - global route
+     - +15.1
+     - 0
+     - +5.0
+     - 0
+     - not run
+     - not recorded
+     - closure-rebuild.rst
