@@ -3,10 +3,12 @@
 # final stage's extraction unless ECO_SPEF_SLOW and ECO_SPEF_FAST name others,
 # such as the sign-off run's.
 #
-# The round has run on the final database through legalisation and into the
-# router's first pass, which was stopped there. Its routed result has not been
-# timed or checked.
-ECO_STEPS = design setup hold
+# Setup only, by threshold swaps, which keep every wire. On the rebuild's
+# final database the full round (design setup hold) added 124 hold buffers,
+# and with only their 361 nets guided the router's first pass still took
+# about 4 minutes for each tenth of the die at 12 threads, about 40 minutes,
+# which did not fit before sign-off; it was stopped there.
+ECO_STEPS = setup
 
 # setup and hold margins in ps
 # The cells that the round adds are timed without wires until they are routed,
