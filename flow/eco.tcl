@@ -83,8 +83,12 @@ proc master_shapes {master} {
     }
     dict set terms [$mterm getName] [lsort $boxes]
   }
+  # threshold variants differ only in their implant obstructions (LVTN,
+  # SLVTN and so on), which the router never sees
   set boxes {}
   foreach box [$master getObstructions] {
+    set layer [$box getTechLayer]
+    if {$layer ne "NULL" && [$layer getType] ni {ROUTING CUT}} continue
     lappend boxes [list [box_layer $box] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
   dict set terms "" [list [$master getWidth] [$master getHeight] [lsort $boxes]]
