@@ -216,6 +216,25 @@ foreach inst $held {
 }
 check_placement -verbose
 
+# swaps that move a pin
+# A round of setup alone routes nothing again, so a swap to a variant whose
+# pins differ from the old master's is taken back.
+if {$steps eq "setup"} {
+  set reverted 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} continue
+    set old [lindex [dict get $before $name] 0]
+    set master [$inst getMaster]
+    if {$old eq $master} continue
+    if {[master_shapes $old] ne [master_shapes $master]} {
+      $inst swapMaster $old
+      incr reverted
+    }
+  }
+  puts "eco: $reverted swaps taken back, their pins differ"
+}
+
 # wires
 # A net keeps its wires while every pin keeps its cell, place, orientation
 # and shapes. Threshold variants share their pin shapes, so a swap alone
@@ -232,6 +251,9 @@ foreach net [$block getNets] {
     odb::dbWire_destroy $wire
   }
   incr rerouted
+  if {$rerouted <= 20} {
+    puts "eco: $name to route again"
+  }
 }
 puts "eco: $rerouted nets to route again"
 if {$added == 0 && $removed == 0 && $resized == 0 && $swapped == 0 && $rerouted == 0} {
