@@ -242,6 +242,9 @@ if {$steps eq "setup"} {
 set new_nets [eco_nets]
 set rerouted 0
 foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
   set name [$net getName]
   if {[dict exists $old_nets $name] && [dict get $old_nets $name] eq [dict get $new_nets $name]} {
     continue
