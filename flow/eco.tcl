@@ -142,7 +142,13 @@ remove_fillers
 set before [eco_cells]
 set old_nets [eco_nets]
 
-global_route -start_incremental
+# The incremental global route strips the detailed wires of every net that
+# it takes as changed, swapped cells' nets too, so a round of setup alone,
+# which adds no cell, does not open it.
+set incremental [expr {$steps ne "setup"}]
+if {$incremental} {
+  global_route -start_incremental
+}
 if {"design" in $steps} {
   set slew_margin $::env(TOE_ECO_SLEW_MARGIN)
   set cap_margin $::env(TOE_ECO_CAP_MARGIN)
@@ -260,7 +266,9 @@ foreach net [$block getNets] {
 }
 puts "eco: $rerouted nets to route again"
 if {$added == 0 && $removed == 0 && $resized == 0 && $swapped == 0 && $rerouted == 0} {
-  global_route -end_incremental
+  if {$incremental} {
+    global_route -end_incremental
+  }
   filler_placement $::env(FILL_CELLS)
   global_connect
   write_db $::env(RESULTS_DIR)/6_1_fill.odb
@@ -269,14 +277,22 @@ if {$added == 0 && $removed == 0 && $resized == 0 && $swapped == 0 && $rerouted 
   exit
 }
 if {$rerouted == 0} {
-  global_route -end_incremental
+  if {$incremental} {
+    global_route -end_incremental
+  }
   filler_placement $::env(FILL_CELLS)
   global_connect
   check_placement
+  if {![design_is_routed]} {
+    error "eco: nets lost their wires although none was to be routed again"
+  }
   write_db $::env(RESULTS_DIR)/6_1_fill.odb
   write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
   puts "eco done: $swapped cells swapped in place, no net routed again"
   exit
+}
+if {!$incremental} {
+  error "eco: a round of setup alone has $rerouted nets to route again"
 }
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
 
