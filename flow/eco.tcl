@@ -142,13 +142,12 @@ remove_fillers
 set before [eco_cells]
 set old_nets [eco_nets]
 
-# The incremental global route strips the detailed wires of every net that
-# it takes as changed, swapped cells' nets too, so a round of setup alone,
-# which adds no cell, does not open it.
+# Ending the incremental global route strips the detailed wires of every net
+# that it takes as changed, swapped cells' nets too, so a round of setup
+# alone, which adds no cell, opens it but never ends it. A swap without it
+# open crashes in the router's callback.
 set incremental [expr {$steps ne "setup"}]
-if {$incremental} {
-  global_route -start_incremental
-}
+global_route -start_incremental
 if {"design" in $steps} {
   set slew_margin $::env(TOE_ECO_SLEW_MARGIN)
   set cap_margin $::env(TOE_ECO_CAP_MARGIN)
