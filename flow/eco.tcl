@@ -275,6 +275,38 @@ if {$added == 0 && $removed == 0 && $resized == 0 && $swapped == 0 && $rerouted 
   puts "eco done: nothing to repair, database unchanged"
   exit
 }
+if {$rerouted == 0 && !$incremental} {
+  # In this session the router's callbacks strip the wires of a swapped
+  # cell's nets, so the swaps are made again on a fresh copy of the routed
+  # database, which nothing watches.
+  set swaps {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] ne [$inst getMaster]} {
+      lappend swaps $name [[$inst getMaster] getName]
+    }
+  }
+  set fresh [odb::dbDatabase_create]
+  odb::read_db $fresh $::env(TOE_ECO_DB)
+  set fresh_block [[$fresh getChip] getBlock]
+  foreach {name master} $swaps {
+    [$fresh_block findInst $name] swapMaster [$fresh findMaster $master]
+  }
+  set open 0
+  foreach net [$fresh_block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    if {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      incr open
+    }
+  }
+  if {$open} {
+    error "eco: $open nets without wires after the swaps"
+  }
+  odb::write_db $fresh $::env(RESULTS_DIR)/6_1_fill.odb
+  write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+  puts "eco done: [expr {[llength $swaps] / 2}] cells swapped in place on the routed database, no net routed again"
+  exit
+}
 if {$rerouted == 0} {
   if {$incremental} {
     global_route -end_incremental
