@@ -432,7 +432,11 @@ Power grid
    * - M5
      - 0.12 um
      - 5.4 um
-     - straps over cells and macros, landing on the macros' M4 stripes
+     - straps over cells, banks and control macros, landing on the macros' M4 stripes
+   * - M5
+     - 0.216 um
+     - 1.08 um
+     - straps of the register file and the free stack, in place of the core's over them
    * - M6
      - 0.288 um
      - 16.2 um
@@ -452,9 +456,9 @@ Power grid
 
 The M6 to M7 and M8 to M9 vias use cut pitches of 0.078 and 0.114 um, because the default arrays break the cut spacing of the rule deck.
 
-The static drop was estimated by hand for about 150 mW at the typical corner: 5 mW for each of the 21 SRAMs and 2 mW for the register file, about 23 mW of logic at 10% activity from the placed netlist, and 20 mW for the clock tree. That is about 5 uA per um2 of core and 10 uA per um2 over a bank. The largest share is along an M5 strap between two M6 crossings over a bank, about 7 mV, and the layers above add about 3 mV, for a worst drop of about 10 mV (1.4% of 0.7 V) against the limit of 3%.
+The static drop is estimated from the power that sign-off measured on the workload of the first full pass (runs/full-pass.rst): 193.2 mW at the typical corner, of which each 256x64 SRAM takes about 2.6 mW and the register file 5.0 mW. A bank or control macro is 16.72 um wide and is crossed by three core strap pairs, so each M5 strap carries about 1.2 mA over the bank's height. Between two M6 crossings 16.2 um apart, a strap of 3.9 ohm/um fed from both ends then drops about 4 mV, and M6 to M9 add about 5 mV, about 1.3% of 0.7 V in all. The register file and the free stack are 8.36 um wide, so the core grid crosses each of them once. Through that one strap the register file's 7 mA dropped 46 mV (6.6%) in the first full pass. Their own straps, seven or eight of each rail 1.08 um apart and 0.216 um wide, share that current and leave about 1 mA on each.
 
-The sign-off run of the first full pass measured 6.6% on each rail, 46 mV at the register file (runs/full-pass.rst). The estimate missed how the register file is fed: it is 8.36 um wide, so only one core M5 strap crosses it, with 28 vias to its M4 supply stripes, and all of its 5.0 mW (2.5 times the estimate) comes through that strap. The rows just below it read 3.1 to 3.5%. A macro grid with denser M5 straps over the register file is the planned fix; it changes the floorplan stage.
+The grid was chosen by solving the drop on the first full pass's final database with each candidate grid and that run's instance powers (runs/ir-grid.rst): 6.58% with the core straps alone, 2.16% with the adopted straps, with the control macros next at 1.8 to 1.9%. The same solve on the closure rebuild's routed database, still with the first pass's instance powers, gave 2.16%.
 
 Taps
 ----

@@ -102,7 +102,7 @@ Scan
 
 Every flop is a scan flop, stitched by location into 16 chains of 769 or 770 flops. Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. All scan pins are on M5 on the north edge, between ``ack`` and ``reg``. A scan flop passes its data inverted (``SDFHx1_ASAP7_75t_L`` has only ``QN``), so a chain of odd length inverts. ``make scan`` flushed every chain on the final netlist in 834 cycles.
 
-In the shift mode ``scan_en`` is 1 and every clock gate is open. The period is then 10 ns, and the scan ports have 40% of the cycle outside the block in both modes (444 ps in ``func``, 4 ns in ``shift``). The models are written in ``func``, where ``scan_en`` is held at 0 by case analysis, so it has no arc in them.
+In the shift mode ``scan_en`` is 1 and every clock gate is open. The period is then 10 ns, and the scan ports have 40% of the cycle outside the block in both modes (444 ps in ``func``, 4 ns in ``shift``). A third mode, ``scan``, leaves ``scan_en`` free at the shift period, so that its own paths to every scan flop and clock gate are timed, as when a tester switches between shift and capture. The models are written in ``func``, where ``scan_en`` is held at 0 by case analysis, so it has no arc in them.
 
 Port budgets
 ------------

@@ -55,6 +55,15 @@ Results
      - 67 to 71%
      - 67 to 70%
 
+Detailed route
+--------------
+
+The router finished clean at its seventh iteration (iteration 6), as in the first full pass. Markers after each iteration::
+
+    18315, 2391, 1562, 53, 4, 4, 0
+
+It took 2:19:39 at 12 threads (the first full pass 2:00:10 in the router itself), with 28.5 GB at its peak, beside a CI run at three threads and a sign-off check. The routed length is 515,811 um with 572,646 vias (509,393 um and 572,857 vias before). No antenna violation was found. Where the markers lie is in runs/route-markers.rst.
+
 Clock tree
 ----------
 

@@ -166,3 +166,23 @@ Each row is a run of the flow on the full design at 8 threads. Slack is setup at
      - not run
      - not recorded
      - closure-rebuild.rst
+   * - closure rebuild: detailed route and final stage, 12 threads
+     - b709ca3
+     - detailed route clean at iteration 6, GDS
+     - -8.9 (ECO session, SS, extracted, flow SDC)
+     - -122.5
+     - -10.0 (same; -7.6 at FF)
+     - 0
+     - 0 (router)
+     - not recorded
+     - closure-rebuild.rst
+   * - ECO round on that database, setup alone
+     - b709ca3
+     - 31 threshold swaps, no wire changed, final stage
+     - +22.3 (views, SS, extracted)
+     - 0
+     - -7.8 (views, SS)
+     - 
+     - not rerouted
+     - not recorded
+     - eco-round.rst

@@ -40,3 +40,26 @@ The straps were chosen on the final database of the first full pass: the grid wa
      - register file; the control macros 1.8 to 1.9%
 
 An M6 strap set of the macro grid's own over the register file left it unconnected (PSM-0069) and was dropped. The straps take about half of the M5 tracks over the two narrow macros, which lie at the north-east corner and in the east channel, away from the bank rows.
+
+Sign-off
+--------
+
+The whole ``signoff run`` on the closure rebuild's final database (runs/closure-rebuild.rst, runs/eco-round.rst) passed ir::
+
+    VDD  Worstcase IR drop: 1.73e-02 V   Percentage drop  : 2.47 %
+    VSS  Worstcase IR drop: 1.57e-02 V   Percentage drop  : 2.25 %
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - first full pass
+     - closure rebuild
+   * - VDD
+     - 6.61% at the register file
+     - 2.47% at bank 2 of group 2
+   * - VSS
+     - 6.59% at the register file
+     - 2.25%
+
+The worst nodes are now the bank macros of row 2 (2.3 to 2.5%), fed by three core strap pairs each, and no 2 um bin of the drop map is over 3%. The map (``tools/ir_map.py`` on the sign-off voltage file of VDD) is runs/ir-vdd.png: blue is no drop and red the 3% limit, black marks bins without a node (the macros' interiors). That leaves 0.5% for the power that later repairs add. The drop at the banks was not worked on.
