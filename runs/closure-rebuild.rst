@@ -76,3 +76,47 @@ The register skew at SS was 100 ps in the first full pass. Its registers' clock 
     levels 11, gated:     618 registers, mean 1062.9 ps
 
 The spread comes from branches of different depth: registers behind a clock gate and three more buffer levels arrive about 50 ps after the rest, and the tree builder's level balancing does not even them out. The rebuild's tree has the same structure, with most gated registers at 8 levels (7,690) and 295 at 10, and a spread between the first and ninety-ninth percentile of 80 ps against 95 ps. No change to the tree itself was made in this rebuild.
+
+Sign-off
+--------
+
+After the ECO round of setup alone (runs/eco-round.rst), the whole ``signoff run --record`` ran on commit 4af8dff beside ``make views`` and the own checks, by hand after the ECO round that ``make signoff`` had started::
+
+    FAIL  slack        45 of 55 items passed
+          fail hold/func/SS: -0.010758 ns (at least 0), scan_in[14] to u_buddy.history_word[23]$_DFF_P_/SI; 2 of 26463 endpoints miss
+          fail hold/func/FF: -0.007605 ns (at least 0), u_buffer.g_group[2].u_group.g_bank[3].bank_data[61]$_DFFE_PP_/QN to u_buddy.region_free[126]$_SDFFE_PN0P_/SI; 16 of 26463 endpoints miss
+    FAIL  clocks       13 of 15 items passed
+          fail port_skew/func/SS/clk: 0.067575 ns (at most 0.05555), u_buffer.u_dma_rd.u_fifo.read_index[2]$_SDFFE_PP0P_/CLK at 0.3943, mean 0.3268; 20 of 2155 port registers over
+    SIGNOFF FAIL toe_slice (not signed off): 24 passed; failed: ir, slack, clocks, electrical
+
+ir (2.47%) and electrical passed every item and failed only on their pending rows from the first full pass, which are removed. Setup passed at every corner in every mode (+20.1 ps at SS in ``func``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - first full pass
+     - closure rebuild
+   * - setup at SS
+     - -11.1 ps
+     - +20.1 ps
+   * - hold at SS / FF
+     - -12.0 / -6.7 ps
+     - -10.8 / -7.6 ps
+   * - pins over the slew limit
+     - 2 to 21
+     - 0
+   * - IR drop, VDD
+     - 6.61%
+     - 2.47%
+   * - port skew at SS
+     - 47 ps
+     - 67.6 ps
+   * - placed cells
+     - 57,780
+     - 55,066
+   * - power at TT
+     - 193.2 mW
+     - 193.1 mW
+
+The own checks on the final database and netlist: ``make check``, ``xcheck``, ``vt`` (SLVT 1.39%) and ``scan`` (834 cycles, 16 chains) passed; ``make clocks`` failed on one SRAM clock tap (bank 1 of group 3, 2.3 ps behind its registers at FF), listed in signoff/pending.

@@ -32,6 +32,15 @@ On the closure rebuild's final database (runs/closure-rebuild.rst), with parasit
 
 Pin access took 5:45 at 12 threads. The first route pass then reached 10% of the die in about four minutes, so it was on course for about 40 minutes before any repair iteration, although only 359 nets had guides. The router visits every region of the die in its first pass and builds each region with all the wires in it, whether or not a net there has work. With the final stage, the views and the whole sign-off still to run, the round was stopped there, and ``ECO_STEPS`` was set to ``setup`` alone. That round swaps 31 cells to faster thresholds, routes nothing again, and leaves the hold misses (16 endpoints, -10.0 ps at SS and -7.6 ps at FF) to sign-off's pending list.
 
+The round of setup alone took four tries to keep every wire:
+
+- A master's implant obstructions (LVTN, SLVTN) counted in the pin comparison, so the 31 swaps marked 109 nets as changed. Only routing and cut layers count now.
+- The supply nets were counted as changed. They are left out now.
+- Ending the incremental global route stripped the detailed wires of the 107 nets of the swapped cells without a word, and the sign-off run on that database found them open (lvs opens, parasitics). Without the incremental global route open, the swap crashed in the router's callback (signal 11 in ``grt::GlobalRouter::addDirtyNet``), and with it open but never ended the nets still lost their wires, which the round's own check caught.
+- The round now makes its swaps again on a fresh copy of the routed database, which no router callback watches, checks that no net lost its wires, and writes that copy.
+
+The fourth try gave ``eco done: 31 cells swapped in place on the routed database, no net routed again``, and sign-off then found setup +20.1 ps at SS, no open and no short.
+
 What is not known
 -----------------
 

@@ -186,3 +186,13 @@ Each row is a run of the flow on the full design at 8 threads. Slack is setup at
      - not rerouted
      - not recorded
      - eco-round.rst
+   * - whole sign-off of the closure rebuild after the ECO round, 12 threads
+     - b709ca3
+     - whole ``signoff run --record`` (FAIL: slack on hold, clocks on port skew; ir and electrical only on stale pending rows)
+     - +20.1 (sign-off, SS, extracted)
+     - 0
+     - -10.8 (sign-off, SS; -7.6 at FF)
+     - 0
+     - 0 (router and sign-off deck)
+     - 8,547.7 (utilization 54.6% with macros)
+     - closure-rebuild.rst
