@@ -38,7 +38,7 @@ CTS_INPUTS = flow/clock_tree.tcl flow/clock_repair.tcl flow/repair.mk $(SYNTH_IN
 GRT_INPUTS = flow/congestion.tcl flow/repair.mk
 ROUTE_INPUTS =
 FINAL_INPUTS = flow/final_report.tcl flow/final_timing.tcl
-ECO_INPUTS = flow/eco.tcl flow/eco.mk constraints/flow.sdc constraints/toe_slice.sdc $(FINAL_INPUTS)
+ECO_INPUTS = flow/eco.tcl flow/eco_swaps.tcl flow/eco.mk constraints/flow.sdc constraints/toe_slice.sdc $(FINAL_INPUTS)
 VIEWS_INPUTS = flow/views.tcl constraints/func.sdc constraints/shift.sdc constraints/scan.sdc constraints/toe_slice.sdc \
   tools/check_model.tcl tools/check_abstract.tcl tools/views_manifest.sh
 # settings given on make's command line count too, except those that don't
@@ -136,6 +136,7 @@ ECO_RESULTS = $(BUILD)/results/asap7/toe_slice/eco
 ECO_LOGS = $(BUILD)/logs/asap7/toe_slice/eco
 ECO_SPEF_SLOW ?= $(RESULTS)/6_final.spef
 ECO_SPEF_FAST ?= $(RESULTS)/6_final.spef
+ECO_SPEF_TYP ?= $(RESULTS)/6_final.spef
 eco: $(STAMPS)/eco.done
 $(STAMPS)/eco.done: $(STAMPS)/eco.hash $(STAMPS)/final.done
 	rm -rf $(ECO_RESULTS) $(ECO_LOGS)
@@ -143,7 +144,9 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.hash $(STAMPS)/final.done
 	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
 	  TOE_ECO_DB=$(CURDIR)/$(RESULTS)/6_final.odb TOE_ECO_SDC=$(CURDIR)/constraints/flow.sdc \
 	  TOE_ECO_SPEF_SLOW=$(abspath $(ECO_SPEF_SLOW)) TOE_ECO_SPEF_FAST=$(abspath $(ECO_SPEF_FAST)) \
+	  TOE_ECO_SPEF_TYP=$(abspath $(ECO_SPEF_TYP)) \
 	  TOE_ECO_STEPS="$(ECO_STEPS)" TOE_ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) TOE_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	  TOE_ECO_HOLD_SWAP_MARGIN=$(ECO_HOLD_SWAP_MARGIN) TOE_ECO_PORT_SKEW=$(ECO_PORT_SKEW) TOE_ECO_MACRO_LEAD=$(ECO_MACRO_LEAD) \
 	  TOE_ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) TOE_ECO_CAP_MARGIN=$(ECO_CAP_MARGIN)
 	grep -q '^eco done' $(ECO_LOGS)/6_0_eco.log
 	if grep -q '^eco done: .*database unchanged' $(ECO_LOGS)/6_0_eco.log; then \

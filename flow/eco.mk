@@ -3,12 +3,13 @@
 # final stage's extraction unless ECO_SPEF_SLOW and ECO_SPEF_FAST name others,
 # such as the sign-off run's.
 #
-# Setup only, by threshold swaps, which keep every wire. On the rebuild's
-# final database the full round (design setup hold) added 124 hold buffers,
-# and with only their 361 nets guided the router's first pass still took
-# about 4 minutes for each tenth of the die at 12 threads, about 40 minutes,
-# which did not fit before sign-off; it was stopped there.
-ECO_STEPS = setup
+# Threshold swaps alone, which keep every wire: clock buffers for the port
+# registers' clock arrival and the SRAM clock lead (clock), setup (setup),
+# then hold (hold_swap). On the rebuild's final database the full round
+# (design setup hold) added 124 hold buffers, and with only their 361 nets
+# guided the router's first pass still took about 4 minutes for each tenth of
+# the die at 12 threads, about 40 minutes; it was stopped there.
+ECO_STEPS = clock setup hold_swap
 
 # setup and hold margins in ps
 # The cells that the round adds are timed without wires until they are routed,
@@ -22,3 +23,16 @@ ECO_HOLD_MARGIN = 5
 # slew and load margins in percent of the limit
 ECO_SLEW_MARGIN = 10
 ECO_CAP_MARGIN = 10
+
+# hold margin of the swap repair in ps: the swaps keep every wire, so the
+# round's hold is that of the extracted layout, within 0.2 ps of sign-off's
+ECO_HOLD_SWAP_MARGIN = 3
+
+# the port registers' clock arrival, in ps from their mean at every corner:
+# sign-off allows 5% of the period (55.6 ps), and this round's mean lay 3.7 ps
+# under sign-off's on the rebuild
+ECO_PORT_SKEW = 48
+
+# the least lead of an SRAM clock pin over its registers, in ps (the plan
+# allows 0 to 100)
+ECO_MACRO_LEAD = 5

@@ -2,6 +2,11 @@
 # its own flow variant, from which the final stage runs.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
+# sign-off's three corners; the flow settings name no typical one
+if {![env_var_exists_and_non_empty TYP_LIB_FILES]} {
+  set ::env(TYP_LIB_FILES) "$::env(TC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)"
+}
+set ::env(CORNERS) "slow typ fast"
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(TOE_ECO_DB)
 source $::env(PLATFORM_DIR)/setRC.tcl
@@ -10,7 +15,7 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 # The port budgets take the register nearest the mean clock arrival as their
 # reference when the SDC is read. Without the parasitics that register and its
 # arrival differ from sign-off's, which hid most of the scan input hold misses.
-foreach corner {slow fast} {
+foreach corner {slow typ fast} {
   set spef $::env(TOE_ECO_SPEF_[string toupper $corner])
   if {![file exists $spef]} {
     error "eco: no parasitics at $spef"
@@ -34,7 +39,7 @@ set watched {
 }
 
 proc eco_report {when} {
-  foreach corner {slow fast} {
+  foreach corner {slow typ fast} {
     set setup [sta::worst_slack -corner $corner -max]
     set hold [sta::worst_slack -corner $corner -min]
     puts "eco $when, $corner: setup WNS [format %.1f $setup] ps,\
@@ -130,8 +135,17 @@ proc eco_nets {} {
   return $nets
 }
 
+source [file dirname [info script]]/eco_swaps.tcl
+
 eco_report before
 set steps $::env(TOE_ECO_STEPS)
+# steps that only swap thresholds, and so keep every wire
+set swap_only 1
+foreach step $steps {
+  if {$step ni {clock setup hold_swap}} {
+    set swap_only 0
+  }
+}
 if {$steps eq ""} {
   write_db $::env(RESULTS_DIR)/6_1_fill.odb
   write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
@@ -143,11 +157,16 @@ set before [eco_cells]
 set old_nets [eco_nets]
 
 # Ending the incremental global route strips the detailed wires of every net
-# that it takes as changed, swapped cells' nets too, so a round of setup
+# that it takes as changed, swapped cells' nets too, so a round of swaps
 # alone, which adds no cell, opens it but never ends it. A swap without it
 # open crashes in the router's callback.
-set incremental [expr {$steps ne "setup"}]
+set incremental [expr {!$swap_only}]
 global_route -start_incremental
+if {"clock" in $steps} {
+  repair_port_skew $::env(TOE_ECO_PORT_SKEW) 40
+  repair_macro_lead $::env(TOE_ECO_MACRO_LEAD) 4
+  eco_report "after clock"
+}
 if {"design" in $steps} {
   set slew_margin $::env(TOE_ECO_SLEW_MARGIN)
   set cap_margin $::env(TOE_ECO_CAP_MARGIN)
@@ -180,6 +199,10 @@ if {"setup" in $steps} {
   # threshold swaps only, which keep every wire
   repair_timing -setup -setup_margin $::env(TOE_ECO_SETUP_MARGIN) -repair_tns 100 -sequence vt_swap
   eco_report "after setup"
+}
+if {"hold_swap" in $steps} {
+  repair_hold_vt $::env(TOE_ECO_HOLD_SWAP_MARGIN) $::env(TOE_ECO_SETUP_MARGIN) 10
+  eco_report "after hold swaps"
 }
 if {"hold" in $steps} {
   repair_timing -hold -hold_margin $::env(TOE_ECO_HOLD_MARGIN)
@@ -222,9 +245,9 @@ foreach inst $held {
 check_placement -verbose
 
 # swaps that move a pin
-# A round of setup alone routes nothing again, so a swap to a variant whose
+# A round of swaps alone routes nothing again, so a swap to a variant whose
 # pins differ from the old master's is taken back.
-if {$steps eq "setup"} {
+if {$swap_only} {
   set reverted 0
   foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -323,7 +346,7 @@ if {$rerouted == 0} {
   exit
 }
 if {!$incremental} {
-  error "eco: a round of setup alone has $rerouted nets to route again"
+  error "eco: a round of swaps alone has $rerouted nets to route again"
 }
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
 
