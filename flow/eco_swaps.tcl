@@ -20,7 +20,7 @@ proc vt_variant {master step} {
   return $other
 }
 
-# Names are the timer's full names, with their brackets escaped.
+# cells by the timer's full name
 proc db_inst {name} {
   return [sta::sta_to_db_inst [get_cells $name]]
 }
@@ -373,7 +373,7 @@ proc repair_hold_vt {margin setup_margin passes} {
       set hold [cell_hold $name]
       set before [dict get $hold_before $name]
       if {($setup ne "" && $setup < $setup_margin) || ($hold ne "" && $hold < $margin && $hold < $before)} {
-        set index [lsearch -index 0 -exact $::eco_swaps $name]
+        set index [lindex [lsearch -all -index 0 -exact $::eco_swaps $name] end]
         [db_inst $name] swapMaster [lindex $::eco_swaps $index 1]
         set ::eco_swaps [lreplace $::eco_swaps $index $index]
         dict set refused $name 1
