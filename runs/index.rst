@@ -196,3 +196,13 @@ Each row is a run of the flow on the full design at 8 threads. Slack is setup at
      - 0 (router and sign-off deck)
      - 8,547.7 (utilization 54.6% with macros)
      - closure-rebuild.rst
+   * - ECO round of clock, setup and hold swaps on that database, 3 threads
+     - b709ca3
+     - 122 threshold swaps, no wire changed, final stage, then ``signoff run --only parasitics,slack,clocks,electrical,drc,lvs`` (all items pass)
+     - +20.1 (sign-off, SS, extracted)
+     - 0
+     - +3.0 (sign-off, FF; +11.3 at SS)
+     - 
+     - 0 (sign-off deck)
+     - not recorded
+     - eco-round.rst
