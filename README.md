@@ -39,7 +39,7 @@ Figures from the layout checks of `signoff run` on the database of the ECO round
 - The ECO round leaves 3.0 ps of hold at FF and a lead of 1.0 ps for the clock of bank 1 of group 3 at FF. Both pass, with little room. The round's clock step may swap only the leaf buffer and its parent for an SRAM, and a larger lead needs the SRAM's clock pin on another branch, which is a change to the tree.
 - The clock tree's register skew is 84 ps at SS, from branches of different depth behind the clock gates (runs/closure-rebuild.rst). The tree itself was not changed, and the port registers are brought within their bar by threshold swaps after routing.
 - Routing time: 2:19:39 at 12 threads. 57% of the router's markers after its second iteration lie in the spine, on a quarter of the core (runs/route-markers.rst). A lower cell density there needs a rebuild from global placement, which has not been tried. A rebuild from the floorplan at 10 threads and a route at 12 did not repeat the route exactly (9,712 against 9,824 markers at 80% of the first pass).
-- CI passed in a fresh clone of commit 70079c3 with three threads beside the route (function 1,890 s, flow 1,163 s, run side by side); it has not been timed on an idle machine.
+- CI passed in a fresh clone of commit 1358756 with three threads beside a detailed route (function 1,695 s beside the flow steps); it has not been timed on an idle machine, and the function checks on one core set its length at about 28 minutes.
 - A HOLD left waiting across a CLOSE and a new OPEN with the same initial sequence number can match the new connection's segment, as the interface states (doc/design_review.rst).
 
 ## Layout of the repository
@@ -59,7 +59,7 @@ Figures from the layout checks of `signoff run` on the database of the ECO round
 
 ## Use
 
-`make ci` is the test command. It runs the sign-off command's specification, bench, coverage and mutant checks beside the flow through global and detailed placement, each on half of the cores, then the early sign-off on the placed database, the floorplan check and its three bad copies, the four-state check after reset, the SLVT share and a flush of every scan chain, and prints each step's time. `.ci/run` installs what it needs and calls it with all the machine's cores. In a fresh clone of commit 70079c3 with an empty HOME and three threads, beside a 12-thread detailed route, it ended with `8 passed, 0 failed`; the function checks took 1,890 s on one core and the flow 1,163 s on two. It was not timed on an idle machine.
+`make ci` is the test command. It runs the sign-off command's specification, bench, coverage and mutant checks beside the flow through global and detailed placement, each on half of the cores, then the early sign-off on the placed database, the floorplan check and its three bad copies, the four-state check after reset, the SLVT share and a flush of every scan chain, and prints each step's time. `.ci/run` installs what it needs and calls it with all the machine's cores. In a fresh clone of commit 1358756 with an empty HOME and three threads, beside a 12-thread detailed route, it ended with `8 passed, 0 failed`; the function checks took 1,695 s on one core, and the flow steps 1,695 s in all on two (the flow through placement 1,071 s, the early sign-off 452 s, the scan flush 133 s). It was not timed on an idle machine.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make final` (GDS and final netlist), `make eco` (the ECO round on the final database, set in flow/eco.mk, with its threshold swaps in flow/eco_swaps.tcl), `make views` (the hand-off views, doc/integration.rst), `make check`, `make clocks` (insertion, skew and SRAM clock lead at both corners), `make model` (the Murphi models, outside CI), `make -f Makefile.bench bench` and `bench-engines` (the bench with one and four walk engines, with the counter wrap run `test=wrap`). Each own check has a target that must fail on a bad input: `check-bad`, `xcheck-bad`, `scan-bad`, `vt-bad`, `clocks-bad` and `views-bad`.
 
