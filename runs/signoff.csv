@@ -7,11 +7,11 @@ toe_slice,core_area_um2,42819.9
 toe_slice,die_area_um2,44641.4
 toe_slice,excepted_endpoints,6
 toe_slice,exceptions,4
-toe_slice,hold_slack_ns,-0.010758
+toe_slice,hold_slack_ns,0.003023
 toe_slice,max_delays_ns,0.4
 toe_slice,period_ns,1.111
-toe_slice,power_mw,193.052
-toe_slice,setup_slack_ns,0.020142
+toe_slice,power_mw,193.061
+toe_slice,setup_slack_ns,0.020868
 toe_slice,synth_cells,48278
 toe_slice,timed_endpoints,94126
-toe_slice,wire_length_um,515811
+toe_slice,wire_length_um,515834
