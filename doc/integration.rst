@@ -66,7 +66,7 @@ The monitor area is the rectangle from x = 78.096 to 108.096 um and from y = 0 t
 Clock
 -----
 
-``clk`` is the only clock, 1.111 ns in the functional mode ``func`` and 10 ns in the shift mode ``shift``. Its pin is on M5 in the middle of the north edge, 86.844 um from the north-west corner. One tree of ``BUFx12_ASAP7_75t_L`` with its wires on M5 drives every register and the 23 macro clock pins from that pin. The ECO round after routing swaps 10 of its buffers to ``BUFx12_ASAP7_75t_SL``, which brings the registers on port paths nearer their mean and one SRAM clock ahead of its registers. The figures below were measured by ``make clocks`` on the ECO round's database with its parasitics, with the specified driver on the pin (runs/eco-round.rst).
+``clk`` is the only clock, 1.111 ns in the functional mode ``func`` and 10 ns in the shift mode ``shift``. Its pin is on M5 in the middle of the north edge, 86.844 um from the north-west corner. One tree of ``BUFx12_ASAP7_75t_L`` with its wires on M5 drives every register and the 23 macro clock pins from that pin. The ECO round after routing swaps 10 of its buffers to ``BUFx12_ASAP7_75t_SL``, which brings the registers on port paths nearer their mean and one SRAM clock ahead of its registers. The figures below were measured by ``make clocks`` on the final database of the clean rebuild with its parasitics, with the specified driver on the pin (runs/clean-rebuild.rst).
 
 .. list-table::
    :header-rows: 1
@@ -76,19 +76,19 @@ Clock
      - skew between registers
      - macro clocks ahead of their registers
    * - SS, 0.63 V, 100 C
-     - 378.0 ps (limit 500 ps)
-     - 84.0 ps (limit 200 ps)
-     - 40.2 to 93.7 ps
+     - 377.5 ps (limit 500 ps)
+     - 83.3 ps (limit 200 ps)
+     - 39.9 to 94.0 ps
    * - TT
      - not measured
      - not measured
      - not measured
    * - FF
-     - 236.2 ps
-     - 59.5 ps
-     - 1.0 to 49.7 ps
+     - 237.5 ps
+     - 61.1 ps
+     - 0.6 to 49.1 ps
 
-The sign-off clock check on the same database read a mean register latency of 326 ps at SS, 242 ps at TT and 195 ps at FF, the registers on port paths within 41.4 ps of their mean at SS (40.7 ps at TT, 41.0 ps at FF), and a clock pin slew of 23.5 ps at TT. The timing models carry the tree's latency on ``clk`` as ``min_clock_tree_path`` and ``max_clock_tree_path``, so the chip's tree can balance the pin against its own registers.
+The sign-off clock check on the same database read a mean register latency of 327 ps at SS, 242 ps at TT and 195 ps at FF, the registers on port paths within 41.4 ps of their mean at SS (41.5 ps at TT, 42.0 ps at FF), and a clock pin slew of 25.3 ps at TT. The timing models carry the tree's latency on ``clk`` as ``min_clock_tree_path`` and ``max_clock_tree_path``, so the chip's tree can balance the pin against its own registers.
 
 Reset
 -----
@@ -144,7 +144,7 @@ Every port goes straight to or from a flop. An input delay and an output delay c
 Static drop
 -----------
 
-The block takes 3% of the supply on each rail, VDD and VSS, for its own static drop, counted from its M9 supply pins. The chip must bring the supply to those pins within the rest of its budget. The sign-off run of the closure rebuild measured 2.47% on VDD and 2.25% on VSS, the worst at the SRAM banks of row 2 (runs/ir-grid.rst). The register file and the free stack have M5 straps of their own, 1.08 um apart, over their M4 supply pins.
+The block takes 3% of the supply on each rail, VDD and VSS, for its own static drop, counted from its M9 supply pins. The chip must bring the supply to those pins within the rest of its budget. The sign-off run of the clean rebuild measured 2.47% on VDD and 2.25% on VSS, the worst at the SRAM banks of row 2 (runs/ir-grid.rst). The register file and the free stack have M5 straps of their own, 1.08 um apart, over their M4 supply pins.
 
 Views
 -----

@@ -206,3 +206,23 @@ Each row is a run of the flow on the full design at 8 threads. Slack is setup at
      - 0 (sign-off deck)
      - not recorded
      - eco-round.rst
+   * - clean rebuild from an empty build folder, flow at 10 and 12 threads, ``make signoff`` at 12
+     - b709ca3
+     - GDS, ECO round of 175 swaps, views, whole ``signoff run --record`` (PASS, 27 passed) and own checks
+     - +20.9 (sign-off, SS, extracted)
+     - 0
+     - +3.0 (sign-off, FF; +10.7 at SS)
+     - 0
+     - 0 (router and sign-off deck)
+     - 8,547.7 (utilization 54.6% with macros)
+     - clean-rebuild.rst
+   * - release run on the clean rebuild's database, 12 threads
+     - b709ca3
+     - ``signoff run --release`` (PASS, 29 passed)
+     - +20.9 (sign-off, SS, extracted)
+     - 0
+     - +3.0 (sign-off, FF)
+     - 0
+     - 0 (router and sign-off deck)
+     - 8,547.7
+     - clean-rebuild.rst
