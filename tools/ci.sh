@@ -39,9 +39,14 @@ function_start=$SECONDS
 # detailed placer moves out
 step flow make place NUM_CORES="$flow_cores"
 
-# constraints and taps on the placed database
-step early signoff run signoff/toe_slice.toml --early "$build/placed.odb" \
-  -j "$flow_cores" --out build/signoff/ci_early
+# constraints and taps on the placed database, beside the checks below,
+# which read only their own copy of it
+early_log=build/ci_early.log
+early_start=$SECONDS
+( signoff run signoff/toe_slice.toml --early "$build/placed.odb" \
+    -j "$flow_cores" --out build/signoff/ci_early > "$early_log" 2>&1
+  echo $? > "$early_log.rc" ) &
+early_job=$!
 
 # floorplan and scan targets, and the same check on two bad copies
 step floorplan make check
@@ -52,16 +57,24 @@ step xcheck make xcheck
 step vt make vt
 step scan make scan
 
+finish() {
+  local name="$1" log="$2" start="$3"
+  echo "=== $name"
+  cat "$log"
+  if [ "$(cat "$log.rc" 2>/dev/null)" = 0 ]; then
+    passed=$((passed + 1))
+    echo "=== $name: pass, $((SECONDS - start)) s"
+  else
+    failed=$((failed + 1))
+    echo "=== $name: FAIL, $((SECONDS - start)) s"
+  fi
+}
+
+wait "$early_job"
+finish early "$early_log" "$early_start"
+
 wait "$function_job"
-echo "=== function"
-cat "$function_log"
-if [ "$(cat "$function_log.rc" 2>/dev/null)" = 0 ]; then
-  passed=$((passed + 1))
-  echo "=== function: pass, $((SECONDS - function_start)) s"
-else
-  failed=$((failed + 1))
-  echo "=== function: FAIL, $((SECONDS - function_start)) s"
-fi
+finish function "$function_log" "$function_start"
 
 echo "$passed passed, $failed failed"
 test "$failed" -eq 0

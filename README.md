@@ -40,7 +40,6 @@ Figures from the clean rebuild: its flow ran on commit e5fb6b8, and its ECO roun
 - The ECO round leaves 3.0 ps of hold at FF, its own margin, and a lead of 0.6 ps for the clock of bank 1 of group 3 at FF. Both pass with little room. The tap of that SRAM lies on a leaf of the gated tree whose wire to the macro takes most of its delay at FF, and the round may swap only the leaf and its parent. A larger lead needs the clock pin on another branch, which is a change to the tree.
 - The clock tree's register skew is 83 ps at SS, from branches of different depth behind the clock gates (runs/closure-rebuild.rst). The tree itself was not changed, and the port registers are brought within their bar by threshold swaps after routing.
 - Routing time: 2:19:39 at 12 threads in the closure rebuild. 57% of the router's markers after its second iteration lie in the spine, on a quarter of the core (runs/route-markers.rst). A lower cell density there needs a rebuild from global placement, which has not been tried. The clean rebuild at the same thread counts did not repeat the route exactly (11,819 against 11,891 markers after the first pass).
-- CI passed in a fresh clone of commit 1358756 with three threads beside a detailed route (function 1,695 s beside the flow steps); it has not been timed on an idle machine, and the function checks on one core set its length at about 28 minutes.
 - A HOLD left waiting across a CLOSE and a new OPEN with the same initial sequence number can match the new connection's segment, as the interface states (doc/design_review.rst).
 
 ## Layout of the repository
@@ -60,7 +59,7 @@ Figures from the clean rebuild: its flow ran on commit e5fb6b8, and its ECO roun
 
 ## Use
 
-`make ci` is the test command. It runs the sign-off command's specification, bench, coverage and mutant checks beside the flow through global and detailed placement, each on half of the cores, then the early sign-off on the placed database, the floorplan check and its three bad copies, the four-state check after reset, the SLVT share and a flush of every scan chain, and prints each step's time. `.ci/run` installs what it needs and calls it with all the machine's cores. In a fresh clone of commit 1358756 with an empty HOME and three threads, beside a 12-thread detailed route, it ended with `8 passed, 0 failed`; the function checks took 1,695 s on one core, and the flow steps 1,695 s in all on two (the flow through placement 1,071 s, the early sign-off 452 s, the scan flush 133 s). It was not timed on an idle machine.
+`make ci` is the test command. It runs the sign-off command's specification, bench, coverage and mutant checks beside the flow through global and detailed placement, each on half of the cores, then the early sign-off on the placed database, the floorplan check and its three bad copies, the four-state check after reset, the SLVT share and a flush of every scan chain, and prints each step's time. `.ci/run` installs what it needs and calls it with all the machine's cores. The early sign-off runs beside the floorplan, four-state, SLVT and scan checks, which read their own copies of the placed database. In a fresh clone of commit cdda5e8 with this change, an empty HOME and all 15 threads of an idle machine, it ended with `8 passed, 0 failed` in 1,121 s; the flow through placement took 905 s, and the function checks 1,117 s from the start, beside it.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make final` (GDS and final netlist), `make eco` (the ECO round on the final database, set in flow/eco.mk, with its threshold swaps in flow/eco_swaps.tcl), `make views` (the hand-off views, doc/integration.rst), `make check`, `make clocks` (insertion, skew and SRAM clock lead at both corners), `make model` (the Murphi models, outside CI), `make -f Makefile.bench bench` and `bench-engines` (the bench with one and four walk engines, with the counter wrap run `test=wrap`). Each own check has a target that must fail on a bad input: `check-bad`, `xcheck-bad`, `scan-bad`, `vt-bad`, `clocks-bad` and `views-bad`.
 
