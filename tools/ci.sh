@@ -40,7 +40,7 @@ function_start=$SECONDS
 step flow make place NUM_CORES="$flow_cores"
 
 # constraints and taps on the placed database, beside the checks below,
-# which read only their own copy of it
+# which only read it or copies of it
 early_log=build/ci_early.log
 early_start=$SECONDS
 ( signoff run signoff/toe_slice.toml --early "$build/placed.odb" \
