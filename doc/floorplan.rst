@@ -456,7 +456,7 @@ Power grid
 
 The M6 to M7 and M8 to M9 vias use cut pitches of 0.078 and 0.114 um, because the default arrays break the cut spacing of the rule deck.
 
-The static drop is estimated from the power that sign-off measured on the workload of the first full pass (runs/full-pass.rst): 193.2 mW at the typical corner, of which each 256x64 SRAM takes about 2.6 mW and the register file 5.0 mW. A bank or control macro is 16.72 um wide and is crossed by three core strap pairs, so each M5 strap carries about 1.2 mA over the bank's height. Between two M6 crossings 16.2 um apart, a strap of 3.9 ohm/um fed from both ends then drops about 4 mV, and M6 to M9 add about 5 mV, about 1.3% of 0.7 V in all. The register file and the free stack are 8.36 um wide, so the core grid crosses each of them once. Through that one strap the register file's 7 mA dropped 46 mV (6.6%) in the first full pass. Their own straps, seven or eight of each rail 1.08 um apart and 0.216 um wide, share that current and leave about 1 mA on each.
+The static drop is estimated from sign-off's power on the workload at the typical corner, 193.2 mW in the first full pass (runs/full-pass.rst) and 193.1 mW on the clean rebuild (runs/clean-rebuild.rst). Sign-off adds the full-access figure of the limits (``power.macro_mw``), 5 mW for each 256-word macro and 2 mW for the register file, to the power that the macro's Liberty model gives on the workload, about 2.6 mW for a 256-word macro and 5.0 mW for the register file. On the clean rebuild a 256-word macro therefore draws about 7.6 mW (11 mA) and the register file 7.0 mW (10 mA), and the 22 macros take 166.0 mW, of which 107.0 mW is the added figure. A bank or control macro is 16.72 um wide and is crossed by three core strap pairs, so each M5 strap carries about 3.6 mA over the bank's height. Between two M6 crossings 16.2 um apart, a strap of 3.9 ohm/um fed from both ends then drops about 11 mV, and M6 to M9 add about 5 mV, about 2.3% of 0.7 V in all. Sign-off's solve on the same database gives 2.47% at the banks of row 2. The register file and the free stack are 8.36 um wide, so the core grid crosses each of them once. Through that one strap the register file's 10 mA dropped 46 mV (6.6%) in the first full pass. Their own straps, seven or eight of each rail 1.08 um apart and 0.216 um wide, share that current and leave about 1.3 to 1.4 mA on each.
 
 The grid was chosen by solving the drop on the first full pass's final database with each candidate grid and that run's instance powers (runs/ir-grid.rst): 6.58% with the core straps alone, 2.16% with the adopted straps, with the control macros next at 1.8 to 1.9%. The same solve on the closure rebuild's routed database, still with the first pass's instance powers, gave 2.16%.
 

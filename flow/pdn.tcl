@@ -26,7 +26,7 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # narrow macros
 # The register file and the free stack are 8.36 um wide, so the core's M5
-# straps cross each of them once, and the register file's 5 mW through that
+# straps cross each of them once, and the register file's 7 mW through that
 # one strap dropped 6.6%. Their own straps land on every M4 supply stripe
 # 1.08 um apart and take the place of the core's over them.
 define_pdn_grid -name narrow_macros -voltage_domains CORE -macro -cells {fakeregfile_64x64 fakeram7_256x32} \

@@ -118,7 +118,7 @@ Whole run, ``signoff run signoff/toe_slice.toml -j 12 --record`` inside ``make s
 
     SIGNOFF FAIL toe_slice (not signed off): 25 passed; failed: ir, slack, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-Passed: lock, design, bench (14 of 14), coverage (lines 99.4%, branches 98.0%), mutants (93.3% and 100%), gatesim (22 of 22, synthesized and final netlists), size (48,278 cells), equiv, rtl, structure, crossings, placement, macros, grid, routing (0 router violations), drc (0), lvs, power (193.2 mW; each SRAM about 2.6 mW, the register file 5.0 mW), corners, parasitics, clocks (latency 342 ps, skew 100 ps, port skew 47 ps, clock slew 24.5 ps), sdc, constrained, exceptions, goals. Antenna is not applicable: the kit has no antenna rules.
+Passed: lock, design, bench (14 of 14), coverage (lines 99.4%, branches 98.0%), mutants (93.3% and 100%), gatesim (22 of 22, synthesized and final netlists), size (48,278 cells), equiv, rtl, structure, crossings, placement, macros, grid, routing (0 router violations), drc (0), lvs, power (193.2 mW; from the Liberty models each SRAM about 2.6 mW and the register file 5.0 mW, to which sign-off adds 5 mW and 2 mW of full access), corners, parasitics, clocks (latency 342 ps, skew 100 ps, port skew 47 ps, clock slew 24.5 ps), sdc, constrained, exceptions, goals. Antenna is not applicable: the kit has no antenna rules.
 
 The failed items, each a row in signoff/pending::
 

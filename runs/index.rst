@@ -1,12 +1,13 @@
 Runs
 ====
 
-Each row is a run of the flow on the full design at 8 threads. Slack is setup at SS (WC libraries) with 5% derates and 33 ps uncertainty, with ideal clocks before the clock tree. Area is standard-cell area without the macros.
+Each row is a run of the flow on the full design. Its thread count is the one that its run record or its stage logs give (``NUM_CORES`` of the flow, ``-j`` of the sign-off command), and not recorded where neither gives one. Slack is setup at SS (WC libraries) with 5% derates and 33 ps uncertainty, with ideal clocks before the clock tree. Area is standard-cell area without the macros.
 
 .. list-table::
    :header-rows: 1
 
    * - run
+     - threads
      - RTL
      - stage reached
      - WNS (ps)
@@ -17,6 +18,7 @@ Each row is a run of the flow on the full design at 8 threads. Slack is setup at
      - cell area (um2)
      - record
    * - first synthesis, two engines
+     - not recorded
      - 450d152
      - synthesis
      - 
@@ -27,6 +29,7 @@ Each row is a run of the flow on the full design at 8 threads. Slack is setup at
      - 6,670
      - synthesis-walk-engines.rst
    * - first placement, stacked north band
+     - 8
      - b709ca3
      - detailed placement
      - +40.8
@@ -37,6 +40,7 @@ Each row is a run of the flow on the full design at 8 threads. Slack is setup at
      - 7,686 after scan
      - placement.rst
    * - buddy file in the north-east corner
+     - 8
      - b709ca3
      - detailed placement
      - -0.5
@@ -47,6 +51,7 @@ Each row is a run of the flow on the full design at 8 threads. Slack is setup at
      - 7,858 (design area 22,488 with macros)
      - placement.rst
    * - clock tree
+     - 8
      - b709ca3
      - clock tree
      - -43.8 (``rst_n``), clk +0.8
@@ -57,6 +62,7 @@ Each row is a run of the flow on the full design at 8 threads. Slack is setup at
      - 8,723
      - clock-tree.rst
    * - global route
+     - 12
      - b709ca3
      - global route
      - -59.2 (``rst_n``)
@@ -67,6 +73,7 @@ Each row is a run of the flow on the full design at 8 threads. Slack is setup at
      - 8,783
      - global-route.rst
    * - clock tree, ``rst_n`` arrival on the ideal edge
+     - 12
      - b709ca3
      - clock tree
      - +0.8
@@ -77,6 +84,7 @@ Each row is a run of the flow on the full design at 8 threads. Slack is setup at
      - 8,723
      - detailed-route.rst
    * - global route, same run
+     - 12
      - b709ca3
      - global route
      - +0.4
@@ -87,6 +95,7 @@ Each row is a run of the flow on the full design at 8 threads. Slack is setup at
      - not recorded
      - detailed-route.rst
    * - detailed route, bank rows stacked flush
+     - 12
      - b709ca3
      - detailed route, stopped at iteration 23
      - not read
@@ -97,6 +106,7 @@ Each row is a run of the flow on the full design at 8 threads. Slack is setup at
      - 
      - detailed-route.rst
    * - clock tree, bank rows 2.16 um apart
+     - 12
      - b709ca3
      - clock tree
      - +0.5
@@ -107,6 +117,7 @@ Each row is a run of the flow on the full design at 8 threads. Slack is setup at
      - 8,930 (design area 23,560 with macros)
      - detailed-route.rst
    * - global route, same run
+     - 12
      - b709ca3
      - global route
      - +0.2
@@ -116,7 +127,8 @@ Each row is a run of the flow on the full design at 8 threads. Slack is setup at
      - not run
      - not recorded
      - detailed-route.rst
-   * - SRAM tap on the data-pin registers, 3 threads
+   * - SRAM tap on the data-pin registers
+     - 3
      - b709ca3
      - global route
      - +0.3
@@ -126,7 +138,8 @@ Each row is a run of the flow on the full design at 8 threads. Slack is setup at
      - not run
      - not recorded
      - sram-clock-tap.rst
-   * - first full pass: route, final stage and whole sign-off, 12 threads
+   * - first full pass: route, final stage and whole sign-off
+     - 12
      - b709ca3
      - detailed route clean at iteration 6, GDS, whole ``signoff run`` (FAIL: ir, slack, electrical)
      - -11.1 (sign-off, SS, extracted)
@@ -137,6 +150,7 @@ Each row is a run of the flow on the full design at 8 threads. Slack is setup at
      - 8,742.5 (utilization 55.1% with macros)
      - full-pass.rst
    * - ECO trial on that final database
+     - not recorded
      - b709ca3
      - repair done, reroute stopped at 30% of its first pass
      - +19.2 (flow estimate)
@@ -146,7 +160,8 @@ Each row is a run of the flow on the full design at 8 threads. Slack is setup at
      - not reached
      - not recorded
      - full-pass.rst
-   * - closure rebuild: clock tree with chains by clock leaf, own grid over the narrow macros, repair margins, 10 threads
+   * - closure rebuild: clock tree with chains by clock leaf, own grid over the narrow macros, repair margins
+     - 10
      - b709ca3
      - clock tree
      - +15.0
@@ -157,6 +172,7 @@ Each row is a run of the flow on the full design at 8 threads. Slack is setup at
      - design area 23,350 with macros (55%)
      - closure-rebuild.rst
    * - global route, same run
+     - 10
      - b709ca3
      - global route
      - +15.1
@@ -166,7 +182,8 @@ Each row is a run of the flow on the full design at 8 threads. Slack is setup at
      - not run
      - not recorded
      - closure-rebuild.rst
-   * - closure rebuild: detailed route and final stage, 12 threads
+   * - closure rebuild: detailed route and final stage
+     - 12
      - b709ca3
      - detailed route clean at iteration 6, GDS
      - -8.9 (ECO session, SS, extracted, flow SDC)
@@ -177,6 +194,7 @@ Each row is a run of the flow on the full design at 8 threads. Slack is setup at
      - not recorded
      - closure-rebuild.rst
    * - ECO round on that database, setup alone
+     - not recorded
      - b709ca3
      - 31 threshold swaps, no wire changed, final stage
      - +22.3 (views, SS, extracted)
@@ -186,7 +204,8 @@ Each row is a run of the flow on the full design at 8 threads. Slack is setup at
      - not rerouted
      - not recorded
      - eco-round.rst
-   * - whole sign-off of the closure rebuild after the ECO round, 12 threads
+   * - whole sign-off of the closure rebuild after the ECO round
+     - 12
      - b709ca3
      - whole ``signoff run --record`` (FAIL: slack on hold, clocks on port skew; ir and electrical only on stale pending rows)
      - +20.1 (sign-off, SS, extracted)
@@ -196,7 +215,8 @@ Each row is a run of the flow on the full design at 8 threads. Slack is setup at
      - 0 (router and sign-off deck)
      - 8,547.7 (utilization 54.6% with macros)
      - closure-rebuild.rst
-   * - ECO round of clock, setup and hold swaps on that database, 3 threads
+   * - ECO round of clock, setup and hold swaps on that database
+     - 3
      - b709ca3
      - 122 threshold swaps, no wire changed, final stage, then ``signoff run --only parasitics,slack,clocks,electrical,drc,lvs`` (all items pass)
      - +20.1 (sign-off, SS, extracted)
@@ -206,7 +226,8 @@ Each row is a run of the flow on the full design at 8 threads. Slack is setup at
      - 0 (sign-off deck)
      - not recorded
      - eco-round.rst
-   * - clean rebuild from an empty build folder, flow at 10 and 12 threads, ``make signoff`` at 12
+   * - clean rebuild from an empty build folder and ``make signoff``
+     - 10 to global route, 12 after
      - b709ca3
      - GDS, ECO round of 175 swaps, views, whole ``signoff run --record`` (PASS, 27 passed) and own checks
      - +20.9 (sign-off, SS, extracted)
@@ -216,7 +237,8 @@ Each row is a run of the flow on the full design at 8 threads. Slack is setup at
      - 0 (router and sign-off deck)
      - 8,547.7 (utilization 54.6% with macros)
      - clean-rebuild.rst
-   * - release run on the clean rebuild's database, 12 threads
+   * - release run on the clean rebuild's database
+     - 12
      - b709ca3
      - ``signoff run --release`` (PASS, 29 passed)
      - +20.9 (sign-off, SS, extracted)

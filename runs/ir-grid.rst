@@ -11,7 +11,7 @@ The worst node was ``u_buddy.u_map.u_macro``, the buddy allocator's 64x64 regist
 Cause
 -----
 
-The register file is 8.36 um wide and draws 5.0 mW on the sign-off workload. The core's M5 straps stand 5.4 um apart, so exactly one pair (x = 180.79 um) crossed it, and its 28 vias onto the macro's M4 supply stripes carried the whole macro current. The free stack (``fakeram7_256x32``) has the same width and the same single crossing. The 256-word macros are 16.72 um wide and are crossed by three pairs each.
+The register file is 8.36 um wide and draws about 7 mW on the sign-off workload (5.0 mW from its Liberty model and the 2 mW of full access that sign-off adds). The core's M5 straps stand 5.4 um apart, so exactly one pair (x = 180.79 um) crossed it, and its 28 vias onto the macro's M4 supply stripes carried the whole macro current. The free stack (``fakeram7_256x32``) has the same width and the same single crossing. The 256-word macros are 16.72 um wide and are crossed by three pairs each.
 
 Fix
 ---

@@ -22,7 +22,7 @@ Figures from the clean rebuild: its flow ran on commit e5fb6b8, and its ECO roun
 | detailed route | no marker | 0 violations at iteration 7, 2:56:50 at 12 threads beside other runs (2:19:39 and iteration 6 in the closure rebuild); 515,834 um, 572,634 vias | runs/clean-rebuild.rst, runs/route-markers.rst |
 | DRC, LVS | clean | drc 0 violations in 258 rules, lvs and routing pass with no open or short | `signoff run` |
 | static IR drop | 3% per rail | 2.47% on VDD and 2.25% on VSS, the worst at the banks of row 2 | `signoff run`, ir; runs/ir-grid.rst |
-| power | on the workload at 900 MHz | 193.1 mW at TT (166.0 mW in the macros, 8.7 mW clock, 2.9 mW leakage; each SRAM about 2.6 mW, the register file 5.0 mW) | `signoff run`, power |
+| power | on the workload at 900 MHz | 193.1 mW at TT, an estimate on typical-only SRAM models: 166.0 mW in the macros, 8.7 mW clock and 2.9 mW leakage. A 256-word macro takes about 7.6 mW and the register file 7.0 mW. Of that, sign-off adds the full-access figure of 5 mW (2 mW for the register file) to each macro, and its Liberty model gives about 2.6 mW (5.0 mW) on the workload | `signoff run`, power |
 | data port throughput | at least 950 beats per 1000 cycles, all four ports streaming | 999, smallest port | runs/signoff.csv |
 | retirement | at least 450 segments per 1000 cycles | 481 with one walk engine | runs/signoff.csv |
 | read latency | at most 7 cycles, every port and bank | 6 in the workload; 5 and 6 at segment starts on all four ports in one group, 7 with both writes aged (doc/floorplan.rst) | runs/signoff.csv, `test=data` |
