@@ -128,8 +128,8 @@ Weaknesses found later
      - covered by
    * - A HOLD still waiting across a CLOSE and a new OPEN with the same initial sequence number can match a new segment of that connection with the same start sequence number, because STALE compares only connection and start sequence number. Found by reasoning about the message model, which uses the same identity.
      - minor
-     - open, stated under HOLD in the interface and listed in the test plan
-     - none, the design behaves as stated
+     - No fix. A functional ECO was considered and dropped. A HOLD is compared 4 to 6 cycles after its acceptance, and the reused descriptor can be matched no earlier than 14 cycles after the CLOSE is acknowledged, so the matching HOLD is always one accepted after the reuse and cannot be told apart from a HOLD for the new segment. A full fix needs a reuse count per descriptor carried by POST and HOLD, which adds port bits and belongs to a derivative. The interface states it as a rule for the initiator under HOLD.
+     - ``test=desc`` covers a late HOLD after its descriptor is posted again on another connection (STALE). The reuse with the same start sequence number has no run, because the block takes the hold as stated and no check could fail on it.
    * - A bank enable that stays high while its group is in reset lets the write caught in that bank's registers reach one slice alone, so the beat reads back partly new. Outside reset, an enable held high repeats the bank's last access and changes only power. Found as a surviving mutant.
      - minor
      - the interface states that a write cut off by a reset is kept or dropped as a whole beat

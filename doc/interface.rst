@@ -250,7 +250,7 @@ POST
    Appends a segment to the connection's list. ERROR unless the connection is open, ``req_seq`` equals its ``nxt``, the order is at most 6, the block is aligned, and 1 <= ``req_len`` <= 2^order x 32 - ``req_offset``. A length of 0 is allowed only with FIN, with ``req_offset`` at most the block size. NOSPACE when no descriptor is free. The error checks come first. On success a descriptor is taken from the free stack and returned. Its end sequence number is ``req_seq + req_len + req_fin``, and ``nxt`` becomes that number. A block carries exactly one segment, and the descriptor that names it frees it. A second POST naming a block that is already listed cannot be detected.
 
 HOLD
-   Takes a hold on a descriptor, so that its block is not freed while it is being transmitted. ERROR if the descriptor is not allocated (neither listed nor held). STALE if its connection or start sequence number differs from ``req_conn`` or ``req_seq``, with no hold taken. ERROR if it already has 15 holds. Otherwise adds a hold and returns the descriptor, block, order, offset, length, start sequence number and FIN. A HOLD that is still waiting when its connection is closed and opened again with the same initial sequence number cannot be detected. It matches a new segment of that connection with the same descriptor and start sequence number and takes a hold on it.
+   Takes a hold on a descriptor, so that its block is not freed while it is being transmitted. ERROR if the descriptor is not allocated (neither listed nor held). STALE if its connection or start sequence number differs from ``req_conn`` or ``req_seq``, with no hold taken. ERROR if it already has 15 holds. Otherwise adds a hold and returns the descriptor, block, order, offset, length, start sequence number and FIN. A connection must not be opened again with the same initial sequence number while HOLDs for its old segments can still be presented. Such a HOLD matches a new segment of that connection with the same descriptor and start sequence number and takes a hold on it, and the block cannot tell it from a HOLD issued for the new segment. A HOLD is compared with the descriptor 4 to 6 cycles after its acceptance. A descriptor that the CLOSE freed is written by a POST on the reopened connection no earlier than 11 cycles after the CLOSE is acknowledged, and a HOLD can match it no earlier than 14 cycles after. A HOLD that matches the new segment was always accepted after the POST that took the descriptor.
 
 RELEASE
    Removes a hold. ERROR if the descriptor has no hold. When the last hold is removed from a descriptor that is no longer listed, the descriptor and its block are freed.
