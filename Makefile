@@ -2,15 +2,8 @@ FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 8
 OPENROAD ?= openroad
 
-# the real RTL builds in build/toe_slice, and until it lands the flow runs on a
-# local stand-in top with the same ports and macro instances
-ifneq ($(wildcard rtl/toe_slice.sv),)
 BUILD ?= build/toe_slice
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
-else
-BUILD ?= build/flow_dev
-RTL_FILES ?= $(sort $(wildcard build/flow_dev/stub/*.sv))
-endif
 
 RESULTS = $(BUILD)/results/asap7/toe_slice/base
 LOGS = $(BUILD)/logs/asap7/toe_slice/base
