@@ -80,6 +80,7 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels -bu
 export HOLD_SLACK_MARGIN = 15
 
 # routing
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_rc.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 # A marker the router can't remove costs 2 to 16 minutes an iteration until

@@ -1,8 +1,11 @@
 # margins of the timing and design repairs from placement to global route,
 # slack in ps and slew and capacitance in percent of the limit
 
-# Setup closed at +0.27 ps on global route estimates and came out at -11.1 ps
-# after extraction (runs/full-pass.rst), so the repairs aim 15 ps beyond zero.
+# At global route the slow corner's estimate takes layer values fitted to
+# extraction (runs/rc-calibration.rst). On release 1.0's layout its worst
+# setup came within 2 ps of the extracted one, but over the 500 worst
+# endpoints it was 10 ps optimistic on average (15 ps rms), so the repairs
+# aim 15 ps beyond zero.
 SETUP_MARGIN = 15
 
 # The settings' 15 put a buffer on most scan hops and ran the repair into its
