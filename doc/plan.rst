@@ -117,9 +117,37 @@ Clocking and reset
 
 There is one clock, ``clk``, from the north edge. It runs at 1.111 ns in the functional mode ``func`` (``scan_en`` 0) and at 10 ns in the scan shift mode ``shift`` (``scan_en`` 1). Timing is closed at SS (0.63 V, 100 C) for setup and at FF for hold, with 5% on-chip variation on cells and nets, 33 ps of setup and 10 ps of hold uncertainty. The SRAM Liberty files are typical only, so the macros take a 10% derate, and their clock-to-output of 218 ps is about 240 ps after it.
 
-The tree is a single tree from the north pin with its wires on M5. Clock gates (ICG, with SE on ``scan_en``) are inferred on wide registers with an enable. The SRAM clock pins are taken off the macro tree and hung on the register tree about 50 ps ahead of their bank registers, because the macro inputs need 50 ps of hold at every corner. That skew, rather than thousands of hold buffers, meets it, and the read capture registers gain the same time.
+The tree is a single tree from the north pin with its wires on M5. Clock gates (ICG, with SE on ``scan_en``) are inferred on wide registers with an enable, and a gate whose registers spread over several bank rows is copied once for every 42 by 46 um tile that holds them. The tree builder leaves gated and ungated branches up to 65 ps apart, so the built tree is balanced at SS before timing is repaired. Every subtree whose registers fall outside a 30 ps window is moved whole onto another clock net of the same gating, whose arrival gives the shift it needs, and a register clock pin alone moves only to a leaf within 15 um. The balance adds no cell, and a buffer it leaves without a load is removed.
 
-The built tree is measured at both corners on the final database with its parasitics. The latest clock arrival at a register or macro pin must stay within 500 ps at SS, so that the chip's tree can match the slice's clock pin with its own buffers, and the register arrivals may spread by at most 200 ps at either corner. Every SRAM clock pin must arrive 0 to 100 ps before the mean arrival of the registers that it exchanges data with. Later than its registers, the macro's inputs lose hold, and more than 100 ps ahead, their setup loses the same time. ``make clocks`` measures these figures, and ``make clocks-bad`` shows the check failing on a copy with one bank on the clock root and one flop behind a chain of buffers.
+The SRAM clock pins are taken off the macro tree. Each is driven by a buffer of its own beside the pin, and that buffer by a feed buffer standing at a tap of the register tree. The tap puts the macro about 45 ps ahead of the registers that exchange data with it at FF, because the macro inputs need 50 ps of hold at every corner. That skew, rather than thousands of hold buffers, meets most of it, and the read capture registers gain the same time. The lead at SS is about twice the one at FF and is held under 92 ps when the tap is chosen. The tree carries only the feed buffer's input at the tap, and the long feed wire only the second buffer's input, so neither the macro's 25 fF clock pin nor a long wire slows the registers below the tap, and the wire delay, which does not shrink at FF, stays small. In release 1.0 the macro pins hung on the tree directly, which made the tapped leaves late and left one macro 0.6 ps ahead at FF after routing. The taps are found in rounds timed anew, before the register balance and again after it.
+
+The built tree is measured at both corners on the routed database before the ECO round and on the final database, each with its parasitics.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - bar
+     - reason
+   * - latest clock arrival at a register or macro pin, SS
+     - at most 500 ps
+     - the chip's tree must be able to match the slice's clock pin with its own buffers
+   * - register skew, SS
+     - at most 55 ps
+     - 5% of the period. Skew between branches costs setup on every path that crosses them, and within it the port registers meet sign-off's bar from the tree alone.
+   * - register skew, FF
+     - at most 200 ps
+     - hold is closed at FF with the skew as built
+   * - port registers from their mean, SS and FF
+     - at most 55.55 ps
+     - sign-off's bar of 5% of the period, met before the ECO round's swaps so that the round has no clock work left
+   * - SRAM clock ahead of its registers, SS and FF
+     - 20 to 100 ps
+     - below 20 ps the macro inputs need hold buffers, and more than 100 ps ahead their setup loses the same time
+
+``make clocks`` measures these figures and fails on any bar, and ``make clocks-bad`` shows the check failing on a copy with one bank on the clock root and one port register behind a chain of buffers.
+
+Three more targets bound the closure work. Setup at SS after extraction must lie within 10 ps of the global route's estimate (the flow's reports at global route and at the final stage), so that the repair at global route sees the routed delays and the ECO round only mops up. The slow corner's estimate at global route therefore takes layer values fitted to extraction. The tree work must add no hold buffers at global route, SLVT cells, clock power or total power beyond release 1.0 (304, 1.43% of the cells, 8.7 mW and 193.1 mW at TT), and hold after the ECO round must be at least release 1.0's at every corner (+10.7, +6.4 and +3.0 ps at SS, TT and FF).
 
 ``rst_n`` is asynchronous at the pin and is sampled by two flops. The synchronised reset is distributed as data to synchronous resets, since no ASAP7 scan flop has an asynchronous reset.
 
@@ -162,7 +190,7 @@ The north band, 60.96 um tall at the frozen outline, holds the control macros. `
 
 A 30 by 30 um area centred on the south edge is kept free for the chip's process and thermal monitor. It falls inside the spine between the bank rows of G1 and G2 and carries a hard placement blockage and routing blockages on M1 to M4.
 
-Signals are routed on M1 to M7. Power uses M1 and M2 rails, M5 straps over the macros onto their M4 supply stripes, a mesh on M6 and M7, and straps on M8 and M9 with the block's supply pins on M9. The static drop limit is 3% per rail, with 5 mW for each 256-word macro and 2 mW for the register file at full access.
+Signals are routed on M1 to M7. Power uses M1 and M2 rails, M5 straps over the macros onto their M4 supply stripes, a mesh on M6 and M7, and straps on M8 and M9 with the block's supply pins on M9. The static drop limit is 3% per rail, with 5 mW for each 256-word macro and 2 mW for the register file at full access. Sign-off adds these figures to the power that the macros' Liberty models give on the workload.
 
 Verification
 ------------

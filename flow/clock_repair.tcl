@@ -3,10 +3,11 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 sta::worst_slack_cmd max
 
-# earliest clock arrival at a pin over both corners, in ps
-proc early_arrival {iterm} {
+# earliest or latest clock arrival at a pin over both corners, in ps: the
+# fast corner's early arrival or the slow corner's late one
+proc corner_arrival {iterm side} {
   set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-  set path [sta::vertex_worst_arrival_path [lindex [$pin vertices] 0] min]
+  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise $side]
   if {$path eq "NULL"} {
     return ""
   }
@@ -23,38 +24,9 @@ proc location {iterm} {
   return [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
 }
 
-# macro clocks
-# Each SRAM clock pin goes onto the branch of its old net whose arrival is
-# closest to 50 ps ahead of the registers that exchange data with the macro,
-# because the macros' inputs need 50 ps of hold at every corner and an early
-# clock gives it without hold buffers. Nearness counts too, so the tap is a
-# local buffer.
-set lead 50.0
-set ::macro_taps {}
-foreach entry $::macro_clocks {
-  lassign $entry iterm root_name
-  set root [$block findNet $root_name]
-  lassign [location $iterm] macro_x macro_y
-
-  # the tree below the old net, through the buffers the builder added
-  set nets [list $root]
-  set queue [list $root]
-  while {[llength $queue]} {
-    set queue [lassign $queue net]
-    foreach load [$net getITerms] {
-      if {![$load isInputSignal]} continue
-      if {[string match BUF* [[[$load getInst] getMaster] getName]]} {
-        set output [[$load getInst] findITerm Y]
-        if {[$output getNet] ne "NULL"} {
-          lappend nets [$output getNet]
-          lappend queue [$output getNet]
-        }
-      }
-    }
-  }
-
-  # registers on the macro's data pins, found through the timing arcs of its
-  # clock pin while that pin is still off the tree
+# mean arrival of the registers on a macro's data pins, found through the
+# timing arcs of its clock pin, at both corners {fast slow}
+proc macro_registers {iterm} {
   set clock_pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
   set inputs {}
   set outputs {}
@@ -86,54 +58,168 @@ foreach entry $::macro_clocks {
       }
     }
   }
-  set total 0.0
+  set fast 0.0
+  set slow 0.0
   set count 0
   foreach neighbour [dict values $neighbours] {
     set inst [sta::sta_to_db_inst $neighbour]
     if {[[$inst getMaster] isBlock]} continue
     set clock [$inst findITerm CLK]
     if {$clock eq "NULL"} continue
-    set arrival [early_arrival $clock]
-    if {$arrival eq ""} continue
-    set total [expr {$total + $arrival}]
+    set early [corner_arrival $clock min]
+    set late [corner_arrival $clock max]
+    if {$early eq "" || $late eq ""} continue
+    set fast [expr {$fast + $early}]
+    set slow [expr {$slow + $late}]
     incr count
   }
   if {!$count} {
     error "macro clock [[$iterm getInst] getName]/[[$iterm getMTerm] getName] has no clocked register on its data pins"
   }
-  set registers [expr {$total / $count}]
-  set target [expr {$registers - $lead}]
+  return [list [expr {$fast / $count}] [expr {$slow / $count}]]
+}
 
-  set best ""
-  foreach net $nets {
-    set driver [$net getFirstOutput]
-    set load ""
-    foreach candidate [$net getITerms] {
-      if {[$candidate isInputSignal]} {
-        set load $candidate
-        break
+# Every ungated net of the register tree with the arrivals and places of its
+# loads, {net {x y fast slow} ...}.
+proc macro_tap_points {root} {
+  set points [dict create]
+  set queue [list $root]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    set loads {}
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal]} continue
+      set inst [$load getInst]
+      if {[[$inst getMaster] isBlock] || [string match macro_clock_* [$inst getName]]} continue
+      set early [corner_arrival $load min]
+      set late [corner_arrival $load max]
+      if {$early ne "" && $late ne ""} {
+        lappend loads [concat [location $load] $early $late]
+      }
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend queue $output
+        }
       }
     }
-    if {$load eq ""} continue
-    set arrival [early_arrival $load]
-    if {$arrival eq ""} continue
-    if {$driver eq "NULL"} {
-      set distance 0.0
-    } else {
-      lassign [location $driver] x y
-      set distance [expr {hypot($x - $macro_x, $y - $macro_y)}]
-    }
-    set score [expr {abs($arrival - $target) + 0.2 * $distance}]
-    if {$best eq "" || $score < [lindex $best 0]} {
-      set best [list $score $net $arrival $distance]
-    }
+    dict set points [$net getName] $loads
   }
-  lassign $best score net arrival distance
-  $iterm connect $net
-  lappend ::macro_taps [list $iterm $registers]
-  puts [format "macro clock %s/%s on %s, %.0f um away, registers at %.1f ps, tap at %.1f ps" \
-    [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$net getName] $distance $registers $arrival]
+  return $points
 }
+
+# Moves each macro clock feed buffer, with its input, to the tap whose
+# arrival brings the macro nearest the lead at the fast corner, in rounds
+# timed anew, until every lead lies within 10 ps of it and under the limit
+# at the slow corner. The tap's arrival is that of the load that the feed
+# buffer stands beside, and the delay from there to the macro is the one
+# measured in the last round, with the feed wire's length changed.
+proc macro_tap_rounds {first rounds} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  for {set round $first} {$round < $first + $rounds} {incr round} {
+    set points [macro_tap_points [$block findNet clk]]
+    set moved 0
+    foreach tap $::macro_taps {
+      lassign $tap iterm input
+      lassign [macro_registers $iterm] registers_fast registers_slow
+      lassign [location $iterm] x y
+      set feed_fast 30.0
+      set feed_slow 60.0
+      set feed_distance 0.0
+      set current [$input getNet]
+      if {$current ne "NULL"} {
+        set macro_fast [corner_arrival $iterm min]
+        set macro_slow [corner_arrival $iterm max]
+        set lead_fast [expr {$registers_fast - $macro_fast}]
+        set lead_slow [expr {$registers_slow - $macro_slow}]
+        puts [format "macro clock %s/%s round %d: on %s, lead %.1f ps fast, %.1f ps slow" \
+          [[$iterm getInst] getName] [[$iterm getMTerm] getName] $round [$current getName] $lead_fast $lead_slow]
+        if {abs($lead_fast - $::macro_lead) < 10.0 && $lead_slow < $::macro_slow_limit} continue
+        set feed_fast [expr {$macro_fast - [corner_arrival $input min]}]
+        set feed_slow [expr {$macro_slow - [corner_arrival $input max]}]
+        lassign [location $input] input_x input_y
+        set feed_distance [expr {abs($input_x - $x) + abs($input_y - $y)}]
+      }
+
+      set best ""
+      dict for {net_name loads} $points {
+        foreach load $loads {
+          lassign $load load_x load_y early late
+          set distance [expr {abs($load_x - $x) + abs($load_y - $y)}]
+          set wire [expr {$::macro_wire_delay * ($distance - $feed_distance)}]
+          set lead_fast [expr {$registers_fast - $early - $feed_fast - $wire}]
+          set lead_slow [expr {$registers_slow - $late - $feed_slow - $wire}]
+          set score [expr {abs($lead_fast - $::macro_lead) + 0.05 * $distance}]
+          if {$lead_slow > $::macro_slow_limit} {
+            set score [expr {$score + 100.0}]
+          }
+          if {$best eq "" || $score < [lindex $best 0]} {
+            set best [list $score $net_name $load_x $load_y]
+          }
+        }
+      }
+      lassign $best score net_name tap_x tap_y
+      if {$current ne "NULL"} {
+        $input disconnect
+      }
+      $input connect [$block findNet $net_name]
+      [$input getInst] setLocation [expr {round(($tap_x + 0.5) * $dbu)}] [expr {round($tap_y * $dbu)}]
+      incr moved
+    }
+    if {!$moved} break
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+  }
+}
+
+# macro clocks
+# Each SRAM clock pin is driven by a buffer of its own beside the pin, fed by
+# a second buffer that stands at a tap of the register tree. The tap puts the
+# macro 45 ps ahead of the registers that exchange data with it at the fast
+# corner, because the macros' inputs need about 50 ps of hold at every
+# corner and an early clock gives most of it without hold buffers. The tree
+# then carries one buffer input at the tap instead of the macro's 25 fF and
+# a long wire, which slowed every register below the tap, and the long feed
+# wire carries one buffer input, so its delay, which does not shrink at the
+# fast corner, stays small. The lead at the slow corner is about twice the
+# fast one and is held under 92 ps, against the plan's 100, to leave room
+# for routing. The leads are set again after the register balance.
+set ::macro_lead 45.0
+set ::macro_slow_limit 92.0
+set ::macro_wire_delay 0.1
+set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set dbu [$block getDbUnitsPerMicron]
+set ::macro_taps {}
+set index 0
+foreach entry $::macro_clocks {
+  set iterm [lindex $entry 0]
+  lassign [location $iterm] x y
+  set buffer [odb::dbInst_create $block $buffer_master "macro_clock_buffer_$index"]
+  set net [odb::dbNet_create $block "macro_clock_net_$index"]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  set macro_box [[$iterm getInst] getBBox]
+  set buffer_x [expr {$x < ([$macro_box xMin] + [$macro_box xMax]) / 2.0 / $dbu ? $x - 2.0 : $x + 1.0}]
+  $buffer setLocation [expr {round($buffer_x * $dbu)}] [expr {round($y * $dbu)}]
+  $buffer setPlacementStatus PLACED
+  set feed [odb::dbInst_create $block $buffer_master "macro_clock_feed_$index"]
+  set feed_net [odb::dbNet_create $block "macro_clock_feed_net_$index"]
+  $feed_net setSigType CLOCK
+  [$feed findITerm Y] connect $feed_net
+  [$buffer findITerm A] connect $feed_net
+  $feed setLocation [expr {round($buffer_x * $dbu)}] [expr {round($y * $dbu)}]
+  $feed setPlacementStatus PLACED
+  lappend ::macro_taps [list $iterm [$feed findITerm A]]
+  incr index
+}
+macro_tap_rounds 0 5
+
+# register clock balance
+source [file join [file dirname [info script]] clock_balance.tcl]
+balance_clock clk $::env(TOE_CLOCK_WINDOW) $::env(TOE_CLOCK_ROUNDS)
+macro_tap_rounds 5 3
 
 # scan chains by clock leaf
 # A scan hop between registers on two leaves needs a hold buffer for the skew
@@ -273,15 +359,12 @@ estimate_parasitics -placement
 
 # tree figures
 sta::worst_slack_cmd max
-foreach entry $::macro_taps {
-  lassign $entry iterm registers
-  set arrival [early_arrival $iterm]
-  if {$arrival eq ""} {
-    puts "macro clock [[$iterm getInst] getName]/[[$iterm getMTerm] getName] has no arrival"
-    continue
-  }
-  puts [format "macro clock %s/%s %.1f ps ahead of its registers" \
-    [[$iterm getInst] getName] [[$iterm getMTerm] getName] [expr {$registers - $arrival}]]
+foreach tap $::macro_taps {
+  set iterm [lindex $tap 0]
+  lassign [macro_registers $iterm] registers_fast registers_slow
+  puts [format "macro clock %s/%s %.1f ps ahead of its registers at the fast corner, %.1f ps at the slow" \
+    [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
+    [expr {$registers_fast - [corner_arrival $iterm min]}] [expr {$registers_slow - [corner_arrival $iterm max]}]]
 }
 report_clock_skew -setup
 report_clock_skew -hold

@@ -78,6 +78,10 @@ export POST_CTS_TCL = $(FLOW_DIR)/clock_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels -buf_list BUFx12_ASAP7_75t_L
 export HOLD_SLACK_MARGIN = 15
+# registers are balanced into a window of this width at the slow corner
+# before the timing repair, in rounds of moves each timed anew
+export TOE_CLOCK_WINDOW = 30
+export TOE_CLOCK_ROUNDS = 6
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_rc.tcl

@@ -33,6 +33,6 @@ ECO_HOLD_SWAP_MARGIN = 3
 # under sign-off's on the rebuild
 ECO_PORT_SKEW = 48
 
-# the least lead of an SRAM clock pin over its registers, in ps (the plan
-# allows 0 to 100)
-ECO_MACRO_LEAD = 5
+# the least lead of an SRAM clock pin over its registers, in ps, the plan's
+# lower bar
+ECO_MACRO_LEAD = 20
