@@ -110,8 +110,9 @@ if {$latest ne ""} {
   set skew [expr {[lindex $latest 1] - [lindex $earliest 1]}]
   puts [format "clock_check %s: register skew %.1f ps, %.1f ps at %s to %.1f ps at %s, %d registers" \
     $corner $skew [lindex $earliest 1] [lindex $earliest 0] [lindex $latest 1] [lindex $latest 0] [dict size $registers]]
-  if {$skew > 200.0} {
-    lappend failures [format "register skew %.1f ps is above 200 ps" $skew]
+  set skew_limit [expr {$corner eq "slow" ? 55.0 : 200.0}]
+  if {$skew > $skew_limit} {
+    lappend failures [format "register skew %.1f ps is above %.0f ps" $skew $skew_limit]
   }
 }
 
@@ -167,8 +168,37 @@ foreach pin $macro_pins {
   set lead [expr {$mean - $arrival}]
   puts [format "clock_check %s: macro %s at %.1f ps, %d registers at %.1f ps, lead %.1f ps" \
     $corner $name $arrival [dict size $neighbours] $mean $lead]
-  if {$lead < 0.0 || $lead > 100.0} {
-    lappend failures [format "macro clock pin %s leads its registers by %.1f ps, outside 0 to 100 ps" $name $lead]
+  if {$lead < 20.0 || $lead > 100.0} {
+    lappend failures [format "macro clock pin %s leads its registers by %.1f ps, outside 20 to 100 ps" $name $lead]
+  }
+}
+
+# port registers
+# Sign-off holds the registers on port paths within 5% of the period of
+# their mean arrival. Here the figure is read on the tree as built, before
+# the ECO round's swaps, as well as after them.
+source flow/eco_swaps.tcl
+set port_arrivals {}
+foreach name [port_registers] {
+  if {[dict exists $registers $name]} {
+    lappend port_arrivals [list $name [dict get $registers $name]]
+  }
+}
+if {![llength $port_arrivals]} {
+  lappend failures "no port register has a clk arrival"
+} else {
+  set mean [expr {[tcl::mathop::+ {*}[lmap entry $port_arrivals {lindex $entry 1}]] / [llength $port_arrivals]}]
+  set worst [list "" 0.0]
+  foreach entry $port_arrivals {
+    if {abs([lindex $entry 1] - $mean) >= abs([lindex $worst 1])} {
+      set worst [list [lindex $entry 0] [expr {[lindex $entry 1] - $mean}]]
+    }
+  }
+  puts [format "clock_check %s: %d port registers, mean %.1f ps, farthest %+.1f ps at %s" \
+    $corner [llength $port_arrivals] $mean [lindex $worst 1] [lindex $worst 0]]
+  if {abs([lindex $worst 1]) > 55.55} {
+    lappend failures [format "port register %s is %+.1f ps from the port registers' mean, beyond 55.55 ps" \
+      [lindex $worst 0] [lindex $worst 1]]
   }
 }
 

@@ -15,14 +15,31 @@ $pin disconnect
 $pin connect $root
 puts "clock damage: [$macro getName]/clk moved onto [$root getName]"
 
-# buffer chain in front of the first scan flop
-# Twenty buffers add over 300 ps at the slow corner, which breaks the skew and
-# insertion bars from any point of the tree.
-foreach inst [$block getInsts] {
-  if {[string match SDF* [[$inst getMaster] getName]]} {
-    set register $inst
-    break
+# buffer chain in front of a port register
+# Twenty buffers add over 300 ps at the slow corner, which breaks the skew,
+# insertion and port register bars from any point of the tree. The register
+# is the first scan flop found behind an output port, through its buffers.
+set register ""
+foreach bterm [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getBTerms]] {
+  if {[$bterm getIoType] ne "OUTPUT"} continue
+  set net [$bterm getNet]
+  while {$net ne "NULL" && $register eq ""} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match SDF* $master]} {
+      set register $inst
+    } elseif {[string match BUF* $master]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      break
+    }
   }
+  if {$register ne ""} break
+}
+if {$register eq ""} {
+  error "clock damage: no scan flop drives an output port"
 }
 set pin [$register findITerm CLK]
 set net [$pin getNet]
