@@ -248,3 +248,25 @@ Each row is a run of the flow on the full design. Its thread count is the one th
      - 0 (router and sign-off deck)
      - 8,547.7
      - clean-rebuild.rst
+   * - global route estimate calibrated to the clean rebuild's extraction (no stage built)
+     - 4
+     - b709ca3
+     - timing sessions on the clean rebuild's global route and final databases
+     - -6.6 (estimate, flow constraints; +15.1 with the platform values, -4.8 extracted)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - rc-calibration.rst
+   * - clock tree trial of release 1.1's scripts on the clean rebuild's placement
+     - 6
+     - b709ca3
+     - global route
+     - +21.6 (``func`` constraints, calibrated estimate, SS); -16.6 with the flow's constraints, on clock gate scan enables
+     - 0 (``func``)
+     - +4.6 (estimate); 173 hold buffers at global route
+     - 0
+     - 
+     - not recorded (54,551 cells)
+     - clock-tree-balance.rst
