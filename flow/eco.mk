@@ -4,12 +4,13 @@
 # such as the sign-off run's.
 #
 # Threshold swaps alone, which keep every wire: clock buffers for the port
-# registers' clock arrival and the SRAM clock lead (clock), setup (setup),
-# then hold (hold_swap). On the rebuild's final database the full round
-# (design setup hold) added 124 hold buffers, and with only their 361 nets
+# registers' clock arrival and the SRAM clock lead (clock), drivers of nets
+# over the slew limit (slew_swap), setup (setup), then hold (hold_swap). On
+# the rebuild's final database the full round (design setup hold) added 124
+# hold buffers, and with only their 361 nets
 # guided the router's first pass still took about 4 minutes for each tenth of
 # the die at 12 threads, about 40 minutes; it was stopped there.
-ECO_STEPS = clock setup hold_swap
+ECO_STEPS = clock slew_swap setup hold_swap
 
 # setup and hold margins in ps
 # The cells that the round adds are timed without wires until they are routed,

@@ -142,7 +142,7 @@ set steps $::env(TOE_ECO_STEPS)
 # steps that only swap thresholds, and so keep every wire
 set swap_only 1
 foreach step $steps {
-  if {$step ni {clock setup hold_swap}} {
+  if {$step ni {clock slew_swap setup hold_swap}} {
     set swap_only 0
   }
 }
@@ -194,6 +194,10 @@ if {"design" in $steps} {
     rsz::repair_net_cmd [get_nets $name] [sta::distance_ui_sta 40] $slew_margin $cap_margin
   }
   eco_report "after design"
+}
+if {"slew_swap" in $steps} {
+  repair_slew_vt
+  eco_report "after slew swaps"
 }
 if {"setup" in $steps} {
   # threshold swaps only, which keep every wire

@@ -266,6 +266,36 @@ proc repair_macro_lead {least limit} {
   }
 }
 
+# Slew
+# The driver of every net with a pin over the slew limit is swapped one
+# threshold faster, which keeps every wire. On the first rebuild of release
+# 1.1 an AND3x1 drove the enable of four clock gate copies 120 um apart, to
+# 0.335 ns at SS against the limit of 0.32 ns.
+proc repair_slew_vt {} {
+  set report [file join $::env(REPORTS_DIR) eco_slew_swap.rpt]
+  report_check_types -max_slew -violators > $report
+  set stream [open $report]
+  set drivers {}
+  foreach line [split [read $stream] "\n"] {
+    if {![regexp {^(\S+)\s.*\(VIOLATED\)} $line -> name]} continue
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} continue
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
+      lappend drivers [get_full_name [$driver instance]]
+    }
+  }
+  close $stream
+  set swaps 0
+  foreach name [lsort -unique $drivers] {
+    if {[vt_swapped $name] != 0} continue
+    if {[vt_swap $name 1]} {
+      puts "eco slew: $name to [[[db_inst $name] getMaster] getName]"
+      incr swaps
+    }
+  }
+  puts "eco slew: $swaps drivers swapped"
+}
+
 # Hold
 # A swap of a register renews the clock arrivals of the whole tree, so the
 # swaps of a pass are made together and timed once. Each hold endpoint under

@@ -270,3 +270,25 @@ Each row is a run of the flow on the full design. Its thread count is the one th
      - 
      - not recorded (54,551 cells)
      - clock-tree-balance.rst
+   * - release 1.1 first attempt, clean checkout of 8e8e174 and ``make signoff``
+     - 12
+     - b709ca3
+     - GDS, ECO round of 370 swaps, views, whole ``signoff run --record`` (FAIL: electrical, 4 pins over the slew limit; 27 passed) and own checks (views and clocks fail)
+     - +21.2 (sign-off, SS, extracted; +0.5 before the ECO round)
+     - 0
+     - +1.1 (sign-off, FF; +9.7 at SS)
+     - 0
+     - 0 (router and sign-off deck)
+     - 8,513.5
+     - release-1.1-rebuild.rst
+   * - ECO round with the slew step on a copy of that routed database
+     - 2 (round), 4 (sign-off)
+     - b709ca3
+     - 371 swaps, then ``signoff run --only parasitics,slack,electrical`` (all pass)
+     - +21.2 (sign-off, SS)
+     - 0
+     - +1.1 (sign-off, FF)
+     - 
+     - 
+     - 
+     - release-1.1-rebuild.rst
