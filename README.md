@@ -4,19 +4,32 @@
 
 ![toe_slice after detailed routing, the ECO round and fill (final DEF of the clean rebuild, runs/clean-rebuild.rst)](runs/routed.png)
 
-The block is **signed off**. A whole `make signoff` on a clean rebuild, from an empty build folder, gave **SIGNOFF PASS** with 27 checks passed and every own check passing (runs/clean-rebuild.rst). RTL freeze is declared at commit b709ca3, and the outline is frozen with it at a core of 181.872 x 235.440 um (die 186.192 x 239.760 um). The flow reruns from the floorplan with a denser grid over the two narrow macros, repair margins from placement to global route, and scan chains reordered by clock leaf after the tree. The ECO round on the routed database changes thresholds alone, so no wire is routed again. It swaps clock buffers to SLVT for the port registers and one SRAM clock, cells to faster thresholds for setup, and cells to slower ones for hold. signoff/pending is empty.
+The block is **signed off as release 1.0**. A whole `make signoff` on a clean rebuild, from an empty build folder, gave **SIGNOFF PASS** with 27 checks passed and every own check passing (runs/clean-rebuild.rst). RTL freeze is declared at commit b709ca3, and the outline is frozen with it at a core of 181.872 x 235.440 um (die 186.192 x 239.760 um). The RTL, the testbench and the reference model are held as released.
 
-**Release 1.0** is the design, constraints and flow of commit 1358756, built by that clean rebuild. `signoff run --release` on its final database, in the checkout of commit b6359b5, which adds only that run's record and a README line on CI, gave SIGNOFF PASS with 29 checks passed, the lock and the record among them.
+**Release 1.0** is the design, constraints and flow of commit 1358756, built by that clean rebuild, and it stays the release. `signoff run --release` on its final database, in the checkout of commit b6359b5, which adds only that run's record and a README line on CI, gave SIGNOFF PASS with 29 checks passed, the lock and the record among them. The table below is that release's. Commit 1358756 still builds it.
 
-## Targets and results
+**Release 1.1 is not signed off.** It reworks the clock tree at the same RTL, bench and outline: the registers are balanced into a 30 ps window after the tree is built, each SRAM clock has a two-buffer feed from a tap that puts it about 45 ps ahead of its registers at FF, and the global route's slow corner takes layer values fitted to extraction (doc/plan.rst, runs/clock-tree-balance.rst, runs/rc-calibration.rst). Its first attempt, one `make signoff NUM_CORES=12` of commit 8e8e174 from a clean checkout with an empty build folder, took 13,401 s and gave **SIGNOFF FAIL** with 27 checks passed: four clock gate enables came out 0.3346 ns against the 0.32 ns slew limit. The model check of the views missed its 3 ps tolerance on three output arcs by up to 0.35 ps, and `make clocks` failed on the routed database before the ECO round, where one SRAM led by 17.5 ps at FF against 20 ps. The ECO round has since gained a slew step, which cleared those four pins on a copy of that routed database (sign-off's electrical and slack checks passed there); a rebuild of one commit with it has not run. signoff/pending lists the three misses (runs/release-1.1-rebuild.rst).
 
-Figures from the clean rebuild: its flow ran on commit e5fb6b8, and its ECO round, final stage, views, whole `signoff run --record` and own checks ran in `make signoff` on commit 1358756, in 2,976 s at 12 threads and 16,761 s for the whole rebuild (runs/clean-rebuild.rst, runs/signoff.csv), unless a row says otherwise.
+| release 1.1 target | release 1.0 | release 1.1, first attempt | met |
+|---|---|---|---|
+| register skew at most 55 ps at SS | 83.3 ps (100.8 ps before the ECO round) | 53.7 ps (50.0 ps before it), 32.3 ps at FF | yes |
+| port registers within sign-off's 55.55 ps from the tree alone | +72.5 ps before the ECO round | +28.6 ps before it, no clock swap for them; 25.6 ps at SS after it | yes |
+| every SRAM clock 20 to 100 ps ahead at SS and FF | 0.6 ps at FF for bank 1 of group 3 | 17.5 ps at FF for the same bank before the ECO round, 23.3 ps after one swap | no |
+| setup after extraction within 10 ps of the global route estimate | +15.1 ps against -4.8 ps | +21.6 ps against +0.5 ps (`func`, calibrated estimate) | no |
+| repeatable route at a fixed thread count | three marker sequences | cause found, not pinned: the floorplan database's internal order varies between runs (runs/route-repeatability.rst) | no |
+| hold buffers at global route, SLVT share | 304, 1.44% | 173, 1.39% | yes |
+| clock power, total power at TT | 8.68 mW, 193.06 mW | 8.86 mW, 193.17 mW | no |
+| hold after the ECO round, SS / TT / FF | +10.7 / +6.4 / +3.0 ps | +9.7 / +7.0 / +1.1 ps | no at SS and FF |
+
+## Targets and results of release 1.0
+
+Figures from the clean rebuild of release 1.0: its flow ran on commit e5fb6b8, and its ECO round, final stage, views, whole `signoff run --record` and own checks ran in `make signoff` on commit 1358756, in 2,976 s at 12 threads and 16,761 s for the whole rebuild (runs/clean-rebuild.rst, runs/signoff.csv), unless a row says otherwise.
 
 | target | requirement | measured | run |
 |---|---|---|---|
 | clock | 900 MHz at SS, 0.63 V, 100 C, 5% OCV | met: +20.9 ps at SS in `func` after the ECO round (-4.8 ps in its own timing before it), +156.6 ps at TT, +218.2 ps at FF; `shift` and `scan` +344.8 ps at SS | `signoff run`, slack |
 | hold | met at every corner | met: +10.7 ps at SS, +6.4 ps at TT and +3.0 ps at FF in all three modes after the ECO round (-10.1 ps at SS in the round's own timing before it) | `signoff run`, slack |
-| clock tree | one tree; insertion at most 500 ps at SS, register skew at most 200 ps, SRAM clocks 0 to 100 ps ahead of their registers (plan); port registers within 5% of the period of the mean (sign-off) | insertion 377.5 ps at SS and 237.5 ps at FF, register skew 83.3 and 61.1 ps; SRAM clocks 39.9 to 94.0 ps ahead at SS and 0.6 to 49.1 ps at FF; port registers within 41.4 ps at SS, 41.5 ps at TT and 42.0 ps at FF of their mean; clock slew 25.3 ps | `make clocks`, `signoff run` clocks |
+| clock tree | one tree; insertion at most 500 ps at SS, register skew at most 200 ps, SRAM clocks 0 to 100 ps ahead of their registers (the plan's bars at release 1.0, since tightened); port registers within 5% of the period of the mean (sign-off) | insertion 377.5 ps at SS and 237.5 ps at FF, register skew 83.3 and 61.1 ps; SRAM clocks 39.9 to 94.0 ps ahead at SS and 0.6 to 49.1 ps at FF; port registers within 41.4 ps at SS, 41.5 ps at TT and 42.0 ps at FF of their mean; clock slew 25.3 ps | `make clocks`, `signoff run` clocks |
 | electrical | Liberty and SDC limits | no slew, capacitance or fanout over its limit in any mode at any corner; worst slew 0.317 ns at FF (limit 0.32) | `signoff run`, electrical |
 | global route | no overflow | 0 overflow, 618,270 um | `make grt` |
 | detailed route | no marker | 0 violations at iteration 7, 2:56:50 at 12 threads beside other runs (2:19:39 and iteration 6 in the closure rebuild); 515,834 um, 572,634 vias | runs/clean-rebuild.rst, runs/route-markers.rst |
@@ -37,10 +50,11 @@ Figures from the clean rebuild: its flow ran on commit e5fb6b8, and its ECO roun
 
 ## Open items
 
-- The ECO round leaves 3.0 ps of hold at FF, its own margin, and a lead of 0.6 ps for the clock of bank 1 of group 3 at FF. Both pass with little room. The tap of that SRAM lies on a leaf of the gated tree whose wire to the macro takes most of its delay at FF, and the round may swap only the leaf and its parent. A larger lead needs the clock pin on another branch, which is a change to the tree.
-- The clock tree's register skew is 83 ps at SS, from branches of different depth behind the clock gates (runs/closure-rebuild.rst). The tree itself was not changed, and the port registers are brought within their bar by threshold swaps after routing.
-- Routing time: 2:19:39 at 12 threads in the closure rebuild. 57% of the router's markers after its second iteration lie in the spine, on a quarter of the core (runs/route-markers.rst). A lower cell density there needs a rebuild from global placement, which has not been tried. The clean rebuild at the same thread counts did not repeat the route exactly (11,819 against 11,891 markers after the first pass).
-- A HOLD left waiting across a CLOSE and a new OPEN with the same initial sequence number can match the new connection's segment, as the interface states (doc/design_review.rst).
+- Release 1.1 is not signed off (above). Its misses stand in signoff/pending: the slew of four clock gate enables, which the ECO round's new slew step clears on a copy; the SRAM lead of bank 1 of group 3 before the ECO round; and the slow model check, 0.35 ps outside its tolerance.
+- The global route calibration fitted its resistance factor of 1.75 on release 1.0's layout, and on release 1.1's it was 21 ps optimistic, so the margin at global route carried setup. A fit on more than one layout, or one per net class, has not been tried (runs/rc-calibration.rst).
+- The balanced tree leaves less hold margin: release 1.1's ECO round needed 350 hold swaps and left one scan hop at 1.1 ps at FF, against 112 swaps and 3.0 ps in release 1.0. Clock power grew by 0.18 mW with the 46 SRAM feed buffers.
+- Routing time: 2:07:42 at 12 threads for release 1.1's attempt, 2:56:50 for release 1.0's clean rebuild beside other runs. 57% of the router's markers after its second iteration lie in the spine, on a quarter of the core (runs/route-markers.rst). A lower cell density there needs a rebuild from global placement, which has not been tried. The route does not repeat between builds because the floorplan database's order varies (runs/route-repeatability.rst).
+- A connection must not be opened again with the same initial sequence number while HOLDs for its old segments can still be presented, as the interface states under HOLD; a reuse count per descriptor would need new port bits (doc/design_review.rst).
 
 ## Layout of the repository
 
@@ -61,10 +75,10 @@ Figures from the clean rebuild: its flow ran on commit e5fb6b8, and its ECO roun
 
 `make ci` is the test command. It runs the sign-off command's specification, bench, coverage and mutant checks beside the flow through global and detailed placement, each on half of the cores, then the early sign-off on the placed database, the floorplan check and its three bad copies, the four-state check after reset, the SLVT share and a flush of every scan chain, and prints each step's time. `.ci/run` installs what it needs and calls it with all the machine's cores. The early sign-off runs beside the floorplan, four-state, SLVT and scan checks, which only read the placed database or copies of it. In a fresh clone of commit cdda5e8 with this change, an empty HOME and all 15 threads of an idle machine, it ended with `8 passed, 0 failed` in 1,121 s; the flow through placement took 905 s, and the function checks 1,117 s from the start, beside it.
 
-Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make final` (GDS and final netlist), `make eco` (the ECO round on the final database, set in flow/eco.mk, with its threshold swaps in flow/eco_swaps.tcl), `make views` (the hand-off views, doc/integration.rst), `make check`, `make clocks` (insertion, skew and SRAM clock lead at both corners), `make model` (the Murphi models, outside CI), `make -f Makefile.bench bench` and `bench-engines` (the bench with one and four walk engines, with the counter wrap run `test=wrap`). Each own check has a target that must fail on a bad input: `check-bad`, `xcheck-bad`, `scan-bad`, `vt-bad`, `clocks-bad` and `views-bad`.
+Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make final` (GDS and final netlist), `make eco` (the ECO round on the final database, set in flow/eco.mk, with its threshold swaps in flow/eco_swaps.tcl), `make views` (the hand-off views, doc/integration.rst), `make check`, `make clocks` (insertion, register skew, port registers and SRAM clock lead at both corners, on the routed database before the ECO round and on the final one, against the plan's bars), `make model` (the Murphi models, outside CI), `make -f Makefile.bench bench` and `bench-engines` (the bench with one and four walk engines, with the counter wrap run `test=wrap`). Each own check has a target that must fail on a bad input: `check-bad`, `xcheck-bad`, `scan-bad`, `vt-bad`, `clocks-bad` and `views-bad`.
 
-`make signoff` rebuilds the level to GDS, the ECO round and the views, runs the whole `signoff run` (`SIGNOFF_FLAGS=--record` records it), then the floorplan, four-state, SLVT, scan and clock checks on the final database and netlist, and prints its wall time. On the clean rebuild, after `make grt` and `make final`, it took 2,976 s at 12 threads.
+`make signoff` rebuilds the level to GDS, the ECO round and the views, runs the whole `signoff run` (`SIGNOFF_FLAGS=--record` records it), then the floorplan, four-state, SLVT, scan and clock checks on the final database and netlist, and prints its wall time. On the clean rebuild of release 1.0, after `make grt` and `make final`, it took 2,976 s at 12 threads; release 1.1's first attempt ran it whole from an empty build folder in 13,401 s at 12 threads.
 
 ## Tools
 
-The project needs the installed `signoff` command, which is its sign-off, together with ORFS and OpenROAD, Yosys with its built-in slang front end, Verilator 5.046, KLayout with its Python module, and rumur (Debian package) for the protocol models.
+The project needs the installed `signoff` command, which is its sign-off, together with ORFS and OpenROAD, Yosys with its built-in slang front end, Verilator 5.046, KLayout with its Python module, rumur (Debian package) for the protocol models, and Python with NumPy for `tools/rc_fit.py`, which writes the global route's layer values in flow/layer_rc.tcl from a routed database and its extraction (runs/rc-calibration.rst).
