@@ -183,11 +183,16 @@ Commands and times
    * - sweep of the resistance factor at SS, four sessions beside the above
      - about 1 to 1.5 min a session
 
+Use in the flow
+---------------
+
+The flow applies the table to the slow corner only, in a hook before global route (flow/global_route_rc.tcl), so that the fast corner's hold keeps the platform's values, as the FF result above asks. Placement and the clock tree keep the platform's values. On the first rebuild of release 1.1 (runs/release-1.1-rebuild.rst) the global route database had +21.6 ps of setup at SS in the ``func`` mode on this estimate, and its extraction +0.5 ps before the ECO round, 21.1 ps apart against the target of 10 ps. The factor of 1.75 was set on release 1.0's layout alone, and the new clock tree moved the worst paths to clock gate enables, whose clock side the one table does not fit. The 15 ps repair margin at global route, not the calibration, kept setup at zero there.
+
 Not checked
 -----------
 
-- Hold was not compared at either corner. Given the FF result above, flow/layer_rc.tcl must not be made the flow's table before hold at FF on the estimate has been compared with extraction.
-- No stage was rerun with flow/layer_rc.tcl, so its effect on the repairs, on the routed result and on the slack after extraction is unknown. ORFS's stage scripts source the table named by ``LAYER_PARASITICS_FILE`` (or the platform's setRC.tcl without it) and not ``SET_RC_TCL``, and detailed placement sources the platform's file directly.
+- Hold was not compared at either corner, which is why the fast corner keeps the platform's values.
+- ORFS's stage scripts source the table named by ``LAYER_PARASITICS_FILE`` (or the platform's setRC.tcl without it), and detailed placement sources the platform's file directly, so the table reaches the flow only through the global route hook.
 - The extraction leaves 1,158 drivers without parasitics (``report_parasitic_annotation``). They were not listed or examined.
 - The fit and the factor come from one layout. Typical corner, the ``shift`` and ``scan`` modes and the ECO round's database were not compared.
 - The worst setup at SS is -4.8 ps extracted on this build. The -7.8 to -8.9 ps in the run table (*Runs*) are from the closure rebuild, whose databases were not read.
