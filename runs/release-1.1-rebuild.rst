@@ -118,7 +118,7 @@ Release 1.0's figures come from its clean rebuild (runs/clean-rebuild.rst); this
      - yes
    * - every SRAM clock 20 to 100 ps ahead at SS and FF
      - 39.9 to 94.0 ps at SS, 0.6 to 49.1 ps at FF (final)
-     - 20.0 to 86.5 ps at SS and 17.5 to 54.8 ps at FF before the ECO round; on the final database every lead within the bar, 23.3 ps the least at FF
+     - 20.0 to 86.5 ps at SS and 17.5 to 54.8 ps at FF before the ECO round; on the final database 47.5 to 82.7 ps at SS and 27.5 to 53.3 ps at FF, after one swap by the round's clock step
      - no, by 2.5 ps before the ECO round
    * - setup after extraction within 10 ps of the global route estimate
      - +15.1 ps estimate (platform values) against -4.8 ps

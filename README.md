@@ -14,7 +14,7 @@ The block is **signed off as release 1.0**. A whole `make signoff` on a clean re
 |---|---|---|---|
 | register skew at most 55 ps at SS | 83.3 ps (100.8 ps before the ECO round) | 53.7 ps (50.0 ps before it), 32.3 ps at FF | yes |
 | port registers within sign-off's 55.55 ps from the tree alone | +72.5 ps before the ECO round | +28.6 ps before it, no clock swap for them; 25.6 ps at SS after it | yes |
-| every SRAM clock 20 to 100 ps ahead at SS and FF | 0.6 ps at FF for bank 1 of group 3 | 17.5 ps at FF for the same bank before the ECO round, 23.3 ps after one swap | no |
+| every SRAM clock 20 to 100 ps ahead at SS and FF | 0.6 ps at FF for bank 1 of group 3 | 17.5 ps at FF for the same bank before the ECO round; 27.5 to 53.3 ps at FF and 47.5 to 82.7 ps at SS on the final database, after one swap | no |
 | setup after extraction within 10 ps of the global route estimate | +15.1 ps against -4.8 ps | +21.6 ps against +0.5 ps (`func`, calibrated estimate) | no |
 | repeatable route at a fixed thread count | three marker sequences | cause found, not pinned: the floorplan database's internal order varies between runs (runs/route-repeatability.rst) | no |
 | hold buffers at global route, SLVT share | 304, 1.44% | 173, 1.39% | yes |
