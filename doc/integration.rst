@@ -169,10 +169,10 @@ Views
      - ``flow/views.tcl`` from the database's pins
    * - ``toe_slice_slow.lib``, ``toe_slice_typ.lib``, ``toe_slice_fast.lib``
      - timing model at SS, TT and FF, for the chip's timing (read with ``-max``)
-     - ``write_timing_model`` in a session of its own for each corner, with the setup and hold arcs derated
+     - ``write_timing_model`` in a session of its own for each corner, with the setup and hold arcs derated and each output's table fitted to the block's late arrival
    * - ``toe_slice_slow_early.lib``, ``toe_slice_typ_early.lib``, ``toe_slice_fast_early.lib``
      - the same with the early output arcs (read with ``-min``)
-     - the model with each output's table moved to the block's early arrival
+     - the model with each output's table fitted to the block's early arrival
    * - ``toe_slice_slow.spef``, ``toe_slice_typ.spef``, ``toe_slice_fast.spef``
      - parasitics for flat timing of the chip
      - the final stage's extraction, one for all corners
@@ -201,6 +201,8 @@ Each model is written with one corner loaded, because with several corners the f
 The constraints are read without the specified driver and load, because the neighbour's driver and load come with the chip's own netlist. Each input, the clock included, is instead given the transition that the specified driver gives it in the block's own report (64 ps at ``clk`` at SS on the first full pass), since the arcs depend on it. ``VDD`` and ``VSS`` appear in the models as inputs without arcs.
 
 ``write_timing_model`` leaves out the 5% derates of the block. The chip must derate the models' delay arcs as its own cells, by 5% early and late. No derate reaches a setup or hold arc, so every input's setup and hold arc is replaced by the block's derated figure from the same session. One table gives an output's arrival for both the latest and the earliest path, while the block's early paths, with the smaller pin loads of its early analysis, come out about 20 ps sooner than 95% of the late ones. The early model therefore moves each output table to the block's early arrival, and the chip reads it for its minimum delays. Without it, a neighbour would see the block's outputs change later than they do and keep too little hold margin.
+
+``write_timing_model`` also takes each output's load at its driver and leaves out the resistance of the wire between the driver and the pin. On the first rebuild of release 1.1 two east outputs with 14 fF of wire (``dma_rd_rsp_valid`` and ``dma_rd_req_ready``) came out 3.0 to 3.4 ps early at the specified 3 fF load. Each output table of both models is therefore fitted to the block's own arrivals with no load and with the specified load, so it is exact at those two loads and follows the table's own slope plus the wire's part elsewhere.
 
 ``make views`` checks each corner's models against the block's own report. A netlist with one instance of the model is driven and loaded as the specification says and derated by 5%, and its clock takes the block's own clock driver delay. Every input's setup and hold arc and every output's latest and earliest arrival must then agree with the block's own figure within 3 ps, and on an input within a further 0.5 ps for each fF of its pin capacitance. The model presents an input's wire as one capacitance, and the chip's driver, working into all of it, comes out slower than in the block, where the wire's resistance shields part of it. On ``dma_cmd_req_seq[16]`` the model asks 11.5 ps more setup time and 13.9 ps less hold time than the block at SS on the first full pass (7.5 ps less hold at FF), so the chip should keep that much more hold margin on the inputs with a large pin capacitance. ``make views-bad`` moves one setup arc of the slow model by 20 ps and must fail the same check.
 

@@ -357,6 +357,47 @@ check_placement
 global_connect
 estimate_parasitics -placement
 
+# macro feed thresholds
+# The taps of the upper tree are coarse. On the first rebuild of release 1.1
+# the clock of bank 1 of group 3 alternated between two taps, 24 and 54 ps
+# ahead at FF, the second 101 ps ahead at SS, and was left 21.8 ps ahead, of
+# which routing took 4 ps. A macro whose lead at FF lies under the band of
+# the tap rounds gets its pin buffer, then its feed buffer, swapped to SLVT,
+# one a round and timed anew, while its lead at SS leaves room under the
+# limit.
+proc macro_feed_vt {rounds} {
+  set db [ord::get_db]
+  sta::worst_slack_cmd max
+  for {set round 0} {$round < $rounds} {incr round} {
+    set swapped 0
+    foreach tap $::macro_taps {
+      lassign $tap iterm input
+      lassign [macro_registers $iterm] registers_fast registers_slow
+      set lead_fast [expr {$registers_fast - [corner_arrival $iterm min]}]
+      set lead_slow [expr {$registers_slow - [corner_arrival $iterm max]}]
+      if {$lead_fast >= $::macro_lead - 10.0 || $lead_slow > $::macro_slow_limit - 15.0} continue
+      set buffer ""
+      foreach pin [[$iterm getNet] getITerms] {
+        if {[$pin isOutputSignal]} {
+          set buffer [$pin getInst]
+        }
+      }
+      foreach inst [list $buffer [$input getInst]] {
+        if {$inst eq "" || ![regexp {^(.*_ASAP7_75t_)L$} [[$inst getMaster] getName] -> base]} continue
+        $inst swapMaster [$db findMaster ${base}SL]
+        puts [format "macro clock %s/%s: %s to %sSL, %.1f ps ahead at the fast corner, %.1f ps at the slow" \
+          [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$inst getName] $base $lead_fast $lead_slow]
+        incr swapped
+        break
+      }
+    }
+    if {!$swapped} break
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+  }
+}
+macro_feed_vt 2
+
 # tree figures
 sta::worst_slack_cmd max
 foreach tap $::macro_taps {

@@ -25,9 +25,15 @@ ECO_HOLD_MARGIN = 5
 ECO_SLEW_MARGIN = 10
 ECO_CAP_MARGIN = 10
 
-# hold margin of the swap repair in ps: the swaps keep every wire, so the
-# round's hold is that of the extracted layout, within 0.2 ps of sign-off's
-ECO_HOLD_SWAP_MARGIN = 3
+# hold margins of the swap repair in ps at each corner: the swaps keep every
+# wire, so the round's hold is that of the extracted layout, within 0.2 ps of
+# sign-off's at FF. On the first rebuild of release 1.1 the round ran out of
+# its ten passes with one scan hop at 1.1 ps, because swapped registers
+# moved their neighbours' clock. The same database met 3 ps at every corner
+# after twelve passes, so the round now runs up to 20 and keeps the best.
+# At 4 ps on FF it met nothing within 20 passes (353 endpoints at the start
+# against 304), so FF keeps 3 ps as the other corners.
+ECO_HOLD_SWAP_MARGIN = slow 3 typ 3 fast 3
 
 # the port registers' clock arrival, in ps from their mean at every corner:
 # sign-off allows 5% of the period (55.6 ps), and this round's mean lay 3.7 ps

@@ -303,11 +303,11 @@ proc repair_slew_vt {} {
 # slack, the launching register included, one threshold slower. A swapped cell
 # that then breaks the setup margin, or the hold margin at its own inputs, is
 # taken back and not tried again, and the endpoints are found afresh for the
-# next pass.
-proc hold_ends {margin} {
+# next pass. The margins are given per corner, as {slow 3 typ 3 fast 3}.
+proc hold_ends {margins} {
   set ends [dict create]
   foreach corner $::eco_corners {
-    foreach end [find_timing_paths -path_delay min -corner $corner -slack_max $margin \
+    foreach end [find_timing_paths -path_delay min -corner $corner -slack_max [dict get $margins $corner] \
                    -group_path_count 1000 -endpoint_path_count 1] {
       set pin [get_full_name [$end pin]]
       set slack [expr {[$end slack] * 1e12}]
@@ -353,13 +353,26 @@ proc cell_hold {name} {
   return $least
 }
 
-proc repair_hold_vt {margin setup_margin passes} {
+# A slower register also loads its clock leaf differently and moves its
+# neighbours' clock, so a pass can undo earlier ones: on the first rebuild
+# of release 1.1 the tenth pass took the worst hold from +2.9 to -1.4 ps.
+# The round therefore keeps the passes up to the one that left the best
+# worst slack, and takes back the swaps of every later pass.
+proc repair_hold_vt {margins setup_margin passes} {
+  set margin [tcl::mathfunc::min {*}[dict values $margins]]
   set refused [dict create]
-  set swaps 0
   set start [clock seconds]
-  for {set pass 1} {$pass <= $passes} {incr pass} {
-    set ends [hold_ends $margin]
-    if {![llength $ends]} break
+  set first_swap [llength $::eco_swaps]
+  set best_worst ""
+  for {set pass 1} {$pass <= $passes + 1} {incr pass} {
+    set ends [hold_ends $margins]
+    set worst [expr {[llength $ends] ? [lindex $ends 0 0] : 1e6}]
+    if {$best_worst eq "" || $worst > $best_worst} {
+      set best_worst $worst
+      set best_pass [expr {$pass - 1}]
+      set best_length [llength $::eco_swaps]
+    }
+    if {![llength $ends] || $pass > $passes} break
     set chosen [dict create]
     set unmet 0
     foreach end $ends {
@@ -410,13 +423,20 @@ proc repair_hold_vt {margin setup_margin passes} {
         incr taken
       }
     }
-    incr swaps [expr {[dict size $chosen] - $taken}]
-    puts [format "eco hold: pass %d, %d endpoints under %.1f ps (worst %.1f ps at %s), %d swaps, %d taken back, %d without a cell, %d s" \
-      $pass [llength $ends] $margin [lindex $ends 0 0] [lindex $ends 0 2] [dict size $chosen] $taken $unmet \
+    puts [format "eco hold: pass %d, %d endpoints under the margins (worst %.1f ps at %s on %s), %d swaps, %d taken back, %d without a cell, %d s" \
+      $pass [llength $ends] [lindex $ends 0 0] [lindex $ends 0 2] [lindex $ends 0 1] [dict size $chosen] $taken $unmet \
       [expr {[clock seconds] - $start}]]
   }
-  set ends [hold_ends $margin]
-  puts [format "eco hold: %d swaps, %d endpoints left under %.1f ps" $swaps [llength $ends] $margin]
+  if {[llength $::eco_swaps] > $best_length} {
+    puts [format "eco hold: %d swaps after pass %d taken back, its worst slack %.1f ps being the best" \
+      [expr {[llength $::eco_swaps] - $best_length}] $best_pass $best_worst]
+    while {[llength $::eco_swaps] > $best_length} {
+      vt_unswap
+    }
+  }
+  set swaps [expr {[llength $::eco_swaps] - $first_swap}]
+  set ends [hold_ends $margins]
+  puts [format "eco hold: %d swaps, %d endpoints left under the margins %s" $swaps [llength $ends] $margins]
   foreach end [lrange $ends 0 9] {
     puts [format "eco hold: left %s at %.1f ps on %s" [lindex $end 2] [lindex $end 0] [lindex $end 1]]
   }

@@ -309,12 +309,13 @@ write_timing_model -scene $corner -library_name toe_slice_$corner $model
 # setup or hold arc at the top, so these take the block's derated figures.
 # One table serves both the latest and the earliest arrival of an output,
 # while the block's early paths, with the smaller pin loads of the early
-# analysis, came out about 20 ps faster than 95% of the late ones. The early
-# model therefore moves each output table to the block's early arrival at no
-# load, undone by the top's early derate. The tables count the block's own
-# load on the output net, the pin's capacitance in the model, into their
-# index, so no load means that capacitance.
+# analysis, came out about 20 ps faster than 95% of the late ones. Each
+# output table of the late and the early model is therefore fitted to the
+# block's own late or early arrival, undone by the top's derate. The tables
+# count the block's own load on the output net, the pin's capacitance in the
+# model, into their index, so no load means that capacitance.
 set early_derate 0.95
+set late_derate 1.05
 set early_model $views/toe_slice_${corner}_early.lib
 set input [open $model]
 set text [split [read $input] \n]
@@ -324,6 +325,45 @@ set early_output [open $early_model w]
 set replaced 0
 set moved 0
 set terms [clock_terms [get_ports net_rx_valid]]
+
+# output arrivals with no load and with the constraints' load
+# write_timing_model takes each output's load at its driver, so its tables
+# leave out the resistance of the wire to the pin. On the first rebuild of
+# release 1.1 that made two east outputs, with 14 fF of wire, 3.4 ps early
+# at the constraints' load of 3 fF. Each output table therefore takes the
+# block's own arrivals at no load and at that load, late and early, and is
+# tilted between them. The load is seen only once the parasitics are read
+# again.
+set output_load 3.0
+set arrivals {}
+foreach port [all_outputs] {
+  foreach transition {rise fall} {
+    foreach side {max min} {
+      dict set arrivals [get_full_name $port] $transition $side 0 [port_arrival $port $transition $side]
+    }
+  }
+}
+set_load $output_load [all_outputs]
+read_spef $::env(TOE_VIEW_SPEF)
+sta::worst_slack_cmd max
+sta::worst_slack_cmd min
+foreach port [all_outputs] {
+  foreach transition {rise fall} {
+    foreach side {max min} {
+      dict set arrivals [get_full_name $port] $transition $side 1 [port_arrival $port $transition $side]
+    }
+  }
+}
+
+proc table_value {index values at} {
+  set position 0
+  while {$position < [llength $index] - 2 && [lindex $index [expr {$position + 1}]] < $at} {
+    incr position
+  }
+  lassign [lrange $index $position end] load next
+  lassign [lrange $values $position end] first second
+  return [expr {$first + ($second - $first) * ($at - $load) / ($next - $load)}]
+}
 set arcs {}
 set name ""
 set check ""
@@ -356,19 +396,24 @@ foreach line $text {
     incr replaced
   } elseif {$table ne "" && [regexp {^(\s*values\(")([-0-9.,]+)("\);)} $line -> head values tail]} {
     set values [split $values ,]
-    set at 0
-    while {$at < [llength $index] - 2 && [lindex $index [expr {$at + 1}]] < $capacitance} {
-      incr at
+    set unloaded [table_value $index $values $capacitance]
+    set loaded [table_value $index $values [expr {$capacitance + $output_load}]]
+    foreach {side derate} [list max $late_derate min $early_derate] {
+      set port_name [get_full_name [get_ports $name]]
+      set free [dict get $arrivals $port_name $table $side 0]
+      set held [dict get $arrivals $port_name $table $side 1]
+      if {$free eq "" || $held eq ""} {
+        error "views: output $name has no $side arrival on a $table"
+      }
+      set shift [expr {$free * 1e12 / $derate - $unloaded}]
+      set tilt [expr {(($held - $free) * 1e12 / $derate - ($loaded - $unloaded)) / $output_load}]
+      set fitted [lmap value $values load $index {format %.5f [expr {$value + $shift + $tilt * ($load - $capacitance)}]}]
+      if {$side eq "max"} {
+        set line $head[join $fitted ,]$tail
+      } else {
+        set early_line $head[join $fitted ,]$tail
+      }
     }
-    lassign [lrange $index $at end] load next
-    lassign [lrange $values $at end] first second
-    set unloaded [expr {$first + ($second - $first) * ($capacitance - $load) / ($next - $load)}]
-    set arrival [port_arrival [get_ports $name] $table min]
-    if {$arrival eq ""} {
-      error "views: output $name has no early arrival on a $table"
-    }
-    set shift [expr {$unloaded - $arrival * 1e12 / $early_derate}]
-    set early_line $head[join [lmap value $values {format %.5f [expr {$value - $shift}]}] ,]$tail
     set table ""
     incr moved
   }
@@ -386,4 +431,4 @@ set file [open $ports w]
 puts $file [join $lines \n]
 puts $file "model_clock [clock_sink]"
 close $file
-puts "corner $corner: model written, $replaced setup and hold values derated, $moved early output tables moved"
+puts "corner $corner: model written, $replaced setup and hold values derated, $moved output tables fitted"
