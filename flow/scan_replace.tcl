@@ -46,7 +46,11 @@ foreach inst [$block getInsts] {
   }
   incr gates
 }
-foreach net [lsort -unique $ties] {
+
+# by name, since an object's handle carries its address and would order the
+# removals, and with them the database's free slots, differently each run
+foreach name [lsort -unique [lmap net $ties {$net getName}]] {
+  set net [$block findNet $name]
   set loads 0
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal]} {
