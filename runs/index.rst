@@ -292,3 +292,47 @@ Each row is a run of the flow on the full design. Its thread count is the one th
      - 
      - 
      - release-1.1-rebuild.rst
+   * - tree stage of commit 1d365fe on the first attempt's placement
+     - 8
+     - b709ca3
+     - clock tree
+     - +16.6 (estimate)
+     - 0
+     - +4.2 (estimate); SRAM clocks 30.1 to 50.7 ps ahead at FF
+     - 
+     - 
+     - 
+     - release-1.1-second-attempt.rst
+   * - hold round variants on the first attempt's final database
+     - 4
+     - b709ca3
+     - ECO round timing only
+     - +21.2 to +21.3 (round, SS)
+     - 0
+     - +3.0 (round, FF) at best, 12 passes
+     - 
+     - 
+     - 
+     - release-1.1-second-attempt.rst
+   * - two builds to global route with the name-ordered scan replacement
+     - 1
+     - b709ca3
+     - global route, identical databases at every stage
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - route-repeatability.rst
+   * - release 1.1 second attempt, clean checkout of 1d365fe and ``make signoff``
+     - 12
+     - b709ca3
+     - GDS, ECO round of 483 swaps, views, whole ``signoff run --record`` (FAIL: slack, hold -0.15 ps at FF; electrical, stale pending row; 26 passed) and own checks (clocks fails, skew 78.9 ps)
+     - +22.4 (sign-off, SS, extracted; -7.8 before the ECO round)
+     - 0
+     - -0.15 (sign-off, FF; +4.9 at SS)
+     - 0
+     - 0 (router and sign-off deck)
+     - 8,513.5
+     - release-1.1-second-attempt.rst

@@ -8,18 +8,23 @@ The block is **signed off as release 1.0**. A whole `make signoff` on a clean re
 
 **Release 1.0** is the design, constraints and flow of commit 1358756, built by that clean rebuild, and it stays the release. `signoff run --release` on its final database, in the checkout of commit b6359b5, which adds only that run's record and a README line on CI, gave SIGNOFF PASS with 29 checks passed, the lock and the record among them. The table below is that release's. Commit 1358756 still builds it.
 
-**Release 1.1 is not signed off.** It reworks the clock tree at the same RTL, bench and outline: the registers are balanced into a 30 ps window after the tree is built, each SRAM clock has a two-buffer feed from a tap that puts it about 45 ps ahead of its registers at FF, and the global route's slow corner takes layer values fitted to extraction (doc/plan.rst, runs/clock-tree-balance.rst, runs/rc-calibration.rst). Its first attempt, one `make signoff NUM_CORES=12` of commit 8e8e174 from a clean checkout with an empty build folder, took 13,401 s and gave **SIGNOFF FAIL** with 27 checks passed: four clock gate enables came out 0.3346 ns against the 0.32 ns slew limit. The model check of the views missed its 3 ps tolerance on three output arcs by up to 0.35 ps, and `make clocks` failed on the routed database before the ECO round, where one SRAM led by 17.5 ps at FF against 20 ps. The ECO round has since gained a slew step, which cleared those four pins on a copy of that routed database (sign-off's electrical and slack checks passed there); a rebuild of one commit with it has not run. signoff/pending lists the three misses (runs/release-1.1-rebuild.rst).
+**Release 1.1 is not signed off.** It reworks the clock tree at the same RTL, bench and outline: the registers are balanced into a 30 ps window after the tree is built, each SRAM clock has a two-buffer feed from a tap that puts it about 45 ps ahead of its registers at FF, and the global route's slow corner takes layer values fitted to extraction (doc/plan.rst, runs/clock-tree-balance.rst, runs/rc-calibration.rst). Two attempts ran, each one `make signoff NUM_CORES=12` of one commit from a clean checkout with an empty build folder:
 
-| release 1.1 target | release 1.0 | release 1.1, first attempt | met |
-|---|---|---|---|
-| register skew at most 55 ps at SS | 83.3 ps (100.8 ps before the ECO round) | 53.7 ps (50.0 ps before it), 32.3 ps at FF | yes |
-| port registers within sign-off's 55.55 ps from the tree alone | +72.5 ps before the ECO round | +28.6 ps before it, no clock swap for them; 25.6 ps at SS after it | yes |
-| every SRAM clock 20 to 100 ps ahead at SS and FF | 0.6 ps at FF for bank 1 of group 3 | 17.5 ps at FF for the same bank before the ECO round; 27.5 to 53.3 ps at FF and 47.5 to 82.7 ps at SS on the final database, after one swap | no |
-| setup after extraction within 10 ps of the global route estimate | +15.1 ps against -4.8 ps | +21.6 ps against +0.5 ps (`func`, calibrated estimate) | no |
-| repeatable route at a fixed thread count | three marker sequences | cause found, not pinned: the floorplan database's internal order varies between runs (runs/route-repeatability.rst) | no |
-| hold buffers at global route, SLVT share | 304, 1.44% | 173, 1.39% | yes |
-| clock power, total power at TT | 8.68 mW, 193.06 mW | 8.86 mW, 193.17 mW | no |
-| hold after the ECO round, SS / TT / FF | +10.7 / +6.4 / +3.0 ps | +9.7 / +7.0 / +1.1 ps | no at SS and FF |
+- Commit 8e8e174, 13,401 s: **SIGNOFF FAIL**, 27 passed, on the slew of four clock gate enables (runs/release-1.1-rebuild.rst).
+- Commit 1d365fe, 14,227 s: **SIGNOFF FAIL**, 26 passed. One scan hop missed hold at FF by 0.15 ps, and the pending row for the slew, which the ECO round's new slew step had cleared, no longer matched a failure. `make clocks` failed on the final database with 78.9 ps of register skew at SS, because the ECO round's hold swaps slowed 128 clock buffers (runs/release-1.1-second-attempt.rst).
+
+The second attempt met the SRAM lead (25.6 to 54.7 ps at FF before the ECO round) and the model check of the views. signoff/pending lists its two misses. Since then the scan replacement removes tie nets in name order, which makes the flow repeat to global route (runs/route-repeatability.rst); no rebuild of that commit has run.
+
+| release 1.1 target | release 1.0 | first attempt (8e8e174) | second attempt (1d365fe) | met |
+|---|---|---|---|---|
+| register skew at most 55 ps at SS | 83.3 ps | 53.7 ps (50.0 ps before the ECO round) | 78.9 ps (51.1 ps before the ECO round) | no |
+| port registers within sign-off's 55.55 ps from the tree alone | +72.5 ps before the ECO round | +28.6 ps before it | +28.8 ps before it, no clock swap for them | yes |
+| every SRAM clock 20 to 100 ps ahead at SS and FF | 0.6 ps at FF | 17.5 ps at FF before the ECO round | 25.6 to 54.7 ps at FF, 35.5 to 86.4 ps at SS before it | yes in the second attempt |
+| setup after extraction within 10 ps of the global route estimate | +15.1 ps against -4.8 ps | +21.6 ps against +0.5 ps (`func`) | +15.1 ps against -7.8 ps (flow constraints) | no |
+| repeatable route at a fixed thread count | three marker sequences | cause not found | cause found and fixed after the second attempt; two builds at one thread gave the same databases to global route | to global route; whole route not repeated |
+| hold buffers at global route, SLVT share | 304, 1.44% | 173, 1.39% | 173, 1.39% | yes |
+| clock power, total power at TT | 8.68 mW, 193.06 mW | 8.86 mW, 193.17 mW | not read, 193.16 mW | no |
+| hold after the ECO round, SS / TT / FF | +10.7 / +6.4 / +3.0 ps | +9.7 / +7.0 / +1.1 ps | +4.9 / +3.2 / -0.15 ps | no |
 
 ## Targets and results of release 1.0
 
@@ -50,10 +55,10 @@ Figures from the clean rebuild of release 1.0: its flow ran on commit e5fb6b8, a
 
 ## Open items
 
-- Release 1.1 is not signed off (above). Its misses stand in signoff/pending: the slew of four clock gate enables, which the ECO round's new slew step clears on a copy; the SRAM lead of bank 1 of group 3 before the ECO round; and the slow model check, 0.35 ps outside its tolerance.
+- Release 1.1 is not signed off (above). The ECO round's hold swaps take clock buffers from the hold paths' launch clocks; with clock cells left out, 29 endpoints on the second attempt's database had no cell to swap (worst -1.0 ps at FF), so they need hold buffers or more hold margin at global route. signoff/pending lists the hold miss and the final register skew.
 - The global route calibration fitted its resistance factor of 1.75 on release 1.0's layout, and on release 1.1's it was 21 ps optimistic, so the margin at global route carried setup. A fit on more than one layout, or one per net class, has not been tried (runs/rc-calibration.rst).
-- The balanced tree leaves less hold margin: release 1.1's ECO round needed 350 hold swaps and left one scan hop at 1.1 ps at FF, against 112 swaps and 3.0 ps in release 1.0. Clock power grew by 0.18 mW with the 46 SRAM feed buffers.
-- Routing time: 2:07:42 at 12 threads for release 1.1's attempt, 2:56:50 for release 1.0's clean rebuild beside other runs. 57% of the router's markers after its second iteration lie in the spine, on a quarter of the core (runs/route-markers.rst). A lower cell density there needs a rebuild from global placement, which has not been tried. The route does not repeat between builds because the floorplan database's order varies (runs/route-repeatability.rst).
+- The balanced tree leaves less hold margin: release 1.1's ECO rounds needed 350 and 470 hold swaps, against 112 in release 1.0. Clock power grew by 0.18 mW with the 46 SRAM feed buffers.
+- Routing time: 2:07:42 and 2:12:28 at 12 threads for release 1.1's attempts, 2:56:50 for release 1.0's clean rebuild beside other runs. 57% of the router's markers after its second iteration lie in the spine, on a quarter of the core (runs/route-markers.rst). A lower cell density there needs a rebuild from global placement, which has not been tried. The flow now repeats to global route at a fixed thread count (runs/route-repeatability.rst); two whole detailed routes of one database have not been compared.
 - A connection must not be opened again with the same initial sequence number while HOLDs for its old segments can still be presented, as the interface states under HOLD; a reuse count per descriptor would need new port bits (doc/design_review.rst).
 
 ## Layout of the repository
@@ -77,7 +82,7 @@ Figures from the clean rebuild of release 1.0: its flow ran on commit e5fb6b8, a
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make final` (GDS and final netlist), `make eco` (the ECO round on the final database, set in flow/eco.mk, with its threshold swaps in flow/eco_swaps.tcl), `make views` (the hand-off views, doc/integration.rst), `make check`, `make clocks` (insertion, register skew, port registers and SRAM clock lead at both corners, on the routed database before the ECO round and on the final one, against the plan's bars), `make model` (the Murphi models, outside CI), `make -f Makefile.bench bench` and `bench-engines` (the bench with one and four walk engines, with the counter wrap run `test=wrap`). Each own check has a target that must fail on a bad input: `check-bad`, `xcheck-bad`, `scan-bad`, `vt-bad`, `clocks-bad` and `views-bad`.
 
-`make signoff` rebuilds the level to GDS, the ECO round and the views, runs the whole `signoff run` (`SIGNOFF_FLAGS=--record` records it), then the floorplan, four-state, SLVT, scan and clock checks on the final database and netlist, and prints its wall time. On the clean rebuild of release 1.0, after `make grt` and `make final`, it took 2,976 s at 12 threads; release 1.1's first attempt ran it whole from an empty build folder in 13,401 s at 12 threads.
+`make signoff` rebuilds the level to GDS, the ECO round and the views, runs the whole `signoff run` (`SIGNOFF_FLAGS=--record` records it), then the floorplan, four-state, SLVT, scan and clock checks on the final database and netlist, and prints its wall time. On the clean rebuild of release 1.0, after `make grt` and `make final`, it took 2,976 s at 12 threads; release 1.1's attempts ran it whole from an empty build folder in 13,401 s and 14,227 s at 12 threads.
 
 ## Tools
 
