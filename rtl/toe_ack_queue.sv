@@ -16,7 +16,13 @@ module toe_ack_queue #(
   output logic                    candidate_valid,
   output logic [7:0]              candidate_conn,
   output logic [31:0]             candidate_seq,
-  input  logic                    take
+  input  logic                    take,
+
+  input  logic                    mark,
+  input  logic [7:0]              mark_conn,
+  output logic                    marked_pending,
+  output logic                    waiting_valid,
+  output logic [7:0]              waiting_conn
 );
 
   localparam int DEPTH = 8;
@@ -45,26 +51,60 @@ module toe_ack_queue #(
   logic [3:0]             count;
   logic [DEPTH-1:0][7:0]  entry_conn;
   logic [DEPTH-1:0][31:0] entry_seq;
+  logic [DEPTH-1:0]       entry_marked;
 
   // oldest entry whose connection is neither locked nor behind an older entry
+  logic [DEPTH-1:0] first;
+  logic [DEPTH-1:0] held;
   logic [DEPTH-1:0] eligible;
   logic [2:0]       pick;
+  logic [DEPTH-1:0] waiting;
+  logic [2:0]       waiting_pick;
 
   always_comb begin
     for (int i = 0; i < DEPTH; i++) begin
-      eligible[i] = i < count;
-      for (int h = 0; h < HOLDERS; h++)
-        if (holder_valid[h] && holder_conn[h] == entry_conn[i])
-          eligible[i] = 1'b0;
+      first[i] = i < count;
       for (int j = 0; j < DEPTH; j++)
         if (j < i && entry_conn[j] == entry_conn[i])
-          eligible[i] = 1'b0;
+          first[i] = 1'b0;
+      held[i] = 1'b0;
+      for (int h = 0; h < HOLDERS; h++)
+        if (holder_valid[h] && holder_conn[h] == entry_conn[i])
+          held[i] = 1'b1;
     end
 
+    eligible = first & ~held;
+    waiting = first & held;
+
     pick = 3'd0;
-    for (int i = DEPTH - 1; i >= 0; i--)
+    waiting_pick = 3'd0;
+    for (int i = DEPTH - 1; i >= 0; i--) begin
       if (eligible[i])
         pick = 3'(i);
+      if (waiting[i])
+        waiting_pick = 3'(i);
+    end
+  end
+
+  assign waiting_valid = |waiting;
+  assign waiting_conn = entry_conn[waiting_pick];
+
+  // entries present when a register operation arrives are marked, and the
+  // operation waits until every marked entry has been taken
+  logic [DEPTH-1:0] marked_now;
+  logic             in_marked_now;
+
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++)
+      marked_now[i] = i < count && (entry_marked[i] || (mark && entry_conn[i] == mark_conn));
+    in_marked_now = mark && in_conn == mark_conn;
+  end
+
+  always_comb begin
+    marked_pending = 1'b0;
+    for (int i = 0; i < DEPTH; i++)
+      if (i < count && entry_marked[i])
+        marked_pending = 1'b1;
   end
 
   assign candidate_valid = |eligible;
@@ -86,9 +126,13 @@ module toe_ack_queue #(
       if (in_valid && 4'(i) == fill) begin
         entry_conn[i] <= in_conn;
         entry_seq[i] <= in_seq;
+        entry_marked[i] <= in_marked_now;
       end else if (take && i >= pick && i < DEPTH - 1) begin
         entry_conn[i] <= entry_conn[i + 1];
         entry_seq[i] <= entry_seq[i + 1];
+        entry_marked[i] <= marked_now[i + 1];
+      end else begin
+        entry_marked[i] <= marked_now[i];
       end
     end
   end

@@ -149,6 +149,13 @@ module toe_retx #(
   logic [7:0]  candidate_conn;
   logic [31:0] candidate_seq;
   logic        ack_take;
+  logic        operation_seen;
+  logic        operation_mark;
+  logic        marked_pending;
+  logic        waiting_valid;
+  logic [7:0]  waiting_conn;
+
+  assign operation_mark = operation_valid & ~operation_seen;
 
   toe_ack_queue #(
     .HOLDERS (HOLDERS)
@@ -165,7 +172,12 @@ module toe_retx #(
     .candidate_valid (candidate_valid),
     .candidate_conn  (candidate_conn),
     .candidate_seq   (candidate_seq),
-    .take            (ack_take)
+    .take            (ack_take),
+    .mark            (operation_mark),
+    .mark_conn       (operation_conn),
+    .marked_pending  (marked_pending),
+    .waiting_valid   (waiting_valid),
+    .waiting_conn    (waiting_conn)
   );
 
   // connection word initialisation
@@ -200,6 +212,46 @@ module toe_retx #(
 
   assign free_engine_valid = |engine_idle;
 
+  // a register operation goes once the acknowledgments queued before it are walked
+  logic operation_ready;
+
+  assign operation_ready = operation_valid & operation_seen & ~marked_pending;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      operation_seen <= 1'b0;
+    else
+      operation_seen <= operation_valid & ~operation_go;
+  end
+
+  // A POST can hand the lock straight to the next POST, which would keep a
+  // waiting acknowledgment or register operation out for good. The first one
+  // found waiting on a locked connection holds further POST locks on it off
+  // until it has taken the connection.
+  logic       reserve_valid;
+  logic [7:0] reserve_conn;
+  logic [1:0] lock_free;
+
+  always_comb begin
+    for (int channel = 0; channel < 2; channel++)
+      lock_free[channel] = !locked(lock_conn[channel]) && !(reserve_valid && reserve_conn == lock_conn[channel]);
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      reserve_valid <= 1'b0;
+    end else if (reserve_valid) begin
+      if ((operation_go && operation_conn == reserve_conn) || (ack_take && candidate_conn == reserve_conn))
+        reserve_valid <= 1'b0;
+    end else if (operation_ready && locked(operation_conn)) begin
+      reserve_valid <= 1'b1;
+      reserve_conn <= operation_conn;
+    end else if (waiting_valid) begin
+      reserve_valid <= 1'b1;
+      reserve_conn <= waiting_conn;
+    end
+  end
+
   always_comb begin
     engine_write_grant = '0;
     conn_write_grant = '0;
@@ -232,13 +284,13 @@ module toe_retx #(
         conn_b_write = conn_write_b[conn_write_grant[1]];
       end else begin
         conn_write = 1'b0;
-        if (lock_request[0] && !locked(lock_conn[0])) begin
+        if (lock_request[0] && lock_free[0]) begin
           lock_grant[0] = 1'b1;
           conn_address = lock_conn[0];
-        end else if (lock_request[1] && !locked(lock_conn[1])) begin
+        end else if (lock_request[1] && lock_free[1]) begin
           lock_grant[1] = 1'b1;
           conn_address = lock_conn[1];
-        end else if (operation_valid && free_engine_valid && !locked(operation_conn)) begin
+        end else if (operation_ready && free_engine_valid && !locked(operation_conn)) begin
           operation_go = 1'b1;
           conn_address = operation_conn;
         end else if (candidate_valid && free_engine_valid) begin
