@@ -99,7 +99,7 @@ $(STAMPS)/cts.done: $(STAMPS)/cts.hash $(STAMPS)/place.done
 # global route with repair, then detailed route and filler cells
 grt: $(STAMPS)/grt.done
 $(STAMPS)/grt.done: $(STAMPS)/grt.hash $(STAMPS)/cts.done
-	$(ORFS) $(REPAIR_SETTINGS) POST_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/congestion.tcl do-5_1_grt
+	$(ORFS) $(REPAIR_SETTINGS) HOLD_SLACK_MARGIN=$(GRT_HOLD_MARGIN) POST_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/congestion.tcl do-5_1_grt
 	touch $@
 
 # the router's markers are written after every iteration, so that the

@@ -358,6 +358,24 @@ proc cell_hold {name} {
 # of release 1.1 the tenth pass took the worst hold from +2.9 to -1.4 ps.
 # The round therefore keeps the passes up to the one that left the best
 # worst slack, and takes back the swaps of every later pass.
+# A slower clock buffer or gate moves every register below it, which undoes
+# other endpoints' repairs and raises the skew, so the hold round leaves the
+# clock network alone.
+proc drives_clock {name} {
+  foreach pin [get_pins -of_objects [get_cells $name]] {
+    if {[get_property $pin direction] eq "output" && [get_property $pin is_clock]} {
+      return 1
+    }
+  }
+  foreach iterm [[db_inst $name] getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc repair_hold_vt {margins setup_margin passes} {
   set margin [tcl::mathfunc::min {*}[dict values $margins]]
   set refused [dict create]
@@ -388,6 +406,7 @@ proc repair_hold_vt {margins setup_margin passes} {
         }
         if {[vt_swapped $name] > 0} continue
         if {[vt_variant [[db_inst $name] getMaster] -1] eq ""} continue
+        if {[drives_clock $name]} continue
         set setup [cell_setup $name]
         if {$setup ne "" && $setup < $setup_margin + 10.0} continue
         if {$best eq "" || $setup eq "" || ($best_setup ne "" && $setup > $best_setup)} {
