@@ -214,8 +214,9 @@ check:
 	TOE_PLACED_ODB=$(CHECK_SOURCE) $(CHECK)
 
 # the same check must fail on a copy with descA turned, on one with a pin
-# moved and on one with an M3 wire across the keep-out, whose two points both
-# lie outside it
+# moved, on one with a bit of bank row 0's DMA write data moved to the height
+# of row 2 and on one with an M3 wire across the keep-out, whose two points
+# both lie outside it
 check-bad:
 	echo 'read_db $(BUILD)/placed.odb; set bad [[ord::get_db_block] findInst u_desc.u_desc_a.u_macro];' \
 	  '$$bad setPlacementStatus PLACED; $$bad setOrient R0; write_db $(BUILD)/turned.odb' > $(BUILD)/turned.tcl
@@ -225,6 +226,10 @@ check-bad:
 	  '-pin_size {0.024 0.5} -force_to_die_boundary; write_db $(BUILD)/moved.odb' > $(BUILD)/moved.tcl
 	$(OPENROAD) -no_init -exit -no_splash $(BUILD)/moved.tcl
 	! TOE_PLACED_ODB=$(BUILD)/moved.odb $(CHECK)
+	echo 'read_db $(BUILD)/placed.odb; place_pin -pin_name {dma_wr_data[5]} -layer M4 -location {186 100}' \
+	  '-pin_size {0.5 0.024} -force_to_die_boundary; write_db $(BUILD)/moved.row.odb' > $(BUILD)/moved.row.tcl
+	$(OPENROAD) -no_init -exit -no_splash $(BUILD)/moved.row.tcl
+	! TOE_PLACED_ODB=$(BUILD)/moved.row.odb $(CHECK)
 	echo 'read_db $(BUILD)/placed.odb; set block [ord::get_db_block];' \
 	  'set box [[lindex [$$block getBlockages] 0] getBBox]; set y [expr {([$$box yMin] + [$$box yMax]) / 2}];' \
 	  'set net [odb::dbNet_create $$block toe_bad_wire]; set encoder [odb::dbWireEncoder];' \

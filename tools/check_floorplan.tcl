@@ -214,7 +214,7 @@ if {[info exists spine_left]} {
 }
 
 # pins
-set row_of_slice {}
+set data_pins 0
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND}} continue
   set name [$bterm getName]
@@ -241,7 +241,8 @@ foreach bterm [$block getBTerms] {
   if {($edge eq "north") != ($direction eq "VERTICAL")} {
     fail "pin $name is on $layer, which runs the wrong way for the $edge edge"
   }
-  if {$edge ne "north" && [regexp {_(?:data|rsp_data)\[(\d+)\]$} $name -> bit] && [string match *_r*_* $name] && $bank_height > 0} {
+  if {[regexp {^(?:net_rx_data|net_tx_rsp_data|dma_wr_data|dma_rd_rsp_data)\[(\d+)\]$} $name -> bit] && $bank_height > 0} {
+    incr data_pins
     set slice [expr {$bit / 64}]
     set low [expr {$core_bottom + $slice * ($bank_height + $row_gap)}]
     if {$y < $low || $y > $low + $bank_height + $row_gap} {
@@ -257,6 +258,10 @@ foreach bterm [$block getBTerms] {
   if {$edge eq "north" && [info exists spine_left] && ($x < $spine_left || $x > $spine_right)} {
     fail "pin $name is not above the spine"
   }
+}
+
+if {$bank_height > 0 && $data_pins != 1024} {
+  fail "$data_pins data pins tested against their bank row, expected 1024"
 }
 
 # routing layers
