@@ -126,7 +126,7 @@ Weaknesses found later
      - severity
      - state
      - covered by
-   * - A HOLD still waiting across a CLOSE and a new OPEN with the same initial sequence number can match a new segment of that connection with the same start sequence number, because STALE compares only connection and start sequence number. Found by reasoning about the message model, which uses the same identity.
+   * - A HOLD still waiting across a CLOSE and a new OPEN of its connection can match a new segment of that connection with the same descriptor and start sequence number, because STALE compares only connection and start sequence number. The new initial sequence number need not equal the old one. With old segments at 1000 (descriptor 0) and 1030 (descriptor 1), a close and an OPEN at 1030 let the next POST take descriptor 1 at 1030, and a late HOLD of descriptor 1 at 1030 is answered OK with the new segment. Found by reasoning about the message model, which uses the same identity.
      - minor
      - No fix. A functional ECO was considered and dropped. A HOLD is compared 4 to 6 cycles after its acceptance, and the reused descriptor can be matched no earlier than 14 cycles after the CLOSE is acknowledged, so the matching HOLD is always one accepted after the reuse and cannot be told apart from a HOLD for the new segment. A full fix needs a reuse count per descriptor carried by POST and HOLD, which adds port bits and belongs to a derivative. The interface states it as a rule for the initiator under HOLD.
      - ``test=desc`` covers a late HOLD after its descriptor is posted again on another connection (STALE). The reuse with the same start sequence number has no run, because the block takes the hold as stated and no check could fail on it.

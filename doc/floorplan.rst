@@ -381,7 +381,7 @@ The four banks of a group are read together, so the bench times each read by its
      - 5
      - 5
 
-The contended cases come from ``+test=data`` (seed 1, the bench of the commit that added these notes to it). When all four ports start a segment in one group in the same cycle, reads take at most 5 cycles on ``net_tx`` and 6 on ``dma_rd``, in each of the four groups. When both reads hold group 0 or group 3 while both writes age, the largest latency of either read port is 7 cycles, the limit. The bench fails any read outside 5 to 7 cycles.
+The contended cases come from ``+test=data`` (seed 1, the bench of the commit that added these notes to it). When all four ports start a segment in one group in the same cycle, reads take at most 5 cycles on the read port whose turn it is and 6 on the other, in each of the four groups. When both reads hold group 0 or group 3 while both writes age, the largest latency of either read port is 7 cycles, the limit. The bench fails any read outside 5 to 7 cycles.
 
 Keep-out
 --------

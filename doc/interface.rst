@@ -126,7 +126,7 @@ Reset and initialisation
 
 ``rst_n`` is sampled by a two-flop synchroniser. The block is in reset from the second rising edge of ``clk`` at which ``rst_n`` is low until the second rising edge at which it is high again. ``rst_n`` must be low for at least three rising edges. A reset returns every unit to its initial state: all connections closed, all descriptors free, the whole buffer free as sixteen blocks of order 6, the acknowledgment queue empty and every counter zero. Requests and responses in flight are dropped. The contents of the buffer are kept. A write accepted in the 15 cycles before the block enters reset may be written or dropped, and a beat never keeps part of one.
 
-Every ready, valid and acknowledge output is low from the third rising edge at which ``rst_n`` is low until the port is ready again after reset. A port never accepts a transfer while the logic behind it is in reset, and a transfer accepted in the cycle before that edge is dropped as in flight.
+Every ready, valid and acknowledge output is low from the third rising edge at which ``rst_n`` is low until the port is ready again after reset. The logic behind a port takes its reset values at that edge, or one edge later for the data ports, so no port accepts a transfer while that logic is held in reset, and a transfer accepted in the cycle before that edge is dropped as in flight.
 
 Reset ends at the second rising edge at which ``rst_n`` is high. The data ports (``net_rx``, ``net_tx``, ``dma_wr``, ``dma_rd``) raise ready on the next edge, the third at which ``rst_n`` is high, and accept a transfer in that cycle. The command channels, the acknowledgment channel and the register port then initialise the free stack, the free maps and the connection words. They raise ready, and answer a pending register request, when initialisation ends, no earlier than 256 and no later than 300 cycles after reset ends, because the free stack is filled one index a cycle. ``STATUS.init_done`` reads 1 from then on. After reset every connection is closed with ``una``, ``nxt``, head, tail and list count 0, and every register reads 0 except ``STATUS``, ``FREE_DESC`` and ``FREE_UNITS``. The window is counted in edges from the edge at which reset ends to the edge at which ready rises.
 
@@ -235,7 +235,7 @@ The two command channels, ``net_cmd`` and ``dma_cmd``, are identical. A request 
 
 A response field that the operation does not return is 0. When the status is not OK, every field except the status is 0.
 
-A channel works on one request at a time. A POST, HOLD or RELEASE for a connection on which no walk, POST or register operation is in progress is answered within 24 cycles of its acceptance when the response is taken at once, whatever the walk engines are doing, because a waiting POST or HOLD takes the descriptor store ahead of the engines.
+A channel works on one request at a time. A POST, HOLD or RELEASE for a connection (for a RELEASE, the connection of its descriptor) on which no walk, POST or register operation is in progress is answered within 24 cycles of its acceptance when the response is taken at once, whatever the walk engines are doing, because a waiting POST or HOLD takes the descriptor store ahead of the engines.
 
 Operations
 ~~~~~~~~~~
@@ -250,7 +250,7 @@ POST
    Appends a segment to the connection's list. ERROR unless the connection is open, ``req_seq`` equals its ``nxt``, the order is at most 6, the block is aligned, and 1 <= ``req_len`` <= 2^order x 32 - ``req_offset``. A length of 0 is allowed only with FIN, with ``req_offset`` at most the block size. NOSPACE when no descriptor is free. The error checks come first. On success a descriptor is taken from the free stack and returned. Its end sequence number is ``req_seq + req_len + req_fin``, and ``nxt`` becomes that number. A block carries exactly one segment, and the descriptor that names it frees it. A second POST naming a block that is already listed cannot be detected.
 
 HOLD
-   Takes a hold on a descriptor, so that its block is not freed while it is being transmitted. ERROR if the descriptor is not allocated (neither listed nor held). STALE if its connection or start sequence number differs from ``req_conn`` or ``req_seq``, with no hold taken. ERROR if it already has 15 holds. Otherwise adds a hold and returns the descriptor, block, order, offset, length, start sequence number and FIN. A connection must not be opened again with the same initial sequence number while HOLDs for its old segments can still be presented. Such a HOLD matches a new segment of that connection with the same descriptor and start sequence number and takes a hold on it, and the block cannot tell it from a HOLD issued for the new segment. A HOLD is compared with the descriptor 4 to 6 cycles after its acceptance. A descriptor that the CLOSE freed is written by a POST on the reopened connection no earlier than 11 cycles after the CLOSE is acknowledged, and a HOLD can match it no earlier than 14 cycles after. A HOLD that matches the new segment was always accepted after the POST that took the descriptor.
+   Takes a hold on a descriptor, so that its block is not freed while it is being transmitted. ERROR if the descriptor is not allocated (neither listed nor held). STALE if its connection or start sequence number differs from ``req_conn`` or ``req_seq``, with no hold taken. ERROR if it already has 15 holds. The first of these that applies decides. Otherwise adds a hold and returns the descriptor, block, order, offset, length, start sequence number and FIN. A connection must not be opened again while HOLDs for its old segments can still be presented. Such a HOLD matches a new segment of that connection with the same descriptor and start sequence number and takes a hold on it, and the block cannot tell it from a HOLD issued for the new segment. A HOLD is compared with the descriptor 4 to 6 cycles after its acceptance. A descriptor that the CLOSE freed is written by a POST on the reopened connection no earlier than 11 cycles after the CLOSE is acknowledged, and a HOLD can match it no earlier than 14 cycles after. A HOLD that matches the new segment was always accepted after the POST that took the descriptor.
 
 RELEASE
    Removes a hold. ERROR if the descriptor has no hold. When the last hold is removed from a descriptor that is no longer listed, the descriptor and its block are freed.
@@ -269,7 +269,9 @@ Operations on one channel take effect in request order. An operation, acknowledg
      - outcome
    * - ALLOC on both channels in one cycle
      - two different blocks, each as if its ALLOC had come first or second
-   * - ALLOC while a FREE or a retirement frees a block
+   * - ALLOC or FREE on the two channels in different cycles
+     - executed in the order of acceptance
+   * - ALLOC while a retirement or a RELEASE frees a block
      - the ALLOC sees the block either free or allocated
    * - POST on both channels for one connection
      - executed one after the other in either order, each checked against ``nxt`` at its turn
@@ -289,7 +291,7 @@ Operations on one channel take effect in request order. An operation, acknowledg
 Registers
 ---------
 
-The register port is a request/acknowledge slave. The initiator raises ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata`` and holds them until ``reg_ack``, which is high for one cycle. The transfer happens in that cycle, and ``reg_rdata`` carries the read data in it and is 0 otherwise. ``reg_ack`` is never high in the first cycle of a request. A new request may follow in the next cycle. Reads of an unused address return 0, and writes to it or to a read-only register are acknowledged without effect.
+The register port is a request/acknowledge slave. The initiator raises ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata`` and holds them until ``reg_ack``, which is high for one cycle. The transfer happens in that cycle, and ``reg_rdata`` carries the read data in it and is 0 otherwise, also in the acknowledge of a write. ``reg_ack`` is never high in the first cycle of a request. A new request may follow in the next cycle. Reads of an unused address return 0, and writes to it or to a read-only register are acknowledged without effect.
 
 .. list-table::
    :header-rows: 1
@@ -309,7 +311,7 @@ The register port is a request/acknowledge slave. The initiator raises ``reg_req
    * - 0x02
      - ``CONN_CTRL``
      - write
-     - bits 7:0 connection, bits 9:8 operation: 1 OPEN, 2 CLOSE, 3 READ. Acknowledged when the operation has ended. Reads 0
+     - bits 7:0 connection, bits 9:8 operation: 1 OPEN, 2 CLOSE, 3 READ, bits 31:10 ignored. Acknowledged when the operation has ended. Reads 0
    * - 0x03
      - ``CONN_UNA``
      - read
@@ -351,4 +353,4 @@ The register port is a request/acknowledge slave. The initiator raises ``reg_req
      - read
      - bits 10:0, free buffer space in 32-byte units (1024 after reset)
 
-The counters wrap at 2^16. An event in the same cycle as a clearing write is counted after the clear. An empty list reads head 0 and tail 0. OPEN sets ``una`` and ``nxt`` to ``CONN_ISN``, empties the list and opens the connection. OPEN of an open connection sets ``ERROR`` bit 0 and changes nothing. CLOSE of an open connection waits for the connection to be free, processes an acknowledgment of ``nxt`` (counted in ``RETIRED`` but not in the acknowledgment counters), then closes it. Held descriptors are unlisted by the CLOSE and freed by their last RELEASE. CLOSE of a closed connection sets ``ERROR`` bit 1. READ copies the connection's words into ``CONN_UNA``, ``CONN_NXT`` and ``CONN_LIST`` once no walk or POST is in progress on it.
+The counters wrap at 2^16. An event in the same cycle as a clearing write is counted after the clear. An empty list reads head 0 and tail 0. OPEN sets ``una`` and ``nxt`` to ``CONN_ISN``, empties the list and opens the connection. OPEN of an open connection sets ``ERROR`` bit 0 and changes nothing. CLOSE of an open connection waits for the connection to be free, processes an acknowledgment of ``nxt`` (counted in ``RETIRED`` but not in the acknowledgment counters), then closes it, leaving ``una`` and ``nxt`` at the old ``nxt`` and the list empty. Held descriptors are unlisted by the CLOSE and freed by their last RELEASE. CLOSE of a closed connection sets ``ERROR`` bit 1. READ copies the connection's words into ``CONN_UNA``, ``CONN_NXT`` and ``CONN_LIST`` once no walk or POST is in progress on it.

@@ -110,7 +110,7 @@ To keep the compare out of the address path, an engine in its compare cycle take
 Buddy allocator
 ---------------
 
-The free maps hold one bit for every block of every order. The bits of orders 0 to 4 of each 32-unit region share one word of the register file, and the order 5 and 6 bits and a summary bit per region and order (the region has a free block of that order) are flops. ALLOC finds the smallest free order and the lowest region by priority encoders over the flops and reads one word. A FREE reads and writes one word, merges included, and checks ancestors and parts from the same word and the flops. The pipeline has five stages (issue, select with the map read, fetch, update, write). The words of the three operations ahead are forwarded, so consecutive frees in one region cost one cycle each and the release port takes one free a cycle. A FREE command is answered five cycles after it is accepted and an ALLOC after five to eight, because an ALLOC waits for the stages ahead to empty before it searches. A waiting command holds off the release port for one cycle (FREE) or up to four (ALLOC), so commands are never starved and acceptance order is kept.
+The free maps hold one bit for every block of every order. The bits of orders 0 to 4 of each 32-unit region share one word of the register file, and the order 5 and 6 bits and a summary bit per region and order (the region has a free block of that order) are flops. ALLOC finds the smallest free order and the lowest region by priority encoders over the flops and reads one word. A FREE reads and writes one word, merges included, and checks ancestors and parts from the same word and the flops. The pipeline has five stages (issue, select with the map read, fetch, update, write). The words of the three operations ahead are forwarded, so consecutive frees in one region cost one cycle each and the release port takes one free a cycle. Counted from acceptance at the command port to ``rsp_valid``, a FREE is answered in 8 cycles and an ALLOC in 8 to 11 while no ALLOC or FREE of the other channel is in progress. The ALLOC's range comes from waiting for the stages ahead to empty before it searches, and an ALLOC or FREE of the other channel that goes first adds to both figures. A waiting command holds off the release port for one cycle (FREE) or up to four (ALLOC), so commands are never starved and acceptance order is kept.
 
 Clocking and reset
 ------------------
@@ -236,4 +236,4 @@ Each run of the bench is selected by its plusargs and ends with ``BENCH PASS`` w
    * - ``make -f Makefile.bench bench-engines``
      - the bench with one and with four walk engines
 
-Two cases have no run. A HOLD still waiting across a CLOSE and a new OPEN with the same initial sequence number takes a hold on the new segment, as the interface states under HOLD, so no check could fail on it. A bank enable held high outside reset repeats the bank's last access and changes only power.
+Two cases have no run. A HOLD still waiting across a CLOSE and a new OPEN of its connection takes a hold on a new segment that has the same descriptor and start sequence number, as the interface states under HOLD, so no check could fail on it. A bank enable held high outside reset repeats the bank's last access and changes only power.

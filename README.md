@@ -59,7 +59,7 @@ Figures from the clean rebuild of release 1.0: its flow ran on commit e5fb6b8, a
 - The global route calibration fitted its resistance factor of 1.75 on release 1.0's layout, and on release 1.1's it was 21 ps optimistic, so the margin at global route carried setup. A fit on more than one layout, or one per net class, has not been tried (runs/rc-calibration.rst).
 - The balanced tree leaves less hold margin: release 1.1's ECO rounds needed 350 and 470 hold swaps, against 112 in release 1.0. Clock power grew by 0.18 mW with the 46 SRAM feed buffers.
 - Routing time: 2:07:42 and 2:12:28 at 12 threads for release 1.1's attempts, 2:56:50 for release 1.0's clean rebuild beside other runs. 57% of the router's markers after its second iteration lie in the spine, on a quarter of the core (runs/route-markers.rst). A lower cell density there needs a rebuild from global placement, which has not been tried. The flow now repeats to global route at a fixed thread count (runs/route-repeatability.rst); two whole detailed routes of one database have not been compared.
-- A connection must not be opened again with the same initial sequence number while HOLDs for its old segments can still be presented, as the interface states under HOLD; a reuse count per descriptor would need new port bits (doc/design_review.rst).
+- A connection must not be opened again while HOLDs for its old segments can still be presented, as the interface states under HOLD; a reuse count per descriptor would need new port bits (Design review, Weaknesses found later).
 
 ## Layout of the repository
 
