@@ -153,6 +153,8 @@ Acknowledgments
 
 An acknowledgment names a connection and the sequence number up to which the peer has received everything. Accepted acknowledgments wait in a queue of eight entries, and an acknowledgment leaves the queue when a walk engine starts on it. ``ack_ready`` is low while the queue is full. No queued acknowledgment is ever replaced or merged. Acknowledgments for one connection are processed in the order in which they were accepted. An acknowledgment for a connection that is busy waits, and those of other connections may pass it.
 
+POSTs cannot keep a waiting acknowledgment or register operation out of its connection. When the oldest queued acknowledgment of a connection, or a register operation, finds that connection locked, the connection is reserved for it, and no POST of either channel takes a reserved connection until the waiter has taken it. One connection is reserved at a time, a register operation before an acknowledgment. So while POSTs for one connection follow each other on both channels, a waiting acknowledgment or register operation takes the connection when the POST that holds it ends, unless another connection was reserved first, and the POSTs behind it wait for its walk or operation.
+
 Sequence numbers are compared modulo 2^32 with the three-operand compare of "A Modular VLSI Implementation Architecture for Communication Subsystems", section 5.5. ``lt_le(a, b, c)`` is true when b lies in the half-open wrapped interval (a, c], and is false when a equals c.
 
 An acknowledgment ``a`` for connection ``c`` with oldest unacknowledged number ``una`` and next number ``nxt`` is processed as follows.
@@ -235,7 +237,7 @@ The two command channels, ``net_cmd`` and ``dma_cmd``, are identical. A request 
 
 A response field that the operation does not return is 0. When the status is not OK, every field except the status is 0.
 
-A channel works on one request at a time. A POST, HOLD or RELEASE for a connection (for a RELEASE, the connection of its descriptor) on which no walk, POST or register operation is in progress is answered within 24 cycles of its acceptance when the response is taken at once, whatever the walk engines are doing, because a waiting POST or HOLD takes the descriptor store ahead of the engines.
+A channel works on one request at a time. A POST, HOLD or RELEASE for a connection (for a RELEASE, the connection of its descriptor) on which no walk, POST or register operation is in progress or waiting is answered within 24 cycles of its acceptance when the response is taken at once, whatever the walk engines are doing, because a waiting POST or HOLD takes the descriptor store ahead of the engines.
 
 Operations
 ~~~~~~~~~~
@@ -283,8 +285,10 @@ Operations on one channel take effect in request order. An operation, acknowledg
      - executed one after the other in either order; an acknowledgment beyond ``nxt`` at its turn is dropped
    * - close during a walk or a POST on that connection
      - the close waits for it, then frees the rest of the list
-   * - close while acknowledgments for that connection are queued
-     - the close may go first, and those acknowledgments are then dropped as for a closed connection
+   * - CLOSE or READ while acknowledgments for that connection are queued
+     - those accepted up to the first cycle of the ``CONN_CTRL`` write's request are walked first, on the old list; those accepted after its ``reg_ack`` come after it; the order against the others is free
+   * - OPEN while acknowledgments accepted when the connection was closed are queued
+     - those accepted up to the first cycle of the ``CONN_CTRL`` write's request are dropped first and counted in ``ACK_DROPPED``, and never act on the opened connection; the order against those accepted later and before ``reg_ack`` is free
    * - POST while a descriptor is being freed and the stack is otherwise empty
      - OK with that descriptor, or NOSPACE
 
@@ -353,4 +357,4 @@ The register port is a request/acknowledge slave. The initiator raises ``reg_req
      - read
      - bits 10:0, free buffer space in 32-byte units (1024 after reset)
 
-The counters wrap at 2^16. An event in the same cycle as a clearing write is counted after the clear. An empty list reads head 0 and tail 0. OPEN sets ``una`` and ``nxt`` to ``CONN_ISN``, empties the list and opens the connection. OPEN of an open connection sets ``ERROR`` bit 0 and changes nothing. CLOSE of an open connection waits for the connection to be free, processes an acknowledgment of ``nxt`` (counted in ``RETIRED`` but not in the acknowledgment counters), then closes it, leaving ``una`` and ``nxt`` at the old ``nxt`` and the list empty. Held descriptors are unlisted by the CLOSE and freed by their last RELEASE. CLOSE of a closed connection sets ``ERROR`` bit 1. READ copies the connection's words into ``CONN_UNA``, ``CONN_NXT`` and ``CONN_LIST`` once no walk or POST is in progress on it.
+The counters wrap at 2^16. An event in the same cycle as a clearing write is counted after the clear. An empty list reads head 0 and tail 0. OPEN sets ``una`` and ``nxt`` to ``CONN_ISN``, empties the list and opens the connection. OPEN of an open connection sets ``ERROR`` bit 0 and changes nothing. CLOSE of an open connection waits for the connection to be free, processes an acknowledgment of ``nxt`` (counted in ``RETIRED`` but not in the acknowledgment counters), then closes it, leaving ``una`` and ``nxt`` at the old ``nxt`` and the list empty. Held descriptors are unlisted by the CLOSE and freed by their last RELEASE. CLOSE of a closed connection sets ``ERROR`` bit 1. An operation acts after every acknowledgment for its connection that was accepted up to the first cycle of its ``CONN_CTRL`` write's request (see Ordering). READ copies the connection's words into ``CONN_UNA``, ``CONN_NXT`` and ``CONN_LIST`` once no walk or POST is in progress on it.

@@ -48,7 +48,7 @@ early_start=$SECONDS
   echo $? > "$early_log.rc" ) &
 early_job=$!
 
-# floorplan and scan targets, and the same check on two bad copies
+# floorplan and scan targets, and the same check on its bad copies
 step floorplan make check
 step floorplan_bad make check-bad
 

@@ -78,7 +78,7 @@ Figures from the clean rebuild of release 1.0: its flow ran on commit e5fb6b8, a
 
 ## Use
 
-`make ci` is the test command. It runs the sign-off command's specification, bench, coverage and mutant checks beside the flow through global and detailed placement, each on half of the cores, then the early sign-off on the placed database, the floorplan check and its three bad copies, the four-state check after reset, the SLVT share and a flush of every scan chain, and prints each step's time. `.ci/run` installs what it needs and calls it with all the machine's cores. The early sign-off runs beside the floorplan, four-state, SLVT and scan checks, which only read the placed database or copies of it. In a fresh clone of commit cdda5e8 with this change, an empty HOME and all 15 threads of an idle machine, it ended with `8 passed, 0 failed` in 1,121 s; the flow through placement took 905 s, and the function checks 1,117 s from the start, beside it.
+`make ci` is the test command. It runs the sign-off command's specification, bench, coverage and mutant checks beside the flow through global and detailed placement, each on half of the cores, then the early sign-off on the placed database, the floorplan check and its four bad copies, the four-state check after reset, the SLVT share and a flush of every scan chain, and prints each step's time. `.ci/run` installs what it needs and calls it with all the machine's cores. The early sign-off runs beside the floorplan, four-state, SLVT and scan checks, which only read the placed database or copies of it. In a fresh clone of commit cdda5e8 with this change, an empty HOME and all 15 threads of an idle machine, it ended with `8 passed, 0 failed` in 1,121 s; the flow through placement took 905 s, and the function checks 1,117 s from the start, beside it.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make final` (GDS and final netlist), `make eco` (the ECO round on the final database, set in flow/eco.mk, with its threshold swaps in flow/eco_swaps.tcl), `make views` (the hand-off views, doc/integration.rst), `make check`, `make clocks` (insertion, register skew, port registers and SRAM clock lead at both corners, on the routed database before the ECO round and on the final one, against the plan's bars), `make model` (the Murphi models, outside CI), `make -f Makefile.bench bench` and `bench-engines` (the bench with one and four walk engines, with the counter wrap run `test=wrap`). Each own check has a target that must fail on a bad input: `check-bad`, `xcheck-bad`, `scan-bad`, `vt-bad`, `clocks-bad` and `views-bad`.
 
