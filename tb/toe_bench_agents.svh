@@ -673,6 +673,7 @@
   int reg_gap_percent = 0;
   logic [31:0] reg_done_data [int];
   int unsigned reg_done_cycle [int];
+  int unsigned reg_start_cycle [int];
 
   always @(negedge clk) begin
     if (reg_presenting && reg_present_ack) begin
@@ -689,6 +690,7 @@
       reg_driven_wdata = reg_queue_wdata[0];
       reg_present_ticket = reg_queue_ticket[0];
       reg_present_start = cycle;
+      reg_start_cycle[reg_queue_ticket[0]] = cycle;
     end
     reg_driven_req = reg_presenting;
     reg_present_ack = reg_ack;

@@ -257,6 +257,33 @@
     reg_check(REG_CONN_LIST, $sformatf("list of connection %0d %s", conn, what));
   endtask
 
+  // side of a CONN_CTRL write on which an acknowledgment of its connection
+  // acts: -1 before (accepted by the first request cycle), 1 after (accepted
+  // after reg_ack), 0 either
+  function int ack_side(int ack_ticket, int reg_ticket);
+    if (!ack_accept_cycle.exists(ack_ticket) || !reg_start_cycle.exists(reg_ticket))
+      return 0;
+    if (ack_accept_cycle[ack_ticket] <= reg_start_cycle[reg_ticket])
+      return -1;
+    if (reg_done_cycle.exists(reg_ticket) && ack_accept_cycle[ack_ticket] > reg_done_cycle[reg_ticket])
+      return 1;
+    return 0;
+  endfunction
+
+  // cycles from the first cycle of a register request to its reg_ack
+  function int reg_took(int ticket);
+    if (!reg_start_cycle.exists(ticket) || !reg_done_cycle.exists(ticket))
+      return 1000000;
+    return int'(reg_done_cycle[ticket] - reg_start_cycle[ticket]);
+  endfunction
+
+  task conn_ctrl(logic [1:0] op, int conn, output int ticket);
+    logic [31:0] unused;
+    ticket = reg_push(1'b1, REG_CONN_CTRL, {22'd0, op, 8'(conn)});
+    model.reg_write(REG_CONN_CTRL, {22'd0, op, 8'(conn)});
+    reg_wait(ticket, unused);
+  endtask
+
   task poll_reg(logic [7:0] addr, logic [31:0] expected, string what, int limit = 3000);
     logic [31:0] seen;
     int unsigned start;

@@ -526,23 +526,19 @@
     void'(ack_model(0, model.conn_nxt[0]));
     settle("counters after clearing");
 
-    // READ while a walk is in progress sees the list before or after it
+    // READ during a walk of an acknowledgment accepted before it sees the
+    // walk's outcome
     segments(1, 0, 64, 20, 0);
     begin
-      logic [31:0] una_before;
-      logic [31:0] una_seen;
-      logic [31:0] list_seen;
-      una_before = model.conn_una[0];
-      void'(ack_model(0, model.conn_nxt[0]));
+      int ack_ticket;
+      int read_ticket;
+      ack_ticket = ack_model(0, model.conn_nxt[0]);
       tick(12);
-      reg_write(REG_CONN_CTRL, {22'd0, CONN_READ, 8'd0});
-      reg_read(REG_CONN_UNA, una_seen);
-      reg_read(REG_CONN_LIST, list_seen);
-      if (!((una_seen == model.conn_una[0] && list_seen[24:16] == 0) ||
-            (una_seen == una_before && list_seen[24:16] == 64)))
-        fail($sformatf("READ during a walk: una 0x%0h count %0d, expected una 0x%0h with 64 listed or 0x%0h with none",
-                       una_seen, list_seen[24:16], una_before, model.conn_una[0]));
-      model.read_conn(0);
+      conn_ctrl(CONN_READ, 0, read_ticket);
+      if (ack_side(ack_ticket, read_ticket) != -1)
+        fail("READ during a walk: the acknowledgment was accepted after the READ began");
+      reg_check(REG_CONN_UNA, "after a READ during a walk");
+      reg_check(REG_CONN_LIST, "after a READ during a walk");
     end
     settle("READ during a walk");
     conn_check(0, "after the walk");
@@ -1455,18 +1451,24 @@
       reused_entry_round(ahead, 2);
     end
 
-    // CLOSE in every cycle of a walk
+    // CLOSE in every cycle of a walk; an acknowledgment accepted by the
+    // CLOSE's first request cycle is walked first
     for (int offset = 0; offset <= 18; offset++) begin
       toe_model closed_first;
+      int ack_ticket;
+      int close_ticket;
       conn_open(20, 32'h2000_0000 + offset * 32'h1000);
       segments(offset % 2, 20, 6, 40, 0);
       closed_first = model.clone();
       closed_first.close_conn(20);
       void'(closed_first.ack(20, model.descs[model.conn_list[20][2]].end_seq));
-      void'(ack_model(20, model.descs[model.conn_list[20][2]].end_seq));
+      ack_ticket = ack_model(20, model.descs[model.conn_list[20][2]].end_seq);
       tick(offset);
-      conn_close(20);
-      settle_either(model, closed_first, $sformatf("CLOSE %0d cycles after an acknowledgment", offset));
+      conn_ctrl(CONN_CLOSE, 20, close_ticket);
+      if (ack_side(ack_ticket, close_ticket) == -1)
+        settle($sformatf("CLOSE %0d cycles after an acknowledgment", offset));
+      else
+        settle_either(model, closed_first, $sformatf("CLOSE %0d cycles after an acknowledgment", offset));
       conn_check(20, "closed during a walk");
     end
 
@@ -1636,13 +1638,18 @@
     settle("acknowledgment of the head against a POST");
   endtask
 
-  // CLOSE against queued acknowledgments. Any number of them may go first,
-  // and the rest are dropped.
+  // CLOSE against queued acknowledgments. Those accepted by the CLOSE's
+  // first request cycle go first, any number of those accepted until its
+  // reg_ack may, and the rest are dropped.
   task close_queued_round(int offset);
     logic [31:0] acks [4];
+    int tickets [4];
     toe_model options [$];
+    toe_model allowed [$];
     toe_model option;
     int ticket;
+    int first;
+    int last;
     logic [31:0] unused;
     conn_open(74, 32'h7400_0000 + 32'h1000 * offset);
     segments(offset & 1, 74, 48, 20, 0);
@@ -1661,11 +1668,23 @@
     end
 
     foreach (acks[i])
-      void'(ack_push(74, acks[i]));
+      tickets[i] = ack_push(74, acks[i]);
     tick(offset);
     ticket = reg_push(1'b1, REG_CONN_CTRL, {22'd0, CONN_CLOSE, 8'd74});
     reg_wait(ticket, unused);
-    settle_among(options, $sformatf("CLOSE %0d cycles after four queued acknowledgments", offset));
+    acks_drained();
+    first = 0;
+    last = 4;
+    foreach (tickets[i]) begin
+      if (ack_side(tickets[i], ticket) < 0)
+        first = i + 1;
+      if (ack_side(tickets[i], ticket) > 0 && last > i)
+        last = i;
+    end
+    for (int k = first; k <= last; k++)
+      allowed.push_back(options[k]);
+    settle_among(allowed, $sformatf("CLOSE %0d cycles after four queued acknowledgments, %0d to %0d walked first",
+                                    offset, first, last));
     conn_check(74, "closed with acknowledgments queued");
   endtask
 
@@ -2083,5 +2102,6 @@
     settle("buffer full with one held block");
     for (int i = 0; i < 6; i++)
       release_alloc_round(i % 2, i < 2 ? i % 2 : 1 - i % 2, 76, holder);
-    settle("end of the race test");
+    settle("ALLOC after a RELEASE");
+    test_order();
   endtask

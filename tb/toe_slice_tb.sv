@@ -188,6 +188,7 @@ module toe_slice_tb;
     `include "toe_bench_workload.svh"
     `include "toe_bench_random.svh"
     `include "toe_bench_traces.svh"
+    `include "toe_bench_ordering.svh"
   endclass
 
   toe_bench bench = new();
@@ -224,6 +225,7 @@ module toe_slice_tb;
       "workload": bench.test_workload();
       "random": bench.test_random();
       "model": bench.test_model();
+      "order": bench.test_order();
       default: fail($sformatf("unknown test '%s'", test_name));
     endcase
     tick(30);

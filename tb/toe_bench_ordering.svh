@@ -1,0 +1,542 @@
+  // long walks queued ahead of the case: connection 10 with 60 segments and
+  // 20 and 21 with 88 each for one engine, and with more engines the same
+  // 236 descriptors spread over two more lists than there are engines
+  int blocker_conns [$];
+  int blocker_sizes [$];
+
+  function void blocker_plan();
+    blocker_conns.delete();
+    blocker_sizes.delete();
+    if (ENGINES == 1)
+      blocker_sizes = '{60, 88, 88};
+    else
+      for (int i = 0; i < ENGINES + 2; i++)
+        blocker_sizes.push_back(236 / (ENGINES + 2));
+    foreach (blocker_sizes[i])
+      blocker_conns.push_back(i == 0 ? 10 : 19 + i);
+  endfunction
+
+  task blocker_lists();
+    blocker_plan();
+    foreach (blocker_conns[i]) begin
+      if (!model.conn_open[blocker_conns[i]])
+        conn_open(blocker_conns[i], 32'h0100_0000 * blocker_conns[i]);
+      segments(i % 2, blocker_conns[i], blocker_sizes[i], 8, 0);
+    end
+  endtask
+
+  function int blocker_total();
+    int total;
+    total = 0;
+    foreach (blocker_sizes[i])
+      total += blocker_sizes[i];
+    return total;
+  endfunction
+
+  task blocker_acks();
+    foreach (blocker_conns[i])
+      void'(ack_model(blocker_conns[i], model.conn_nxt[blocker_conns[i]]));
+  endtask
+
+  // A CONN_CTRL operation queued behind walks ends once the block has retired
+  // every descriptor walked ahead of it and its own, at no less than the 450
+  // per 1000 cycles of the retirement figure, plus 24 cycles for the access
+  // itself as for a command on a free connection.
+  function int ctrl_limit(int descriptors);
+    return (descriptors * 1000 + 449) / 450 + 24;
+  endfunction
+
+  task ctrl_wait_check(string what, int ack_ticket, int reg_ticket, int descriptors);
+    if (ack_side(ack_ticket, reg_ticket) != -1)
+      fail($sformatf("%s: the acknowledgment was accepted in cycle %0d, after the first request cycle %0d", what,
+                     ack_accept_cycle[ack_ticket], reg_start_cycle[reg_ticket]));
+    note($sformatf("%s: acknowledged %0d cycles after the request, limit %0d", what, reg_took(reg_ticket),
+                   ctrl_limit(descriptors)));
+    if (reg_took(reg_ticket) > ctrl_limit(descriptors))
+      fail($sformatf("%s: acknowledged %0d cycles after the request, limit %0d", what, reg_took(reg_ticket),
+                     ctrl_limit(descriptors)));
+  endtask
+
+  // Connection 200 holds four segments of 14 bytes from 0x1000, and an
+  // acknowledgment up to the end of the second (0x101c) waits behind the
+  // long walks when CLOSE and OPEN at 0xfb8 follow. A POST of 100 bytes
+  // after the OPEN ends at 0x101c as well, so an acknowledgment that
+  // slipped past the CLOSE would free the new segment. Its block is taken
+  // beforehand, because an ALLOC while the long walks free theirs may find
+  // any of several blocks.
+  task close_behind_queued_ack();
+    int ack_ticket;
+    int ctrl_ticket;
+    int block;
+    int desc;
+    reset_block();
+    conn_open(200, 32'h0000_1000);
+    segments(0, 200, 4, 14, 0);
+    alloc(0, 2, block);
+    blocker_lists();
+
+    model.begin_group();
+    blocker_acks();
+    ack_ticket = ack_model(200, 32'h0000_101C);
+    ack_wait(ack_ticket);
+    reg_model_write(REG_CONN_ISN, 32'h0000_0FB8);
+    conn_ctrl(CONN_CLOSE, 200, ctrl_ticket);
+    ctrl_wait_check("CLOSE of 200 behind an acknowledgment of 0x101c", ack_ticket, ctrl_ticket, blocker_total() + 4);
+    conn_ctrl(CONN_OPEN, 200, ctrl_ticket);
+    post(0, 200, 100, block, 2, desc);
+    settle("CLOSE and OPEN of 200 with an acknowledgment of 0x101c queued");
+    model.end_group();
+    conn_check(200, "reopened at 0xfb8 after an acknowledgment of 0x101c");
+    cmd_expect(1, hold_request(desc, 200, 32'h0000_0FB8), ST_OK);
+    cmd_expect(0, release_request(desc), ST_OK);
+  endtask
+
+  // The same connection closed, with acknowledgments of 0xfb8, 0x100e and
+  // 0x101c queued before the OPEN at 0xfb8. On the new list they would
+  // count as a duplicate and two moves of una.
+  task open_behind_closed_acks();
+    int ack_ticket;
+    int ctrl_ticket;
+    int block;
+    int desc;
+    reset_block();
+    alloc(1, 2, block);
+    blocker_lists();
+    reg_model_write(REG_CONN_ISN, 32'h0000_0FB8);
+
+    model.begin_group();
+    blocker_acks();
+    void'(ack_model(200, 32'h0000_0FB8));
+    void'(ack_model(200, 32'h0000_100E));
+    ack_ticket = ack_model(200, 32'h0000_101C);
+    ack_wait(ack_ticket);
+    conn_ctrl(CONN_OPEN, 200, ctrl_ticket);
+    ctrl_wait_check("OPEN of 200 behind three acknowledgments of the closed connection", ack_ticket, ctrl_ticket,
+                    blocker_total());
+    post(1, 200, 100, block, 2, desc);
+    settle("OPEN of 200 with acknowledgments of the closed connection queued");
+    model.end_group();
+    conn_check(200, "opened at 0xfb8 behind acknowledgments of the closed connection");
+    cmd_expect(0, hold_request(desc, 200, 32'h0000_0FB8), ST_OK);
+    cmd_expect(1, release_request(desc), ST_OK);
+  endtask
+
+  // POSTs to connection 40 with every descriptor listed, retried on both
+  // channels in the cycle after each NOSPACE, against an acknowledgment of
+  // the first 16 segments
+  int retry_ack_ticket = 0;
+  int unsigned retry_ok_cycle [2] = '{0, 0};
+  int unsigned retry_refused [2][$];
+  int unsigned retry_refused_accepted [2][$];
+
+  task post_retry(int ch, int conn, int block, int unsigned give_up);
+    cmd_req_t r;
+    cmd_rsp_t seen;
+    bit done;
+    int ticket;
+    int waited;
+    retry_ok_cycle[ch] = 0;
+    retry_refused[ch].delete();
+    retry_refused_accepted[ch].delete();
+    while (retry_ok_cycle[ch] == 0 && cycle < give_up) begin
+      r = post_request(conn, model.conn_nxt[conn], 4, block, 0);
+      ticket = cmd_push(ch, r);
+      cmd_wait(ch, ticket, seen, done);
+      if (!done)
+        return;
+      case (seen.status)
+        ST_NOSPACE: begin
+          retry_refused[ch].push_back(cmd_done_cycle[cmd_key(ch, ticket)]);
+          retry_refused_accepted[ch].push_back(cmd_done_accepted[cmd_key(ch, ticket)]);
+        end
+        ST_OK:
+          if (r.seq != model.conn_nxt[conn] || !model.desc_allowed(seen.desc, 1)) begin
+            fail($sformatf("%s %s: %s, the other channel %s", channel_name(ch), req_text(r), rsp_text(seen),
+                           r.seq != model.conn_nxt[conn] ? "had already taken this number"
+                                                         : "left no such descriptor on the stack"));
+            return;
+          end
+          else begin
+            void'(model.post_with(r, seen.desc));
+            retry_ok_cycle[ch] = cmd_done_cycle[cmd_key(ch, ticket)];
+          end
+        ST_ERROR: begin
+          // only once the other channel's POST has taken this number
+          waited = 0;
+          while (retry_ok_cycle[1 - ch] == 0 && waited < 30) begin
+            tick();
+            waited++;
+          end
+          if (retry_ok_cycle[1 - ch] == 0) begin
+            fail($sformatf("%s %s: ERROR while the number was still next", channel_name(ch), req_text(r)));
+            return;
+          end
+        end
+        default: begin
+          fail($sformatf("%s %s: %s", channel_name(ch), req_text(r), rsp_text(seen)));
+          return;
+        end
+      endcase
+    end
+  endtask
+
+  function int refused_after(int ch, int unsigned when, bit by_acceptance = 0);
+    int n;
+    n = 0;
+    foreach (retry_refused[ch][i])
+      n += (by_acceptance ? retry_refused_accepted[ch][i] : retry_refused[ch][i]) > when;
+    return n;
+  endfunction
+
+  // The acknowledgment waits for the POST that holds the connection, which
+  // ends within the 24-cycle command bound, then walks 16 descriptors at two
+  // cycles each, and a waiting POST then takes the free connection and is
+  // answered within 24 cycles: 24 + 32 + 24. A POST accepted once the
+  // holder has ended (24 cycles after the acknowledgment) finds the
+  // connection reserved and waits for the walk, so it is never refused.
+  localparam int RETRY_LIMIT = 80;
+  localparam int RETRY_HOLDER = 24;
+
+  task ack_against_nospace_retries();
+    int spare [2];
+    logic [31:0] upto;
+    int unsigned give_up;
+    int unsigned accepted;
+    int unsigned first_ok;
+    reset_block();
+    conn_open(40, 32'h0000_2000);
+    segments(0, 40, 128, 4, 0);
+    segments(1, 40, 128, 4, 0);
+    alloc(0, 0, spare[0]);
+    alloc(1, 0, spare[1]);
+    upto = model.descs[model.conn_list[40][15]].end_seq;
+    give_up = cycle + 1500;
+    fork
+      post_retry(0, 40, spare[0], give_up);
+      post_retry(1, 40, spare[1], give_up);
+      begin
+        tick(60);
+        retry_ack_ticket = ack_model(40, upto);
+        ack_wait(retry_ack_ticket);
+      end
+    join
+
+    accepted = ack_accept_cycle.exists(retry_ack_ticket) ? ack_accept_cycle[retry_ack_ticket] : cycle;
+    first_ok = (retry_ok_cycle[0] == 0 || (retry_ok_cycle[1] != 0 && retry_ok_cycle[1] < retry_ok_cycle[0]))
+               ? retry_ok_cycle[1] : retry_ok_cycle[0];
+    note($sformatf("acknowledgment of 40 against NOSPACE retries: first OK %0d cycles after its acceptance, limit %0d; NOSPACE answers after it %0d on net_cmd and %0d on dma_cmd",
+                   first_ok == 0 ? -1 : int'(first_ok - accepted), RETRY_LIMIT, refused_after(0, accepted),
+                   refused_after(1, accepted)));
+    if (retry_ok_cycle[0] == 0 || retry_ok_cycle[1] == 0)
+      fail($sformatf("acknowledgment of 40 against NOSPACE retries: %0d cycles after it, net_cmd %s and dma_cmd %s, with %0d and %0d NOSPACE answers since",
+                     give_up - accepted, retry_ok_cycle[0] == 0 ? "still refused" : "OK",
+                     retry_ok_cycle[1] == 0 ? "still refused" : "OK", refused_after(0, accepted),
+                     refused_after(1, accepted)));
+    else if (first_ok - accepted > RETRY_LIMIT)
+      fail($sformatf("acknowledgment of 40 against NOSPACE retries: first OK %0d cycles after its acceptance, limit %0d",
+                     first_ok - accepted, RETRY_LIMIT));
+    if (refused_after(0, accepted + RETRY_HOLDER, 1) + refused_after(1, accepted + RETRY_HOLDER, 1) > 0)
+      fail($sformatf("acknowledgment of 40 against NOSPACE retries: %0d POSTs accepted more than %0d cycles after it answered NOSPACE",
+                     refused_after(0, accepted + RETRY_HOLDER, 1) + refused_after(1, accepted + RETRY_HOLDER, 1),
+                     RETRY_HOLDER));
+    settle("acknowledgment of 16 segments against NOSPACE retries");
+    conn_check(40, "after an acknowledgment against NOSPACE retries");
+    void'(ack_model(40, model.conn_nxt[40]));
+    settle("connection 40 acknowledged");
+  endtask
+
+  // Connection 80 takes 120 valid POSTs on net_cmd and as many refused for a
+  // wrong number on dma_cmd, back to back, while READs of 80 are requested
+  // and connections 81 to 84 are acknowledged one segment at a time.
+  int stream_acks_done = 0;
+  int stream_acks_held = 0;
+  int stream_tickets [$];
+  int stream_read_ticket [2] = '{0, 0};
+  logic [31:0] stream_read_seen [2][3];
+
+  // Acknowledgments that are walked as they come never fill the queue of
+  // eight at one every 20 cycles, so each must be accepted in the cycle in
+  // which it is first presented.
+  task stream_acks(int count, int gap);
+    int ticket;
+    int unsigned presented;
+    stream_acks_done = 0;
+    stream_acks_held = 0;
+    for (int k = 0; k < count; k++) begin
+      tick(gap);
+      presented = cycle;
+      ticket = ack_model(81 + k % 4, model.descs[model.conn_list[81 + k % 4][0]].end_seq);
+      ack_wait(ticket);
+      if (ack_accept_cycle.exists(ticket) && ack_accept_cycle[ticket] != presented) begin
+        stream_acks_held++;
+        if (stream_acks_held <= 3)
+          fail($sformatf("acknowledgment %0d of connection %0d during the POST streams accepted %0d cycles after it was presented, with the queue full",
+                         k, 81 + k % 4, ack_accept_cycle[ticket] - presented));
+      end
+    end
+    stream_acks_done = 1;
+  endtask
+
+  function int acks_accepted_by(int first_ticket, int unsigned when);
+    int n;
+    n = 0;
+    for (int t = first_ticket; t < ack_next_ticket; t++)
+      if (ack_accept_cycle.exists(t) && ack_accept_cycle[t] <= when)
+        n++;
+    return n;
+  endfunction
+
+  // valid POSTs whose response was taken before a cycle, or that were
+  // accepted by it
+  function int stream_posts(int unsigned when, bit answered);
+    int n;
+    n = 0;
+    foreach (stream_tickets[i])
+      if (cmd_done_cycle.exists(cmd_key(0, stream_tickets[i])) &&
+          (answered ? cmd_done_cycle[cmd_key(0, stream_tickets[i])] < when
+                    : cmd_done_accepted[cmd_key(0, stream_tickets[i])] <= when))
+        n++;
+    return n;
+  endfunction
+
+  function logic [31:0] stream_desc(int i);
+    return cmd_done_rsp[cmd_key(0, stream_tickets[i])].desc;
+  endfunction
+
+  // A READ behind POSTs waits for the one that holds the connection, which
+  // ends within the 24-cycle command bound, and for the walk of the
+  // acknowledgments queued ahead of it (one descriptor, two cycles), then
+  // takes as long as on the idle connection.
+  function int read_limit(int idle, int descriptors);
+    return 24 + 2 * descriptors + idle;
+  endfunction
+
+  // An acknowledgment of a connection with nothing in progress needs no
+  // lock. It is walked (one descriptor, two cycles) after at most the walk
+  // of one acknowledgment of connection 80 ahead of it, which waits for the
+  // POST that holds 80 (24 cycles) and walks one descriptor, so it is
+  // counted within 24 + 2 + 2 cycles; the READ of the counter adds the
+  // idle register access.
+  function int ack_lag_limit(int idle);
+    return 24 + 2 + 2 + idle;
+  endfunction
+
+  // una and the list word from the READ, against the state after the
+  // first count valid POSTs, with the first skip of them acknowledged (from
+  // low_skip to high_skip)
+  function void stream_read_check(string what, int which, int idle, int low_skip, int high_skip,
+                                  logic [31:0] base);
+    int ticket;
+    int count;
+    int skip;
+    int low;
+    int high;
+    logic [31:0] word;
+    ticket = stream_read_ticket[which];
+    count = int'((stream_read_seen[which][1] - base) / 8);
+    skip = int'((stream_read_seen[which][0] - base) / 8);
+    low = stream_posts(reg_start_cycle[ticket], 1);
+    high = stream_posts(reg_done_cycle[ticket], 0);
+    word = '0;
+    if (count > skip && count <= stream_tickets.size() && skip >= 0) begin
+      word[7:0] = stream_desc(skip);
+      word[15:8] = stream_desc(count - 1);
+    end
+    word[24:16] = count - skip;
+    word[25] = 1'b1;
+    note($sformatf("%s: acknowledged %0d cycles after the request, limit %0d; %0d POSTs seen (%0d to %0d allowed)",
+                   what, reg_took(ticket), read_limit(idle, low_skip), count, low, high));
+    if (reg_took(ticket) > read_limit(idle, low_skip))
+      fail($sformatf("%s: acknowledged %0d cycles after the request, limit %0d", what, reg_took(ticket),
+                     read_limit(idle, low_skip)));
+    if ((stream_read_seen[which][0] - base) % 8 != 0 || skip < low_skip || skip > high_skip ||
+        (stream_read_seen[which][1] - base) % 8 != 0 || count < low || count > high ||
+        stream_read_seen[which][2] != word)
+      fail($sformatf("%s: una 0x%0h nxt 0x%0h list 0x%0h, expected una 0x%0h to 0x%0h and %0d to %0d POSTs of 8 bytes from 0x%0h (list 0x%0h for %0d)",
+                     what, stream_read_seen[which][0], stream_read_seen[which][1], stream_read_seen[which][2],
+                     base + 8 * low_skip, base + 8 * high_skip, low, high, base, word, count));
+  endfunction
+
+  task read_against_post_streams();
+    int blocks [$];
+    int wrong_block;
+    cmd_rsp_t expected;
+    cmd_rsp_t refused;
+    logic [31:0] base;
+    logic [31:0] count;
+    int ticket;
+    int ack_ticket;
+    int first_ack;
+    int idle;
+    int polls;
+    int lag_misses;
+    int unsigned poll_start;
+    reset_block();
+    base = 32'h8000_0000;
+    conn_open(80, base);
+    for (int c = 81; c <= 84; c++) begin
+      conn_open(c, 32'h0100_0000 * c);
+      segments(c % 2, c, 24, 8, 0);
+    end
+    for (int i = 0; i < 120; i++) begin
+      expected = model.execute(alloc_request(0));
+      void'(cmd_push_expect(0, alloc_request(0), expected));
+      blocks.push_back(expected.block);
+    end
+    cmd_wait_all(0);
+    alloc(1, 0, wrong_block);
+
+    // READ of the idle connection
+    conn_ctrl(CONN_READ, 80, ticket);
+    idle = reg_took(ticket);
+    reg_check(REG_CONN_LIST, "of connection 80 before the POST streams");
+
+    stream_tickets.delete();
+    for (int i = 0; i < 120; i++)
+      stream_tickets.push_back(cmd_push_expect(0, post_request(80, base + 8 * i, 8, blocks[i], 0), '0,
+                                               EXPECT_POST_FREE));
+    refused = '0;
+    refused.status = ST_ERROR;
+    for (int i = 0; i < 120; i++)
+      void'(cmd_push_expect(1, post_request(80, 32'h7000_0000, 8, wrong_block, 0), refused));
+    first_ack = ack_next_ticket;
+    polls = 0;
+    lag_misses = 0;
+    fork
+      stream_acks(48, 20);
+      begin
+        tick(100);
+        stream_read_ticket[0] = reg_push(1'b1, REG_CONN_CTRL, {22'd0, CONN_READ, 8'd80});
+        reg_wait(stream_read_ticket[0], count);
+        reg_read(REG_CONN_UNA, stream_read_seen[0][0]);
+        reg_read(REG_CONN_NXT, stream_read_seen[0][1]);
+        reg_read(REG_CONN_LIST, stream_read_seen[0][2]);
+      end
+      begin
+        // an acknowledgment of the first segment, then a READ behind it
+        tick(300);
+        ack_ticket = ack_model(80, base + 8);
+        ack_wait(ack_ticket);
+        stream_read_ticket[1] = reg_push(1'b1, REG_CONN_CTRL, {22'd0, CONN_READ, 8'd80});
+        reg_wait(stream_read_ticket[1], count);
+        reg_read(REG_CONN_UNA, stream_read_seen[1][0]);
+        reg_read(REG_CONN_NXT, stream_read_seen[1][1]);
+        reg_read(REG_CONN_LIST, stream_read_seen[1][2]);
+        if (ack_side(ack_ticket, stream_read_ticket[1]) != -1)
+          fail("READ of 80 behind an acknowledgment: the acknowledgment was accepted after the request began");
+
+        // acknowledgments of 81 to 84 keep being counted
+        while (!stream_acks_done && polls < 400) begin
+          poll_start = cycle;
+          reg_read(REG_ACK_ACCEPTED, count);
+          polls++;
+          if (count < acks_accepted_by(first_ack, poll_start - ack_lag_limit(idle))) begin
+            lag_misses++;
+            if (lag_misses <= 3)
+              fail($sformatf("ACK_ACCEPTED read %0d from cycle %0d, with %0d acknowledgments accepted more than %0d cycles earlier",
+                             count, poll_start, acks_accepted_by(first_ack, poll_start - ack_lag_limit(idle)),
+                             ack_lag_limit(idle)));
+          end
+        end
+      end
+    join
+    cmd_wait_all(0);
+    cmd_wait_all(1);
+    stream_read_check("READ of 80 against two POST streams", 0, idle, 0,
+                      ack_side(ack_ticket, stream_read_ticket[0]) == 0 ? 1 : 0, base);
+    stream_read_check("READ of 80 behind an acknowledgment of its first segment", 1, idle, 1, 1, base);
+    note($sformatf("acknowledgments of 81 to 84 during the POST streams: %0d held at the port, %0d polls of ACK_ACCEPTED, %0d behind",
+                   stream_acks_held, polls, lag_misses));
+    settle("READs against two POST streams");
+    conn_check(80, "after two POST streams");
+    model.begin_group();
+    for (int c = 80; c <= 84; c++)
+      void'(ack_model(c, model.conn_nxt[c]));
+    settle("connections 80 to 84 acknowledged");
+    model.end_group();
+  endtask
+
+  // Connection 90 takes POSTs on net_cmd and 91 refused POSTs on dma_cmd,
+  // back to back, when four duplicates of 91 and an acknowledgment of 90's
+  // first segment arrive. Each of the five waits for the POST that holds its
+  // connection, which ends within the 24-cycle command bound, and takes up
+  // to one descriptor step (two cycles), so the acknowledgment of 90 is
+  // counted within 5 x 26 cycles of its acceptance.
+  localparam int BEHIND_LIMIT = 5 * (24 + 2);
+  int behind_worst = 0;
+
+  task ack_behind_other_waiters(int lead, int wrong_block);
+    cmd_rsp_t expected;
+    cmd_rsp_t refused;
+    int blocks [$];
+    int ticket;
+    int unsigned start;
+    int unsigned begun;
+    logic [31:0] seen;
+    for (int i = 0; i < 24; i++) begin
+      expected = model.execute(alloc_request(0));
+      void'(cmd_push_expect(0, alloc_request(0), expected));
+      blocks.push_back(expected.block);
+    end
+    cmd_wait_all(0);
+    refused = '0;
+    refused.status = ST_ERROR;
+    for (int i = 0; i < 24; i++) begin
+      void'(cmd_push_expect(0, post_request(90, model.conn_nxt[90] + 8 * i, 8, blocks[i], 0), '0, EXPECT_POST_FREE));
+      void'(cmd_push_expect(1, post_request(91, 32'h1234_5678, 8, wrong_block, 0), refused));
+    end
+    tick(20 + lead);
+    for (int i = 0; i < 4; i++)
+      void'(ack_model(91, model.conn_una[91]));
+    ticket = ack_model(90, model.descs[model.conn_list[90][0]].end_seq);
+    ack_wait(ticket);
+
+    seen = 0;
+    begun = cycle;
+    while (seen != model.count_accepted && cycle - begun < 1000) begin
+      start = cycle;
+      reg_read(REG_ACK_ACCEPTED, seen);
+      if (seen != model.count_accepted && ack_accept_cycle.exists(ticket) &&
+          start >= ack_accept_cycle[ticket] + BEHIND_LIMIT) begin
+        fail($sformatf("acknowledgment of 90 behind duplicates of 91, lead %0d: ACK_ACCEPTED %0d read from %0d cycles after its acceptance, limit %0d",
+                       lead, seen, start - ack_accept_cycle[ticket], BEHIND_LIMIT));
+        break;
+      end
+    end
+    if (seen == model.count_accepted && ack_accept_cycle.exists(ticket) && cycle - ack_accept_cycle[ticket] > behind_worst)
+      behind_worst = cycle - ack_accept_cycle[ticket];
+    settle($sformatf("acknowledgment of 90 behind duplicates of 91, lead %0d", lead));
+    conn_check(90, $sformatf("after an acknowledgment behind duplicates of 91, lead %0d", lead));
+    conn_check(91, "after refused POSTs");
+    void'(ack_model(90, model.conn_nxt[90]));
+    settle("connection 90 acknowledged");
+  endtask
+
+  task acks_behind_other_waiters();
+    int block;
+    int desc;
+    reset_block();
+    conn_open(90, 32'h9000_0000);
+    conn_open(91, 32'h9100_0000);
+    alloc(1, 0, block);
+    behind_worst = 0;
+    for (int lead = 0; lead < 8; lead++) begin
+      segment(0, 90, 8, 0, desc);
+      ack_behind_other_waiters(lead, block);
+    end
+    note($sformatf("acknowledgment of 90 behind duplicates of 91: counted at most %0d cycles after its acceptance, limit %0d and a read",
+                   behind_worst, BEHIND_LIMIT));
+  endtask
+
+  // register operations and acknowledgments queued for one connection, and
+  // waiters against POSTs that follow each other on both channels
+  task test_order();
+    if (cycle_limit < cycle + 120000)
+      cycle_limit = cycle + 120000;
+    close_behind_queued_ack();
+    open_behind_closed_acks();
+    ack_against_nospace_retries();
+    read_against_post_streams();
+    acks_behind_other_waiters();
+    settle("end of the ordering cases");
+  endtask
