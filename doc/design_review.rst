@@ -138,3 +138,11 @@ Weaknesses found later
      - minor
      - tested
      - ``test=race`` (acknowledgments queued behind a walk while both channels hold locks)
+   * - A CONN_CTRL operation went ahead of the acknowledgment queue after checking only the lock, so an acknowledgment accepted before a CLOSE was walked on the connection opened again after it. With one engine busy on a 60-segment walk and two long acknowledgments queued, (200, 0x101c) waited behind them while CLOSE 200 and OPEN 200 at 0xfb8 passed, and it then retired the new segment ending at 0x101c, whose descriptor and block were freed although the peer had not acknowledged it. An OPEN that passed acknowledgments accepted while the connection was closed did the same. Found by a directed run on the released RTL.
+     - serious
+     - Fixed. A register operation marks the queued acknowledgments of its connection when it reaches the retransmission unit and waits until they have left the queue, so they are walked on the old list or dropped as for a closed connection (Ordering).
+     - ``test=order`` and ``test=race`` (CLOSE and OPEN behind queued acknowledgments, READ and CLOSE in every cycle of a walk), failing on the released RTL; the message model
+   * - POSTs of both channels for one connection handed its lock to each other in consecutive cycles, because a POST took the lock before the acknowledgment queue and the register unit. With every descriptor listed on connection 40 and both channels presenting NOSPACE POSTs again at once, the acknowledgment that would free 16 descriptors never ran, and a READ during a POST stream from both channels was acknowledged only after 1,152 cycles, when the stream ended.
+     - serious
+     - Fixed. A waiting acknowledgment or register operation reserves its connection, one at a time, and no POST takes a reserved connection until the waiter has it (Acknowledgments).
+     - ``test=order`` (NOSPACE retries on both channels against the freeing acknowledgment, READ against two POST streams, an acknowledgment behind other waiters), failing on the released RTL; the message and walk models
