@@ -528,6 +528,45 @@
                    behind_worst, BEHIND_LIMIT));
   endtask
 
+  // Four duplicates of 69 and then an acknowledgment of 68 wait behind a
+  // walk of 67, and net_cmd POSTs to 68 while dma_cmd POSTs to 69. A walk
+  // that ends inside both POSTs finds the four older entries waiting for
+  // the lock of 69, and the fifth must still wait for the lock of 68.
+  task fifth_entry_round(int delay);
+    int blocks [2];
+    alloc(0, 0, blocks[0]);
+    alloc(1, 0, blocks[1]);
+    segments(0, 67, 8, 8, 0);
+    segments(1, 68, 2, 8, 0);
+
+    model.begin_group();
+    void'(ack_model(67, model.conn_nxt[67]));
+    for (int i = 0; i < 4; i++)
+      void'(ack_model(69, model.conn_una[69]));
+    void'(ack_model(68, model.conn_nxt[68]));
+    model.end_group();
+    tick(delay);
+    void'(cmd_push_expect(0, post_request(68, model.conn_nxt[68], 8, blocks[0], 0), '0, EXPECT_POST_FREE));
+    void'(cmd_push_expect(1, post_request(69, model.conn_nxt[69], 8, blocks[1], 0), '0, EXPECT_POST_FREE));
+    settle($sformatf("fifth entry behind a walk, POSTs %0d cycles after the acknowledgments", delay));
+    conn_check(68, $sformatf("after a POST %0d cycles behind its acknowledgment", delay));
+    conn_check(69, $sformatf("after a POST %0d cycles behind its duplicates", delay));
+  endtask
+
+  task fifth_entry_rounds();
+    reset_block();
+    conn_open(67, 32'h6700_0000);
+    conn_open(68, 32'h6800_0000);
+    conn_open(69, 32'h6900_0000);
+    for (int delay = 0; delay < 32; delay++)
+      fifth_entry_round(delay);
+    model.begin_group();
+    for (int c = 67; c <= 69; c++)
+      void'(ack_model(c, model.conn_nxt[c]));
+    model.end_group();
+    settle("connections 67 to 69 acknowledged");
+  endtask
+
   // register operations and acknowledgments queued for one connection, and
   // waiters against POSTs that follow each other on both channels
   task test_order();
@@ -538,5 +577,6 @@
     ack_against_nospace_retries();
     read_against_post_streams();
     acks_behind_other_waiters();
+    fifth_entry_rounds();
     settle("end of the ordering cases");
   endtask

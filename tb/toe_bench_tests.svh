@@ -110,6 +110,56 @@
     conn_check(conn, {what, ", connection closed by reset"});
   endtask
 
+  // Seven acknowledgments of connection 33 wait behind a walk of 34, and a
+  // READ of 33 waits for them, when the block is reset. An OPEN of 33
+  // presented from reset is then answered once initialisation ends, within
+  // the 24 cycles of an operation on an idle connection.
+  task reset_with_marked_queue(int lead);
+    int ticket;
+    int took;
+    logic [31:0] unused;
+    reset_block();
+    conn_open(33, 32'h3300_0000);
+    conn_open(34, 32'h3400_0000);
+    segments(0, 33, 8, 16, 0);
+    segments(1, 34, 60, 8, 0);
+    void'(ack_push(34, model.conn_nxt[34]));
+    for (int i = 0; i < 7; i++)
+      void'(ack_push(33, model.descs[model.conn_list[33][i]].end_seq));
+    acks_drained();
+    ticket = reg_push(1'b1, REG_CONN_CTRL, {22'd0, CONN_READ, 8'd33});
+    while (!reg_start_cycle.exists(ticket))
+      tick();
+    tick(lead);
+    if (ENGINES == 1 && reg_done_cycle.exists(ticket))
+      fail($sformatf("READ of 33 answered with seven acknowledgments of 33 queued behind a walk, lead %0d", lead));
+
+    rst_n = 1'b0;
+    tick(3);
+    while (!quiet)
+      tick();
+    flush_agents();
+    model.reset();
+    ticket = reg_push(1'b1, REG_CONN_CTRL, {22'd0, CONN_OPEN, 8'd33});
+    model.reg_write(REG_CONN_CTRL, {22'd0, CONN_OPEN, 8'd33});
+    rst_n = 1'b1;
+    reg_wait(ticket, unused);
+    took = reg_done_cycle.exists(ticket) ? since_reset_end(reg_done_cycle[ticket]) : -1;
+    if (took < 0 || took > INIT_LIMIT + 24)
+      fail($sformatf("OPEN of 33 presented from a reset with a READ of 33 waiting: acknowledged %0d cycles after reset ended, limit %0d",
+                     took, INIT_LIMIT + 24));
+    wait_init();
+    conn_ctrl(CONN_READ, 33, ticket);
+    if (reg_took(ticket) > 24)
+      fail($sformatf("READ of 33 after the reset acknowledged %0d cycles after its request, limit 24", reg_took(ticket)));
+    reg_check(REG_CONN_UNA, "of connection 33 opened after the reset");
+    reg_check(REG_CONN_NXT, "of connection 33 opened after the reset");
+    reg_check(REG_CONN_LIST, "of connection 33 opened after the reset");
+    conn_check(34, "closed by the reset during its walk");
+    settle("after a reset with a READ waiting for queued acknowledgments");
+    registers_check("after a reset with a READ waiting for queued acknowledgments");
+  endtask
+
   task write_beats(int first, int count);
     for (int i = 0; i < count; i++) begin
       wr_queue_addr[i % 2].push_back(first + i);
@@ -217,6 +267,10 @@
     read_beats(0, 64);
     reset_with_traffic(10, "reset of ten edges in traffic");
     read_beats(0, 64);
+
+    // reset while a READ waits for seven queued acknowledgments
+    for (int lead = 0; lead < 4; lead++)
+      reset_with_marked_queue(4 * lead);
 
     // reset again while initialising
     reset_pulse(4);
