@@ -35,6 +35,13 @@ ECO_CAP_MARGIN = 10
 # against 304), so FF keeps 3 ps as the other corners.
 ECO_HOLD_SWAP_MARGIN = slow 3 typ 3 fast 3
 
+# setup left to a hold swap on a path that has no cell with the full setup
+# margin to spare, in ps. On the third rebuild the hold round left one scan
+# hop at -0.9 ps at FF because its only cell, a port register with 26.7 ps of
+# setup at its D pin, fell under the 30 ps that the round asks for before a
+# swap; in RVT it met hold by 8.6 ps at 19.1 ps of setup.
+ECO_HOLD_SETUP_FLOOR = 10
+
 # the port registers' clock arrival, in ps from their mean at every corner:
 # sign-off allows 5% of the period (55.6 ps), and this round's mean lay 3.7 ps
 # under sign-off's on the rebuild

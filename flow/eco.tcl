@@ -205,7 +205,7 @@ if {"setup" in $steps} {
   eco_report "after setup"
 }
 if {"hold_swap" in $steps} {
-  repair_hold_vt $::env(TOE_ECO_HOLD_SWAP_MARGIN) $::env(TOE_ECO_SETUP_MARGIN) 20
+  repair_hold_vt $::env(TOE_ECO_HOLD_SWAP_MARGIN) $::env(TOE_ECO_SETUP_MARGIN) $::env(TOE_ECO_HOLD_SETUP_FLOOR) 20
   eco_report "after hold swaps"
 }
 if {"hold" in $steps} {

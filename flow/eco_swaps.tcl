@@ -376,7 +376,11 @@ proc drives_clock {name} {
   return 0
 }
 
-proc repair_hold_vt {margins setup_margin passes} {
+# A cell is picked with 10 ps of setup to spare above the margin and kept if
+# the margin still holds after the swap. A path with no such cell takes the
+# best one that meets the same rule above the lower floor. A swap keeps every
+# wire, so the setup that the round sees after it is the extracted layout's.
+proc repair_hold_vt {margins setup_margin setup_floor passes} {
   set margin [tcl::mathfunc::min {*}[dict values $margins]]
   set refused [dict create]
   set start [clock seconds]
@@ -408,11 +412,15 @@ proc repair_hold_vt {margins setup_margin passes} {
         if {[vt_variant [[db_inst $name] getMaster] -1] eq ""} continue
         if {[drives_clock $name]} continue
         set setup [cell_setup $name]
-        if {$setup ne "" && $setup < $setup_margin + 10.0} continue
+        if {$setup ne "" && $setup < $setup_floor + 10.0} continue
         if {$best eq "" || $setup eq "" || ($best_setup ne "" && $setup > $best_setup)} {
           set best $name
           set best_setup $setup
         }
+      }
+      set limit $setup_margin
+      if {$best_setup ne "" && $best_setup < $setup_margin + 10.0} {
+        set limit $setup_floor
       }
       if {$best eq ""} {
         if {![dict exists $chosen $name]} {
@@ -420,7 +428,7 @@ proc repair_hold_vt {margins setup_margin passes} {
         }
         continue
       }
-      dict set chosen $best [list $pin $slack $corner]
+      dict set chosen $best [list $pin $slack $corner $limit]
     }
     set hold_before [dict create]
     dict for {name end} $chosen {
@@ -434,7 +442,7 @@ proc repair_hold_vt {margins setup_margin passes} {
       set setup [cell_setup $name]
       set hold [cell_hold $name]
       set before [dict get $hold_before $name]
-      if {($setup ne "" && $setup < $setup_margin) || ($hold ne "" && $hold < $margin && $hold < $before)} {
+      if {($setup ne "" && $setup < [lindex $end 3]) || ($hold ne "" && $hold < $margin && $hold < $before)} {
         set index [lindex [lsearch -all -index 0 -exact $::eco_swaps $name] end]
         [db_inst $name] swapMaster [lindex $::eco_swaps $index 1]
         set ::eco_swaps [lreplace $::eco_swaps $index $index]
