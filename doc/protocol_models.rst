@@ -1,28 +1,27 @@
 Protocol models
 ===============
 
-The retransmission lists are checked with two Murphi models before their RTL
-is written. ``model/murphi/messages.m`` holds the rules of the acknowledgment,
+The retransmission lists and their locks are checked with two Murphi models.
+``model/murphi/messages.m`` holds the rules of the acknowledgment,
 command and register operations, each applied as one indivisible step.
 ``model/murphi/walk.m`` holds the walk pipeline cycle by cycle: the ``descA``
 slot, the walk engines, the connection words and locks, the listed flags, the
-hold counts and the free stack. Both are checked with rumur. ``make model``
-generates, compiles (``-O2 -mcx16``) and runs both on 4 threads and fails on
-any error. The generated C, the verifiers and their logs are placed in
-``build/model/``.
+hold counts, the free stack, the marks that a register operation puts on
+queued acknowledgments and the reservation register. Both are checked with
+rumur. ``make model`` generates, compiles (``-O2 -mcx16``) and runs both on 3
+threads and fails on any error. The generated C, the verifiers and their logs
+are placed in ``build/model/``.
 
 Message model
 -------------
 
 A peer sends acknowledgments into the acknowledgment queue. Two walk engines
 take entries from the queue and walk the list one descriptor per step. A host
-sends POST, HOLD and RELEASE on a command channel, opens connections and
-closes them through the register unit. The block serves each command in one
-step. POST waits while its connection is locked. HOLD and RELEASE act on the
-flags and counts in one step, so each falls either before or after the
-retirement step of the same descriptor. A close waits for the connection lock
-and an idle engine, and is then walked as an acknowledgment of ``nxt``. A
-close of an empty list needs no engine.
+sends POST, HOLD and RELEASE on a command channel and requests OPEN and CLOSE
+through the register unit. A second command channel sends only POSTs that are
+refused. The block serves each command of the first channel in one step. HOLD
+and RELEASE act on the flags and counts in one step, so each falls either
+before or after the retirement step of the same descriptor.
 
 An acknowledgment is taken from the queue by an idle engine when its
 connection is unlocked and no older entry of the same connection is queued.
@@ -32,6 +31,23 @@ outside the window releases the lock at once. Otherwise one step per
 descriptor compares its end sequence number, unlists a covered descriptor and
 frees it when its hold count is 0. The last step writes ``una``, head, tail
 and count and releases the lock.
+
+A register operation is requested in one step, which marks every queued
+acknowledgment of its connection. It is carried out once no marked entry is
+left and its connection is unlocked. OPEN sets ``una`` and ``nxt`` and opens
+the connection in one step. A CLOSE of an empty list closes it in one step,
+and a CLOSE of a list waits for an idle engine and is then walked as an
+acknowledgment of ``nxt``.
+
+A POST of the second channel takes the connection lock in one step and drops
+it in a later one, so acknowledgments and register operations can find their
+connection locked by a POST. A POST of the first channel takes and drops the
+lock within its step. When no connection is reserved, a register operation
+with no marked entry left that finds its connection locked, or else the
+oldest queued acknowledgment of a connection that finds it locked, reserves
+that connection. No POST of either channel takes a reserved connection. The
+reservation ends when an engine takes an acknowledgment of that connection or
+its register operation is carried out.
 
 Walk model
 ----------
@@ -77,6 +93,9 @@ advances through the following cycles.
    * -
      - last slot
      - listed flag set, connection words written, lock dropped
+   * -
+     - next
+     - channel idle, its next command taken in the cycle after
    * - HOLD
      - slot
      - ``descA`` and ``descB`` read
@@ -90,11 +109,35 @@ advances through the following cycles.
      - slot+1
      - hold count decremented, descriptor and block freed when the count
        reaches 0 and the descriptor is not listed
+   * - READ
+     - R
+     - first cycle of ``reg_req``
+   * -
+     - R+1
+     - request decoded, ``operation_valid`` set
+   * -
+     - R+2
+     - acknowledgments of the connection still queued are marked
+   * -
+     - G
+     - lock granted after the POSTs and ahead of the queue once no marked
+       entry is left, the connection is unlocked and an engine is idle,
+       connection words read
+   * -
+     - G+1
+     - words copied, lock dropped
 
 ``descA`` serves one access per cycle. A waiting command takes it first, the
 net channel before the dma channel, and the ready engines then take it in
 turn. An engine that compares in one cycle is ready again in the next, so one
 engine walks one descriptor every two cycles and two engines fill every slot.
+
+In a cycle that starts with no connection reserved, a READ that is ready but
+finds its connection locked, or else the oldest queued acknowledgment that is
+first for its connection and finds it locked, reserves that connection from
+the next cycle. No POST lock is granted on a reserved connection. The
+reservation is dropped at the end of the cycle in which the READ or an
+acknowledgment of that connection takes its lock.
 
 Properties
 ----------
@@ -124,21 +167,35 @@ words, an idle engine's registers) are errors.
        segment, the tail ends at ``nxt`` with no next pointer and its block
        matches the tail block in ``connB``, and an empty list has
        ``una = nxt``
+   * - data
+     - an acknowledgment that was queued when an OPEN of its connection was
+       requested never acts on the opened connection (message model)
    * - order
      - an engine starts an acknowledgment only when every earlier
        acknowledgment of its connection has finished (message model)
    * - order
      - every accepted acknowledgment is queued or being walked until its
        walk ends (message model)
+   * - order
+     - a READ takes its lock only when no acknowledgment of its connection
+       that was accepted up to its first request cycle is still queued (walk
+       model)
    * - walk
      - a walking engine holds its connection lock, at most one retirement
        and at most one push and one pop of the free stack per cycle (walk
        model)
+   * - lock wait
+     - a connection is reserved only while an acknowledgment of it is queued
+       or a register operation on it waits
+   * - lock wait
+     - at most one POST takes a connection that has a waiting acknowledgment
+       or register operation while nothing is reserved, counted from the
+       last reservation or lock taken by a waiter
    * - deadlock
      - rumur's deadlock check, and a liveness property that a quiet state
-       can be reached from every state (queue empty and engines idle, with
-       every descriptor free in the message model and every command channel
-       idle in the walk model)
+       can be reached from every state (queue empty, engines idle and no
+       register operation pending, with every descriptor free in the message
+       model and every command channel idle in the walk model)
 
 Sizes and reductions
 --------------------
@@ -162,8 +219,11 @@ Sizes and reductions
      - 2
      - 2
    * - command channels
-     - 1
+     - 1, and 1 with refused POSTs only
      - 2
+   * - register operations
+     - OPEN, CLOSE
+     - READ
    * - acknowledgment queue entries
      - 2
      - 1
@@ -171,7 +231,7 @@ Sizes and reductions
      - 8
      - 8
    * - segment length plus FIN
-     - 1 or 2
+     - 1
      - 1 or 2
    * - hold limit
      - 1
@@ -190,21 +250,76 @@ The models leave out the following:
 
 * the buddy allocator (blocks are tokens, and ALLOC and FREE are not checked),
   block order, offset and the length checks of POST;
-* counters, sticky error bits, register reads and the response fields;
+* counters, sticky error bits and the response fields;
 * initialisation after reset (the models start with the free stack filled);
 * holds on more than one descriptor at a time, and a hold limit above 1;
-* in the message model, the second command channel, an open of an open
-  connection and a close of a closed one;
+* in the message model, segments of length 2, so an acknowledgment inside
+  the head segment is checked in the walk model only, and READ, an open of an
+  open connection and a close of a closed one;
+* in the message model, valid POSTs, HOLD and RELEASE on the second channel;
 * in the walk model, open and close (both connections are open from the
   start), a second queue entry (the queue order is checked in the message
   model), NOSPACE (two blocks cannot cover two descriptors and a third POST),
   port contention on ``connA`` and ``connB`` (only the lock holder uses them)
-  and the free stack's macro timing.
+  and the free stack's macro timing;
+* in the walk model, the queue's input register (an acknowledgment is queued
+  in the cycle after its acceptance, one cycle early), the engine's separate
+  load and classify cycles, the register unit's acknowledge and settle
+  cycles (a new READ can follow as soon as the last one's engine is idle),
+  and a READ in flight together with a HOLD or RELEASE.
+
+Modelling decisions
+-------------------
+
+Rumur's liveness property asks only that a state can be reached from every
+state. A host may always stop sending POSTs, so a waiter that POSTs keep out
+forever does not fail such a property. The lock wait is therefore checked
+with a count of POSTs that take a connection while an acknowledgment of it is
+queued or a register operation on it waits (from ``operation_valid`` in the
+walk model) and no connection is reserved. The count is cleared when a
+connection is reserved and when a waiter takes its lock, and one pass is
+allowed. That pass is the POST that takes the connection ahead of the queue
+in the cycle in which the waiter could have taken it, after which the waiter
+finds the connection locked. POSTs that take the connection while another
+connection is reserved are not counted. Only one connection is reserved at a
+time, and the message model has no time in which to bound them.
+
+In the message model nothing orders the steps of one channel, so a single
+channel can already pass a waiter twice. The RTL leaves a lock free for one
+cycle between two POSTs of one channel (its sequencer returns to IDLE), so
+only POSTs of both channels handing the lock on keep the queue out. The walk
+model keeps that cycle, and its failing trace needs both channels.
+
+The second channel of the message model sends refused POSTs only (NOSPACE or
+a wrong sequence number, as in the streams that kept waiters out). A valid
+POST changes the list in one step under the lock, and the first channel
+already covers those steps. The first channel's POST holds the lock within
+its step, and a waiter that finds it held is reserved in that step, as the
+RTL reserves it in the cycle after the grant.
+
+The RTL sets the reservation one cycle after the waiter finds its connection
+locked. No POST can take the connection in that cycle, because it is still
+locked, so the message model makes the reservation in the same step.
+
+The register order is checked in the walk model against the rule itself. An
+acknowledgment is queued in the cycle after its acceptance, so those accepted
+up to the first request cycle R are exactly the ones queued at the start of
+R+1, and the model flags them there. The marks are set like the RTL's at R+2
+and also cover those accepted in R+1, which the rule leaves free. In the
+message model the OPEN check is stated where the acknowledgment acts. A check
+on which segments an acknowledgment may retire, with each entry holding the
+segments listed at its acceptance, made the model 2.3 times larger.
+
+With segment lengths 1 and 2 the message model had not finished after 400 s
+and 17.9 million states, without its liveness check, so its segments have
+length 1. The walk model with READ and HOLD or RELEASE in flight together had
+not finished after 420 s and 39.6 million states. READ shares only the cycles
+with them, so the host does not request one while the other is in flight.
 
 Results
 -------
 
-Measured with rumur 2025.02.02, 4 threads, on the project machine.
+Measured with rumur 2025.02.02, 3 threads, on the project machine.
 
 .. list-table::
    :header-rows: 1
@@ -215,18 +330,17 @@ Measured with rumur 2025.02.02, 4 threads, on the project machine.
      - run time
      - result
    * - ``messages.m``
-     - 3,568,747
-     - 18,915,931
-     - 224 s
+     - 3,181,543
+     - 19,489,476
+     - 169 s
      - no error
    * - ``walk.m``
-     - 3,664,808
-     - 10,609,091
-     - 117 s
+     - 7,303,501
+     - 18,659,391
+     - 239 s
      - no error
 
-About two thirds of each run is the liveness check, which runs on one
-thread.
+More than half of each run is the liveness check, which runs on one thread.
 
 With only the stalls and bypasses of the specification, the walk model
 failed. A POST on each channel for two different connections in the same
@@ -267,6 +381,20 @@ The models fix the following rules, which the RTL must follow.
 #. A close is walked by a walk engine as an acknowledgment of ``nxt`` under
    the lock and is not counted as an acknowledgment. Held descriptors are
    unlisted and keep their block.
+#. A register operation marks the queued acknowledgments of its connection,
+   including the one in the queue's input register, in its first
+   ``operation_valid`` cycle, and takes its lock only once every marked
+   entry has left the queue. Because ``operation_valid`` rises two cycles
+   after the first cycle of ``reg_req``, every acknowledgment accepted up to
+   that cycle is marked.
+#. A register operation takes a lock after the POSTs and ahead of the
+   acknowledgment queue, and starts an idle engine.
+#. In a cycle with no connection reserved, a ready register operation whose
+   connection is locked, or else the oldest queued acknowledgment that is
+   first for its connection and finds it locked, reserves its connection
+   from the next cycle. No POST lock is granted on a reserved connection.
+   The reservation ends in the cycle in which the register operation or an
+   acknowledgment of that connection takes its lock.
 
 Counterexamples
 ---------------
@@ -304,8 +432,30 @@ hands them out.
    first is still queued when the second arrives. If the second replaces the
    first, one accepted acknowledgment is never walked. Expected: the
    accepted and duplicate counters both rise by 2.
+#. Acknowledgment in the first request cycle. C1 holds D0 [S, S+1), and an
+   engine holds C1's lock for a duplicate acknowledgment that it drops
+   before cycle R+2. ``reg_req`` for a READ of C1 rises in cycle R, and the
+   acknowledgment S+1 is accepted in cycle R. Without rule 10 the READ takes the lock in its
+   first ``operation_valid`` cycle, ahead of that acknowledgment. Expected:
+   the READ returns ``una`` S+1 and a count of 0.
+#. POSTs of both channels around a waiting acknowledgment. C1 is open with
+   an empty list and the acknowledgment (C1, S) is queued. In one cycle both
+   channels present POST (C1, S, length 1). The net channel takes the lock
+   ahead of the queue, and the acknowledgment finds C1 locked in the next
+   cycle. Without rule 12 the dma channel takes the lock when the net POST
+   drops it, and the acknowledgment waits behind a second POST. Expected:
+   an engine takes the acknowledgment in the cycle after the net POST drops
+   the lock, and the dma POST is answered after it (ERROR, because ``nxt``
+   is then S+1).
+#. Reopen behind a queued acknowledgment. C1 is open with an empty list, and
+   the acknowledgment (C1, S) is queued behind acknowledgments of other
+   connections whose long walks keep every engine busy. CLOSE of C1 is
+   requested, and after its ``reg_ack`` OPEN of C1. Without rule 10
+   both operations run first and the acknowledgment then acts on the opened
+   connection. Expected: it is processed before the CLOSE (``ACK_DUPLICATE``
+   + 1, ``ACK_DROPPED`` unchanged).
 
-Traces 2 to 5 are the testbench form of the counterexamples of the fault
+Traces 2 to 8 are the testbench form of the counterexamples of the fault
 variants below. ``make -C model faults`` builds each variant from the
 committed model by setting ``FAULT`` and requires it to fail with the check
 shown.
@@ -322,6 +472,18 @@ shown.
    * - ``messages_2``
      - a newer acknowledgment replaces a queued one of its connection
      - every accepted acknowledgment is queued or walking
+   * - ``messages_3``
+     - OPEN and CLOSE go without waiting for the acknowledgments queued
+       before them
+     - acknowledgment queued before an open acts on the opened connection
+   * - ``messages_4``
+     - as ``messages_3``, with no acknowledgment sent for a closed
+       connection
+     - acknowledgment queued before an open acts on the opened connection
+   * - ``messages_5``, ``walk_6``
+     - no reservation
+     - POSTs pass a waiting acknowledgment or register operation at most
+       once
    * - ``walk_1``
      - RELEASE commits in its request cycle without a ``descA`` slot
      - descriptor is exactly one of free, listed, held, being posted
@@ -331,3 +493,8 @@ shown.
    * - ``walk_4``
      - POST locks granted to both channels in one cycle
      - free stack used twice in a cycle
+   * - ``walk_5``
+     - READ goes in its first ``operation_valid`` cycle without waiting for
+       marked entries
+     - register operation passed an acknowledgment accepted before its
+       request

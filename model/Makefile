@@ -3,7 +3,7 @@ out := $(abspath $(here)/../build/model)
 
 RUMUR ?= rumur
 CC ?= cc
-threads := 4
+threads := 3
 cflags := -std=c11 -O2 -mcx16
 
 models := messages walk
@@ -29,13 +29,19 @@ $(models): %: $(out)/%
 	@echo "$*: $$(grep -E '^[[:space:]]+[0-9]+ states,' $(out)/$*.log | sed 's/^[[:space:]]*//')"
 
 # fault variants and the check each one must trip
-faults := messages_1 messages_2 walk_1 walk_2 walk_3 walk_4
+faults := messages_1 messages_2 messages_3 messages_4 messages_5 \
+  walk_1 walk_2 walk_3 walk_4 walk_5 walk_6
 expect_messages_1 := allocated descriptor freed
 expect_messages_2 := every accepted acknowledgment is queued or walking
+expect_messages_3 := acknowledgment queued before an open acts on the opened connection
+expect_messages_4 := acknowledgment queued before an open acts on the opened connection
+expect_messages_5 := POSTs pass a waiting acknowledgment or register operation at most once
 expect_walk_1 := descriptor is exactly one of free, listed, held, being posted
 expect_walk_2 := connection words agree with the list
 expect_walk_3 := allocated descriptor freed
 expect_walk_4 := free stack used twice in a cycle
+expect_walk_5 := register operation passed an acknowledgment accepted before its request
+expect_walk_6 := POSTs pass a waiting acknowledgment or register operation at most once
 
 .PHONY: $(addprefix fault_,$(faults))
 

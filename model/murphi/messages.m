@@ -6,14 +6,18 @@ const
   CHANNELS : 1;
   QUEUE : 2;
   SEQ_MOD : 8;
-  SEGMENT_MAX : 2;
+  SEGMENT_MAX : 1;
   HOLD_LIMIT : 1;
+  PASS_LIMIT : 1;
 
   -- every connection's numbers are rotated so that una stays at BASE
   BASE : SEQ_MOD - 2;
 
   -- 1 frees a covered descriptor while held,
-  -- 2 a newer acknowledgment replaces a queued one of its connection
+  -- 2 a newer acknowledgment replaces a queued one of its connection,
+  -- 3 open and close pass the acknowledgments queued before them,
+  -- 4 as 3, and the peer sends nothing for a closed connection,
+  -- 5 no reservation, so POSTs pass a waiting acknowledgment
   FAULT : 0;
 
 type
@@ -31,7 +35,10 @@ type
   slot_t : 1..QUEUE;
   stack_index_t : 0..DESCS - 1;
   older_t : 0..QUEUE + ENGINES;
+  pass_t : 0..PASS_LIMIT + 1;
   op_t : enum { POST, HOLD, RELEASE };
+  register_op_t : enum { OPEN, CLOSE };
+  refused_phase_t : enum { REFUSED_IDLE, REFUSED_WAITING, REFUSED_HOLDING };
   status_t : enum { STATUS_OK, STATUS_NOSPACE, STATUS_ERROR, STATUS_STALE };
   block_state_t : enum { BLOCK_FREE, BLOCK_HOST, BLOCK_POSTED };
 
@@ -61,6 +68,8 @@ type
     conn : conn_t;
     seq : seq_t;
     older : older_t;
+    marked : boolean;
+    before_open : boolean;
   end;
 
   engine_state_t : record
@@ -85,6 +94,7 @@ type
 
   register_t : record
     pending : boolean;
+    op : register_op_t;
     conn : conn_t;
   end;
 
@@ -104,12 +114,17 @@ var
   engine : array[engine_t] of engine_state_t;
 
   command : array[channel_t] of command_t;
+  refused_phase : refused_phase_t;
+  refused_conn : conn_t;
   register : register_t;
+  reserved : boolean;
+  reserve_conn : conn_t;
 
   -- checker state
   block_state : array[block_t] of block_state_t;
   block_owner : array[block_t] of desc_b_t;
   acks_outstanding : array[conn_t] of older_t;
+  passes : pass_t;
 
 -- wrapped compares
 function lt_le(a : seq_t; b : seq_t; c : seq_t) : boolean;
@@ -171,6 +186,21 @@ begin
   return n;
 end;
 
+function holders(c : conn_t) : older_t;
+var n : older_t;
+begin
+  n := 0;
+  for e : engine_t do
+    if engine[e].busy & engine[e].conn = c then
+      n := n + 1;
+    end;
+  end;
+  if refused_phase = REFUSED_HOLDING & refused_conn = c then
+    n := n + 1;
+  end;
+  return n;
+end;
+
 function holds_elsewhere(d : desc_t) : count_t;
 var n : count_t;
 begin
@@ -197,6 +227,83 @@ begin
   stack_depth := stack_depth + 1;
   undefine desc_a[d];
   undefine desc_b[d];
+end;
+
+-- waiters and the reservation
+function first_of_conn(i : slot_t) : boolean;
+begin
+  if i > queued then
+    return false;
+  end;
+  for j : slot_t do
+    if j < i & ack_queue[j].conn = ack_queue[i].conn then
+      return false;
+    end;
+  end;
+  return true;
+end;
+
+-- a close that is being walked has already taken its connection
+function register_waiting() : boolean;
+begin
+  return register.pending
+         & !exists e : engine_t do engine[e].busy & engine[e].close endexists;
+end;
+
+function marks_pending() : boolean;
+begin
+  return exists i : slot_t do i <= queued & ack_queue[i].marked endexists;
+end;
+
+function register_ready() : boolean;
+begin
+  return register_waiting() & (!marks_pending() | FAULT = 3 | FAULT = 4);
+end;
+
+-- The RTL registers the reservation one cycle after the waiter finds its
+-- connection locked. No POST can take that connection in between, because
+-- it is locked in that cycle, so here the reservation is made in the same step.
+procedure update_waiters();
+begin
+  if FAULT != 5 & !reserved then
+    if register_ready() & locked[register.conn] then
+      reserved := true;
+      reserve_conn := register.conn;
+    else
+      for i : slot_t do
+        if !reserved & first_of_conn(i) & locked[ack_queue[i].conn] then
+          reserved := true;
+          reserve_conn := ack_queue[i].conn;
+        end;
+      end;
+    end;
+    if reserved then
+      passes := 0;
+    end;
+  end;
+end;
+
+-- a waiter takes its connection
+procedure served(c : conn_t);
+begin
+  if reserved & reserve_conn = c then
+    reserved := false;
+    undefine reserve_conn;
+  end;
+  passes := 0;
+end;
+
+function has_waiter(c : conn_t) : boolean;
+begin
+  return queued_for(c) > 0 | (register_waiting() & register.conn = c);
+end;
+
+-- a POST takes a connection that a waiter is queued for
+procedure count_pass(c : conn_t);
+begin
+  if has_waiter(c) & !reserved & passes <= PASS_LIMIT then
+    passes := passes + 1;
+  end;
 end;
 
 function compares_rotate() : boolean;
@@ -338,19 +445,25 @@ begin
     undefine command[ch];
     command[ch].pending := false;
   end;
+  refused_phase := REFUSED_IDLE;
+  undefine refused_conn;
   undefine register;
   register.pending := false;
+  reserved := false;
+  undefine reserve_conn;
 
   for b : block_t do
     block_state[b] := BLOCK_FREE;
     undefine block_owner[b];
   end;
+
+  passes := 0;
 end;
 
 -- peer
 ruleset c : conn_t; k : 0..DESCS * SEGMENT_MAX + 1 do
   rule "peer acknowledges"
-    queued < QUEUE & k <= span(c) + 1
+    queued < QUEUE & k <= span(c) + 1 & (FAULT != 4 | conn_word[c].open)
   ==>
   var a : seq_t;
       replaced : boolean;
@@ -373,7 +486,10 @@ ruleset c : conn_t; k : 0..DESCS * SEGMENT_MAX + 1 do
       ack_queue[queued].conn := c;
       ack_queue[queued].seq := a;
       ack_queue[queued].older := queued_for(c) - 1 + walking_for(c);
+      ack_queue[queued].marked := false;
+      ack_queue[queued].before_open := false;
     end;
+    update_waiters();
   end;
 end;
 
@@ -385,12 +501,17 @@ ruleset e : engine_t; i : slot_t do
   ==>
   var c : conn_t;
       a : seq_t;
+      entry : ack_entry_t;
   begin
     assert ack_queue[i].older = 0 "acknowledgment passed an older one of its connection";
-    c := ack_queue[i].conn;
-    a := ack_queue[i].seq;
+    entry := ack_queue[i];
+    c := entry.conn;
+    a := entry.seq;
+    assert !(entry.before_open & conn_word[c].open)
+      "acknowledgment queued before an open acts on the opened connection";
     take_entry(i);
     locked[c] := true;
+    served(c);
 
     if !conn_word[c].open | a = conn_word[c].una
        | !lt_le(conn_word[c].una, a, conn_word[c].nxt) then
@@ -399,6 +520,7 @@ ruleset e : engine_t; i : slot_t do
     else
       start_walk(e, c, a, false);
     end;
+    update_waiters();
   end;
 end;
 
@@ -521,6 +643,7 @@ end;
 ruleset ch : channel_t do
   rule "block serves POST"
     command[ch].pending & command[ch].op = POST & !locked[command[ch].conn]
+    & !(reserved & reserve_conn = command[ch].conn)
   ==>
   var c : conn_t;
       d : desc_t;
@@ -574,6 +697,12 @@ ruleset ch : channel_t do
     if status != STATUS_OK then
       block_state[b] := BLOCK_FREE;
     end;
+    -- the lock is held within this step, and a waiter that finds it so is
+    -- reserved as in the cycle after a grant
+    count_pass(c);
+    locked[c] := true;
+    update_waiters();
+    locked[c] := false;
     undefine command[ch];
     command[ch].pending := false;
   end;
@@ -624,40 +753,115 @@ ruleset ch : channel_t do
   end;
 end;
 
--- register unit
+-- The other channel's POSTs are all refused (NOSPACE or a wrong sequence
+-- number). A valid one would change the list in one step under the lock,
+-- as a POST of the first channel does, and add no interleaving.
 ruleset c : conn_t do
-  rule "register opens connection"
-    !register.pending & !conn_word[c].open & !locked[c]
+  rule "host sends refused POST"
+    refused_phase = REFUSED_IDLE
   ==>
   begin
-    assert conn_word[c].count = 0 "open of a connection with a list";
-    conn_word[c].una := BASE;
-    conn_word[c].nxt := BASE;
-    conn_word[c].open := true;
-  end;
-
-  rule "host closes connection"
-    !register.pending & conn_word[c].open
-  ==>
-  begin
-    register.pending := true;
-    register.conn := c;
+    refused_phase := REFUSED_WAITING;
+    refused_conn := c;
   end;
 end;
 
-rule "register closes connection"
-  register.pending & !locked[register.conn]
-  & conn_word[register.conn].count = 0
+rule "block grants refused POST lock"
+  refused_phase = REFUSED_WAITING & !locked[refused_conn]
+  & !(reserved & reserve_conn = refused_conn)
 ==>
 begin
-  conn_word[register.conn].open := false;
+  locked[refused_conn] := true;
+  refused_phase := REFUSED_HOLDING;
+  count_pass(refused_conn);
+  update_waiters();
+end;
+
+rule "block refuses POST"
+  refused_phase = REFUSED_HOLDING
+==>
+begin
+  unlock(refused_conn);
+  refused_phase := REFUSED_IDLE;
+  undefine refused_conn;
+end;
+
+-- register unit
+procedure request_operation(op : register_op_t; c : conn_t);
+begin
+  register.pending := true;
+  register.op := op;
+  register.conn := c;
+  for i : slot_t do
+    if i <= queued & ack_queue[i].conn = c then
+      ack_queue[i].marked := true;
+      if op = OPEN then
+        ack_queue[i].before_open := true;
+      end;
+    end;
+  end;
+  update_waiters();
+end;
+
+procedure operation_taken(c : conn_t);
+begin
+  for i : slot_t do
+    if i <= queued then
+      ack_queue[i].marked := false;
+    end;
+  end;
+  served(c);
+end;
+
+ruleset c : conn_t do
+  rule "host requests OPEN"
+    !register.pending & !conn_word[c].open
+  ==>
+  begin
+    request_operation(OPEN, c);
+  end;
+
+  rule "host requests CLOSE"
+    !register.pending & conn_word[c].open
+  ==>
+  begin
+    request_operation(CLOSE, c);
+  end;
+end;
+
+rule "register opens connection"
+  register.pending & register.op = OPEN & register_ready() & !locked[register.conn]
+==>
+var c : conn_t;
+begin
+  c := register.conn;
+  assert conn_word[c].count = 0 "open of a connection with a list";
+  conn_word[c].una := BASE;
+  conn_word[c].nxt := BASE;
+  conn_word[c].open := true;
   undefine register;
   register.pending := false;
+  operation_taken(c);
+  update_waiters();
+end;
+
+rule "register closes connection"
+  register.pending & register.op = CLOSE & register_ready() & !locked[register.conn]
+  & conn_word[register.conn].count = 0
+==>
+var c : conn_t;
+begin
+  c := register.conn;
+  conn_word[c].open := false;
+  undefine register;
+  register.pending := false;
+  operation_taken(c);
+  update_waiters();
 end;
 
 ruleset e : engine_t do
   rule "register closes connection through a walk"
-    register.pending & !locked[register.conn]
+    register.pending & register.op = CLOSE & register_ready() & !locked[register.conn]
     & conn_word[register.conn].count > 0 & !engine[e].busy
   ==>
   var c : conn_t;
@@ -665,6 +869,8 @@ ruleset e : engine_t do
     c := register.conn;
     locked[c] := true;
     start_walk(e, c, conn_word[c].nxt, true);
+    operation_taken(c);
+    update_waiters();
   end;
 end;
 
@@ -742,16 +948,21 @@ end;
 invariant "connection words agree with the list"
   forall c : conn_t do !locked[c] -> list_consistent(c) endforall;
 
-invariant "lock held by exactly one walk"
-  forall c : conn_t do
-    locked[c] = exists e : engine_t do engine[e].busy & engine[e].conn = c endexists
-  endforall;
+invariant "lock held by exactly one walk or POST"
+  forall c : conn_t do holders(c) = (locked[c] ? 1 : 0) endforall;
 
 -- order and accounting
 invariant "every accepted acknowledgment is queued or walking"
   forall c : conn_t do acks_outstanding[c] = queued_for(c) + walking_for(c) endforall;
 
+-- lock wait
+invariant "reserved connection has a waiter"
+  reserved -> has_waiter(reserve_conn);
+
+invariant "POSTs pass a waiting acknowledgment or register operation at most once"
+  passes <= PASS_LIMIT;
+
 -- deadlock
 liveness "block can drain"
-  queued = 0 & stack_depth = DESCS
+  queued = 0 & stack_depth = DESCS & !register.pending
   & forall e : engine_t do !engine[e].busy endforall;

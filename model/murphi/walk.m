@@ -8,6 +8,7 @@ const
   SEQ_MOD : 8;
   SEGMENT_MAX : 2;
   HOLD_LIMIT : 1;
+  PASS_LIMIT : 1;
 
   -- every connection's numbers are rotated so that una stays at BASE
   BASE : SEQ_MOD - 2;
@@ -15,7 +16,9 @@ const
   -- 1 RELEASE commits in its request cycle without the descA slot,
   -- 2 connection words written one cycle after the lock is dropped,
   -- 3 a covered descriptor is freed while held,
-  -- 4 POST locks granted to both channels in one cycle
+  -- 4 POST locks granted to both channels in one cycle,
+  -- 5 a register operation goes without waiting for the marked acknowledgments,
+  -- 6 no reservation, so POSTs pass a waiting acknowledgment
   FAULT : 0;
 
 type
@@ -32,12 +35,15 @@ type
   depth_t : 0..QUEUE;
   slot_t : 1..QUEUE;
   stack_index_t : 0..DESCS - 1;
+  pass_t : 0..PASS_LIMIT + 1;
   block_state_t : enum { BLOCK_FREE, BLOCK_HOST, BLOCK_POSTED };
 
   engine_phase_t : enum { ENGINE_IDLE, ENGINE_CONN_READ, ENGINE_READY, ENGINE_COMPARE,
-                          ENGINE_WRITE_BACK };
-  command_phase_t : enum { COMMAND_IDLE, POST_LOCK, POST_CHECK, POST_NEW, POST_TAIL,
-                           HOLD_SLOT, HOLD_COMMIT, RELEASE_SLOT, RELEASE_COMMIT };
+                          ENGINE_WRITE_BACK, ENGINE_OPERATION };
+  command_phase_t : enum { COMMAND_IDLE, COMMAND_REST, POST_LOCK, POST_CHECK, POST_NEW,
+                           POST_TAIL, HOLD_SLOT, HOLD_COMMIT, RELEASE_SLOT, RELEASE_COMMIT };
+  register_stage_t : enum { REGISTER_IDLE, REGISTER_REQUEST, REGISTER_DECODE,
+                            OPERATION_MARK, OPERATION_WAIT };
 
   conn_word_t : record
     una : seq_t;
@@ -63,6 +69,8 @@ type
   ack_entry_t : record
     conn : conn_t;
     seq : seq_t;
+    marked : boolean;
+    before_request : boolean;
   end;
 
   engine_state_t : record
@@ -107,9 +115,15 @@ var
 
   command : array[channel_t] of command_t;
 
+  register_stage : register_stage_t;
+  register_conn : conn_t;
+  reserve_valid : boolean;
+  reserve_conn : conn_t;
+
   -- checker state
   block_state : array[block_t] of block_state_t;
   block_owner : array[block_t] of desc_b_t;
+  passed : array[conn_t] of pass_t;
 
 -- wrapped compares
 function lt_le(a : seq_t; b : seq_t; c : seq_t) : boolean;
@@ -176,6 +190,41 @@ procedure idle_command(ch : channel_t);
 begin
   undefine command[ch];
   command[ch].phase := COMMAND_IDLE;
+end;
+
+-- the sequencer spends a cycle in IDLE before it takes the channel's next command
+procedure rest_command(ch : channel_t);
+begin
+  undefine command[ch];
+  command[ch].phase := COMMAND_REST;
+end;
+
+function operation_valid() : boolean;
+begin
+  return register_stage = OPERATION_MARK | register_stage = OPERATION_WAIT;
+end;
+
+-- A register operation shares nothing with HOLD and RELEASE but the cycles,
+-- so the two are not requested together, to keep the product of their
+-- states out of the run.
+function register_busy() : boolean;
+begin
+  return register_stage != REGISTER_IDLE
+         | exists e : engine_t do engine[e].phase = ENGINE_OPERATION endexists;
+end;
+
+function holding() : boolean;
+begin
+  return exists ch : channel_t do
+    command[ch].phase = HOLD_SLOT | command[ch].phase = HOLD_COMMIT
+    | command[ch].phase = RELEASE_SLOT | command[ch].phase = RELEASE_COMMIT
+  endexists;
+end;
+
+function has_waiter(c : conn_t) : boolean;
+begin
+  return (exists i : slot_t do i <= queued & ack_queue[i].conn = c endexists)
+         | (operation_valid() & register_conn = c);
 end;
 
 procedure empty_list(var w : conn_word_t);
@@ -309,7 +358,7 @@ begin
   listed[d] := true;
   block_state[b] := BLOCK_POSTED;
   block_owner[b] := desc_b[d];
-  idle_command(ch);
+  rest_command(ch);
 end;
 
 startstate "open connections"
@@ -344,9 +393,18 @@ begin
     idle_command(ch);
   end;
 
+  register_stage := REGISTER_IDLE;
+  undefine register_conn;
+  reserve_valid := false;
+  undefine reserve_conn;
+
   for b : block_t do
     block_state[b] := BLOCK_FREE;
     undefine block_owner[b];
+  end;
+
+  for c : conn_t do
+    passed[c] := 0;
   end;
 end;
 
@@ -359,6 +417,19 @@ ruleset c : conn_t; k : 0..DESCS * SEGMENT_MAX + 1 do
     queued := queued + 1;
     ack_queue[queued].conn := c;
     ack_queue[queued].seq := seq_add(conn_word[c].una, k);
+    ack_queue[queued].marked := false;
+    ack_queue[queued].before_request := false;
+  end;
+end;
+
+-- a CONN_CTRL READ, whose first request cycle follows
+ruleset c : conn_t do
+  rule "host requests READ"
+    !register_busy() & !holding()
+  ==>
+  begin
+    register_stage := REGISTER_REQUEST;
+    register_conn := c;
   end;
 end;
 
@@ -378,7 +449,7 @@ end;
 
 ruleset ch : channel_t; d : desc_t do
   rule "host sends HOLD"
-    command[ch].phase = COMMAND_IDLE & allocated(d) & holds_elsewhere(d) = 0
+    command[ch].phase = COMMAND_IDLE & !register_busy() & allocated(d) & holds_elsewhere(d) = 0
   ==>
   begin
     command[ch].phase := HOLD_SLOT;
@@ -388,7 +459,7 @@ ruleset ch : channel_t; d : desc_t do
   end;
 
   rule "host sends RELEASE"
-    command[ch].phase = COMMAND_IDLE
+    command[ch].phase = COMMAND_IDLE & !register_busy()
   ==>
   begin
     command[ch].phase := RELEASE_SLOT;
@@ -398,7 +469,7 @@ end;
 
 ruleset ch : channel_t; d : desc_t; c : conn_t do
   rule "host sends HOLD for a free descriptor"
-    command[ch].phase = COMMAND_IDLE & !allocated(d) & holds_elsewhere(d) = 0
+    command[ch].phase = COMMAND_IDLE & !register_busy() & !allocated(d) & holds_elsewhere(d) = 0
   ==>
   begin
     command[ch].phase := HOLD_SLOT;
@@ -418,6 +489,16 @@ var
   was_hold : array[desc_t] of hold_t;
   engine_was : array[engine_t] of engine_phase_t;
   command_was : array[channel_t] of command_phase_t;
+  was_reserved : array[conn_t] of boolean;
+  waiter_was : array[conn_t] of boolean;
+  reserve_was : boolean;
+  register_was : register_stage_t;
+  marks_were : boolean;
+  operation_ready : boolean;
+  operation_go : boolean;
+  waiting_valid : boolean;
+  waiting_conn : conn_t;
+  dispatch_conn : conn_t;
   granted : array[conn_t] of boolean;
   unlocked : array[conn_t] of boolean;
   una_moved : array[conn_t] of boolean;
@@ -454,10 +535,32 @@ begin
     granted[x] := false;
     unlocked[x] := false;
     una_moved[x] := false;
+    was_reserved[x] := reserve_valid & reserve_conn = x;
+    waiter_was[x] := has_waiter(x);
   end;
+  reserve_was := reserve_valid;
+  register_was := register_stage;
+  marks_were := exists i : slot_t do i <= queued & ack_queue[i].marked endexists;
   retirements := 0;
   pushes := 0;
   pops := 0;
+
+  for ch : channel_t do
+    if command_was[ch] = COMMAND_REST then
+      idle_command(ch);
+    end;
+  end;
+
+  -- oldest queued acknowledgment that is first for its connection and finds it locked
+  waiting_valid := false;
+  undefine waiting_conn;
+  for i : slot_t do
+    if !waiting_valid & i <= queued & was_locked[ack_queue[i].conn]
+       & !exists j : slot_t do j < i & ack_queue[j].conn = ack_queue[i].conn endexists then
+      waiting_valid := true;
+      waiting_conn := ack_queue[i].conn;
+    end;
+  end;
 
   -- descA slot: commands by channel, then ready engines in turn
   slot_command := false;
@@ -483,14 +586,18 @@ begin
     end;
   end;
 
-  -- connection locks: one POST a cycle, then the acknowledgment queue
+  -- connection locks: one POST a cycle, then the register operation, then
+  -- the acknowledgment queue
   post_granted := false;
   for ch : channel_t do
     if command_was[ch] = POST_LOCK & (!post_granted | FAULT = 4) then
       c := command[ch].conn;
-      if !was_locked[c] & !granted[c] then
+      if !was_locked[c] & !granted[c] & !was_reserved[c] then
         granted[c] := true;
         post_granted := true;
+        if waiter_was[c] & !reserve_was & passed[c] <= PASS_LIMIT then
+          passed[c] := passed[c] + 1;
+        end;
         command[ch].word := conn_word[c];
         command[ch].phase := POST_CHECK;
       end;
@@ -506,10 +613,29 @@ begin
     end;
   end;
 
+  if FAULT = 5 then
+    operation_ready := register_was = OPERATION_MARK | register_was = OPERATION_WAIT;
+  else
+    operation_ready := register_was = OPERATION_WAIT & !marks_were;
+  end;
+  operation_go := false;
+  if operation_ready & idle_found & !was_locked[register_conn] & !granted[register_conn] then
+    for i : slot_t do
+      if i <= queued & ack_queue[i].conn = register_conn then
+        assert !ack_queue[i].before_request
+          "register operation passed an acknowledgment accepted before its request";
+      end;
+    end;
+    operation_go := true;
+    granted[register_conn] := true;
+    passed[register_conn] := 0;
+  end;
+
   dispatch := false;
   undefine dispatch_entry;
   undefine dispatch_word;
-  if idle_found then
+  undefine dispatch_conn;
+  if idle_found & !operation_go then
     for i : slot_t do
       if !dispatch & i <= queued then
         c := ack_queue[i].conn;
@@ -522,9 +648,33 @@ begin
         if eligible then
           dispatch := true;
           dispatch_entry := i;
+          dispatch_conn := c;
           dispatch_word := conn_word[c];
           granted[c] := true;
+          passed[c] := 0;
         end;
+      end;
+    end;
+  end;
+
+  -- reservation register
+  if reserve_was then
+    if (operation_go & register_conn = reserve_conn)
+       | (dispatch & dispatch_conn = reserve_conn) then
+      reserve_valid := false;
+      undefine reserve_conn;
+    end;
+  elsif FAULT != 6 then
+    if operation_ready & was_locked[register_conn] then
+      reserve_valid := true;
+      reserve_conn := register_conn;
+    elsif waiting_valid then
+      reserve_valid := true;
+      reserve_conn := waiting_conn;
+    end;
+    if reserve_valid then
+      for x : conn_t do
+        passed[x] := 0;
       end;
     end;
   end;
@@ -537,7 +687,7 @@ begin
       if command[ch].seq != w.nxt | stack_depth = 0 then
         block_state[command[ch].block] := BLOCK_FREE;
         unlocked[c] := true;
-        idle_command(ch);
+        rest_command(ch);
       else
         pops := pops + 1;
         stack_depth := stack_depth - 1;
@@ -692,6 +842,10 @@ begin
 
   -- connection words, read in the cycle after the lock
   for x : engine_t do
+    if engine_was[x] = ENGINE_OPERATION then
+      unlocked[engine[x].conn] := true;
+      idle_engine(x);
+    end;
     if engine_was[x] = ENGINE_CONN_READ then
       c := engine[x].conn;
       w := engine[x].conn_read;
@@ -720,6 +874,41 @@ begin
     end;
     undefine ack_queue[queued];
     queued := queued - 1;
+  end;
+
+  -- register operation
+  if operation_go then
+    engine[starter].phase := ENGINE_OPERATION;
+    engine[starter].conn := register_conn;
+    for i : slot_t do
+      if i <= queued then
+        ack_queue[i].marked := false;
+        ack_queue[i].before_request := false;
+      end;
+    end;
+    register_stage := REGISTER_IDLE;
+    undefine register_conn;
+  else
+    -- Marks go on the entries still queued in the first operation_valid
+    -- cycle. The rule orders the operation after those accepted up to the
+    -- first request cycle, which are the ones queued at the start of the
+    -- cycle after it.
+    for i : slot_t do
+      if i <= queued & register_was = OPERATION_MARK & ack_queue[i].conn = register_conn then
+        ack_queue[i].marked := true;
+      end;
+      if i <= queued & register_was = REGISTER_DECODE & ack_queue[i].conn = register_conn then
+        ack_queue[i].before_request := true;
+      end;
+    end;
+    switch register_was
+    case REGISTER_REQUEST:
+      register_stage := REGISTER_DECODE;
+    case REGISTER_DECODE:
+      register_stage := OPERATION_MARK;
+    case OPERATION_MARK:
+      register_stage := OPERATION_WAIT;
+    end;
   end;
 
   -- lock flops
@@ -821,8 +1010,15 @@ invariant "walking engine holds its connection lock"
       -> locked[engine[e].conn]
   endforall;
 
+-- lock wait
+invariant "reserved connection has a waiter"
+  reserve_valid -> has_waiter(reserve_conn);
+
+invariant "POSTs pass a waiting acknowledgment or register operation at most once"
+  forall c : conn_t do passed[c] <= PASS_LIMIT endforall;
+
 -- deadlock
 liveness "pipeline can go idle"
-  queued = 0
+  queued = 0 & register_stage = REGISTER_IDLE
   & forall e : engine_t do engine[e].phase = ENGINE_IDLE endforall
   & forall ch : channel_t do command[ch].phase = COMMAND_IDLE endforall;
