@@ -153,7 +153,7 @@ Acknowledgments
 
 An acknowledgment names a connection and the sequence number up to which the peer has received everything. Accepted acknowledgments wait in a queue of eight entries, and an acknowledgment leaves the queue when a walk engine starts on it. ``ack_ready`` is low while the queue is full. No queued acknowledgment is ever replaced or merged. Acknowledgments for one connection are processed in the order in which they were accepted. An acknowledgment for a connection that is busy waits, and those of other connections may pass it.
 
-POSTs cannot keep a waiting acknowledgment or register operation out of its connection. When the oldest queued acknowledgment of a connection, or a register operation, finds that connection locked, the connection is reserved for it, and no POST of either channel takes a reserved connection until the waiter has taken it. One connection is reserved at a time, and a register operation that no longer waits for earlier acknowledgments is reserved before a waiting acknowledgment. So while POSTs for one connection follow each other on both channels, a waiting acknowledgment or register operation takes the connection when the POST that holds it ends, unless another connection was reserved first, and the POSTs behind it wait for its walk or operation.
+POSTs cannot keep a waiting acknowledgment or register operation out of its connection. When the oldest queued acknowledgment of a connection, or a register operation, finds that connection locked, the connection is reserved for it, and no POST of either channel takes a reserved connection until the waiter has taken it. One connection is reserved at a time, and a register operation that no longer waits for earlier acknowledgments is reserved before a waiting acknowledgment. So while POSTs for one connection follow each other on both channels, a waiting acknowledgment or register operation takes the connection when the POST that holds it ends, unless another connection was reserved first, and the POSTs behind it wait for its walk or operation. An acknowledgment counts as waiting only in a cycle in which its connection is locked. In the cycle in which the lock passes from one POST to the next its connection is free, so a reservation that ends in that cycle can go to a waiter of another connection. The wait is therefore bounded only while no waiter of another connection competes for the reservation.
 
 Sequence numbers are compared modulo 2^32 with the three-operand compare of "A Modular VLSI Implementation Architecture for Communication Subsystems", section 5.5. ``lt_le(a, b, c)`` is true when b lies in the half-open wrapped interval (a, c], and is false when a equals c.
 

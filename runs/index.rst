@@ -336,3 +336,25 @@ Each row is a run of the flow on the full design. Its thread count is the one th
      - 0 (router and sign-off deck)
      - 8,513.5
      - release-1.1-second-attempt.rst
+   * - release 1.2 first run, clean checkout of ac761d1 and ``make signoff``
+     - 12
+     - 7d7e22d
+     - GDS, ECO round of 362 swaps, views, whole ``signoff run --record`` (OPEN: hold -0.857 ps at FF under the pending row; 27 passed) and own checks (clocks fails, skew 125.6 ps)
+     - +20.6 (sign-off, SS, extracted; -25.8 before the ECO round, flow constraints)
+     - 0
+     - -0.857 (sign-off, FF)
+     - 0
+     - 0 (router and sign-off deck)
+     - 8,656.3
+     - release-1.2-rebuild.rst
+   * - release 1.2 second run, same build folder at cdf3d16, ``make signoff`` from the ECO round
+     - 12
+     - 7d7e22d
+     - ECO round of 363 swaps with the setup floor, views, whole ``signoff run --record`` (PASS, 28 passed) and own checks (clocks fails, skew 125.6 ps)
+     - +19.1 (sign-off, SS, extracted)
+     - 0
+     - +1.06 (sign-off, FF; +10.7 at SS)
+     - 0
+     - 0 (router and sign-off deck)
+     - 8,656.3
+     - release-1.2-rebuild.rst
