@@ -148,5 +148,5 @@ Weaknesses found later
      - ``test=order`` (NOSPACE retries on both channels against the freeing acknowledgment, READ against two POST streams, an acknowledgment behind other waiters), failing on the released RTL; the message and walk models
    * - An acknowledgment counts as waiting only in a cycle in which its connection is locked, and in the cycle in which the lock passes from one channel's POST to the other's its connection is free. A reservation that ends in such a cycle goes to a waiter of another connection, so with POSTs for connection X on both channels and waiters of other connections timed to those cycles, X's acknowledgment can be passed again and again. Found by reasoning about the RTL while the protocol models were brought to the reservation rule.
      - minor
-     - Open. A flag per queue entry that keeps an acknowledgment waiting once it has found its connection locked would give the reservation to the oldest one. The interface states the wait bound with this limit.
+     - Open. A flag per queue entry that keeps an acknowledgment waiting once it has found its connection locked gives the reservation to the oldest one, provided no entry is reserved in the cycle in which it is taken. It passed every bench run with one, two and four engines, and its rebuild failed sign-off on two slew pins, so it is not in the RTL (runs/release-1.2-rebuild.rst). The interface states the wait bound with this limit.
      - No run. The walk model holds one queue entry and the message model makes the reservation in the step that finds the lock, so neither reaches the case, and the bench has no case for it.

@@ -358,3 +358,14 @@ Each row is a run of the flow on the full design. Its thread count is the one th
      - 0 (router and sign-off deck)
      - 8,656.3
      - release-1.2-rebuild.rst
+   * - trial rebuild with a queue waiting flag and the balance fix (not adopted), clean clone and ``make signoff``
+     - 12
+     - trial RTL on 7d7e22d
+     - GDS, ECO round of 524 swaps, views, whole ``signoff run`` (FAIL: electrical, one scan output slew; clocks, one register clock slew; 26 passed) and own checks (clocks fails, skew 68.8 ps, one SRAM lead 119.4 ps)
+     - +20.2 (ECO round, SS)
+     - 0
+     - +1.4 (ECO round, FF)
+     - 0
+     - 0 (router)
+     - 
+     - release-1.2-rebuild.rst

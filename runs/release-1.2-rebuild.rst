@@ -125,3 +125,21 @@ Not run
 -------
 
 Clock power was not read from the power report. Two whole detailed routes of one database were not compared. No change to the tree stage was run for the register skew.
+
+Trial rebuild with a waiting flag and the balance fix
+-----------------------------------------------------
+
+Two changes were tried in a clean clone and an empty build folder, ``make signoff NUM_CORES=12 SIGNOFF_FLAGS=--record``, and are not in this release.
+
+- **Waiting flag.** An acknowledgment queue entry keeps a flag once it has found its connection locked, so that a reservation ending in the cycle in which the lock passes between the two channels' POSTs still goes to the oldest waiter (Design review, Weaknesses found later). The first version hung every POST of one channel in ``test=race`` and ``test=wrap`` with four engines: an entry taken in the cycle in which it was reserved left its connection reserved with no waiter. With the reservation refused for an entry taken in that cycle, every bench run passed with one, two and four engines, and ``signoff run --only lock,design,bench,coverage,mutants`` passed (the same survivor 92).
+- **Balance.** A cell whose own net has taken a moved load in the same round is not moved. On release 1.2's placed database the tree stage alone then ended at 347.7 to 427.7 ps (11,961 registers in the window), against 347.7 to 482.3 ps (11,796).
+
+The rebuild's placement differs with the RTL. Its tree stage ended at 359.0 to 443.4 ps, the late end now a whole gated subtree (gate ``_44634_``, 8 leaves at 441.8 to 443.4 ps) that no net within the balance's reach could move. Global route added 505 hold buffers with +9.7 ps of setup in the flow's constraints, the detailed route was clean at iteration 7 after 48:00 (18,397, 2,568, 1,566, 57, 2, 2, 0 markers), and the ECO round met hold at +1.4 ps at FF in its timing with 491 hold swaps. Sign-off failed::
+
+    FAIL  electrical   16 of 19 items passed, 114 s
+            fail slew/func/SS: 1 pins over; worst scan_output_8/A 0.3266 ns (at most 0.32)
+    FAIL  clocks       12 of 15 items passed, 715 s
+            fail slew/func/TT: 83.936 ps (at most 60), u_buffer.g_group[0].u_group.array_read$_SDFF_PP0_/CLK; 1 of 12345 pins over
+    SIGNOFF FAIL toe_slice (not signed off): 26 passed; failed: clocks, electrical
+
+The scan output's driver, the last flop of chain 8, was already swapped to SLVT by the ECO round's slew step, and its long wire to the north edge leaves no swap that helps. The clock pin of ``array_read`` sits on a leaf whose slew exceeds the bar, which the balance's move of a register clock pin to a leaf up to 15 um away does not check. Setup (+20.2 ps at SS in the round's timing), hold and every other item passed. ``make clocks`` on its final database gave a register skew of 68.8 ps at SS (40.7 ps at FF), against 125.6 ps for this release, and one SRAM clock 119.4 ps ahead at SS (bank 1 of group 1), over the 100 ps bar; the whole make signoff took 5,984 s. Neither change was adopted: each needs the tree stage or a routed repair again, and the release keeps the RTL of 7d7e22d and the flow that signed it off.

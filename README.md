@@ -50,11 +50,11 @@ The mutant check's one survivor (control mutant 92, `i < count` stuck at 1 for e
 
 ## Open items
 
-- Register skew (signoff/pending). The tree stage's balance moved the leaf buffers below one gate's root net onto each other's leaf nets within one round, so that up to four leaf buffers ended in series, and later rounds did not undo the last of them (412.2 ps at SS on the final database). A move should be refused for a cell whose own net has received a load in the same round. The earliest registers sit on their gates' root nets with no net within the balance's reach to move them by their shift, which needs a net farther out or a delay cell. Either change needs the tree stage and everything after it again (runs/release-1.2-rebuild.rst).
+- Register skew (signoff/pending). The tree stage's balance moved the leaf buffers below one gate's root net onto each other's leaf nets within one round, so that up to four leaf buffers ended in series, and later rounds did not undo the last of them (412.2 ps at SS on the final database). A move should be refused for a cell whose own net has received a load in the same round. The earliest registers sit on their gates' root nets with no net within the balance's reach to move them by their shift, which needs a net farther out or a delay cell. Either change needs the tree stage and everything after it again. A trial rebuild with the first change and a new RTL placement reached 68.8 ps, with one SRAM clock at 119.4 ps ahead and one register clock pin over the slew bar (runs/release-1.2-rebuild.rst).
 - Hold at global route now keeps 8 ps, which put 621 hold buffers there against release 1.0's 304, and hold at FF after the ECO round is +1.1 ps against release 1.0's +3.0 ps. The ECO round's hold swaps leave the clock network alone, and a path with no cell that has the full setup margin to spare takes one down to 10 ps of setup.
 - The global route calibration fitted its resistance factor of 1.75 on release 1.0's layout. A fit on more than one layout, or one per net class, has not been tried (runs/rc-calibration.rst). The flow times `scan_en` to the SE pins at the functional period, and those paths were the worst at global route (-26.6 ps), while the functional mode had +3.1 ps.
 - Routing time: 59:00 at 12 threads for release 1.2 on a machine loaded only by short runs, 2:07:42 and 2:12:28 for release 1.1's attempts beside other runs. 57% of the router's markers after its second iteration lie in the spine (runs/route-markers.rst). The flow repeats to global route at a fixed thread count (runs/route-repeatability.rst); two whole detailed routes of one database have not been compared.
-- An acknowledgment counts as waiting for the reservation only while its connection is locked, so in a cycle in which the lock passes between the two channels' POSTs a reservation that ends can go to another connection's waiter; the wait bound holds only while no other connection's waiter competes (Interface, Acknowledgments; Design review, Weaknesses found later). A flag per queue entry would close it, which changes the RTL and needs a rebuild.
+- An acknowledgment counts as waiting for the reservation only while its connection is locked, so in a cycle in which the lock passes between the two channels' POSTs a reservation that ends can go to another connection's waiter; the wait bound holds only while no other connection's waiter competes (Interface, Acknowledgments; Design review, Weaknesses found later). A flag per queue entry closes it in the bench; its trial rebuild failed sign-off on one scan output slew and one register clock slew, so it is not in this release (runs/release-1.2-rebuild.rst).
 - A connection must not be opened again while HOLDs for its old segments can still be presented, as the interface states under HOLD; a reuse count per descriptor would need new port bits (Design review, Weaknesses found later).
 
 ## Layout of the repository
