@@ -153,7 +153,9 @@ Acknowledgments
 
 An acknowledgment names a connection and the sequence number up to which the peer has received everything. Accepted acknowledgments wait in a queue of eight entries, and an acknowledgment leaves the queue when a walk engine starts on it. ``ack_ready`` is low while the queue is full. No queued acknowledgment is ever replaced or merged. Acknowledgments for one connection are processed in the order in which they were accepted. An acknowledgment for a connection that is busy waits, and those of other connections may pass it.
 
-POSTs cannot keep a waiting acknowledgment or register operation out of its connection. When the oldest queued acknowledgment of a connection, or a register operation, finds that connection locked, the connection is reserved for it, and no POST of either channel takes a reserved connection until the waiter has taken it. One connection is reserved at a time, and a register operation that no longer waits for earlier acknowledgments is reserved before a waiting acknowledgment. So while POSTs for one connection follow each other on both channels, a waiting acknowledgment or register operation takes the connection when the POST that holds it ends, unless another connection was reserved first, and the POSTs behind it wait for its walk or operation. An acknowledgment counts as waiting only in a cycle in which its connection is locked. In the cycle in which the lock passes from one POST to the next its connection is free, so a reservation that ends in that cycle can go to a waiter of another connection. The wait is therefore bounded only while no waiter of another connection competes for the reservation.
+POSTs cannot keep a waiting acknowledgment or register operation out of its connection, and waiters cannot keep a POST out. The oldest queued acknowledgment of a connection, or a register operation that no longer waits for earlier acknowledgments, becomes a waiter when it finds its connection locked, and stays one until it has taken the connection. One connection is reserved at a time, for a waiting register operation first and otherwise for the oldest waiting acknowledgment. No POST of either channel takes a reserved connection, and the reservation ends when its waiter has taken it. A waiter takes its connection when the walk, operation or POST that holds it has ended and a walk engine is free. When a waiter takes a connection for which a POST was waiting, that POST takes the connection next, and the connection is not reserved again before it has.
+
+The waits are bounded as follows. A waiting acknowledgment has at most 15 reservations before its own: one for each of the seven acknowledgments that can be queued before it, and one for a register operation before each of those and before its own, because the next register operation can only be requested after the previous one is acknowledged. A register operation that waits has at most one reservation before its own. Each reservation ends once the walk, register operation or POST that holds the reserved connection has ended and a walk engine is free. A POST waits at most for the walk, operation or POST that holds its connection when it asks for it, one walk or register operation that has reserved the connection, and one POST of the other channel.
 
 Sequence numbers are compared modulo 2^32 with the three-operand compare of "A Modular VLSI Implementation Architecture for Communication Subsystems", section 5.5. ``lt_le(a, b, c)`` is true when b lies in the half-open wrapped interval (a, c], and is false when a equals c.
 
@@ -283,8 +285,10 @@ Operations on one channel take effect in request order. An operation, acknowledg
      - the descriptor is freed exactly once, by whichever comes last
    * - acknowledgment and POST for one connection
      - executed one after the other in either order; an acknowledgment beyond ``nxt`` at its turn is dropped
-   * - close during a walk or a POST on that connection
-     - the close waits for it, then frees the rest of the list
+   * - CLOSE or READ and a POST for that connection
+     - a POST that holds the connection when the operation has no more acknowledgments to wait for is executed first; a POST that is still waiting for the connection then may come before or after the operation, and after a CLOSE it is answered ERROR
+   * - CLOSE during a walk on that connection
+     - the close waits for the walk, then frees the rest of the list
    * - CLOSE or READ while acknowledgments for that connection are queued
      - those accepted up to the first cycle of the ``CONN_CTRL`` write's request are walked first, on the old list; those accepted after its ``reg_ack`` come after it; the order against the others is free
    * - OPEN while acknowledgments accepted when the connection was closed are queued
@@ -357,4 +361,4 @@ The register port is a request/acknowledge slave. The initiator raises ``reg_req
      - read
      - bits 10:0, free buffer space in 32-byte units (1024 after reset)
 
-The counters wrap at 2^16. An event in the same cycle as a clearing write is counted after the clear. An empty list reads head 0 and tail 0. OPEN sets ``una`` and ``nxt`` to ``CONN_ISN``, empties the list and opens the connection. OPEN of an open connection sets ``ERROR`` bit 0 and changes nothing. CLOSE of an open connection waits for the connection to be free, processes an acknowledgment of ``nxt`` (counted in ``RETIRED`` but not in the acknowledgment counters), then closes it, leaving ``una`` and ``nxt`` at the old ``nxt`` and the list empty. Held descriptors are unlisted by the CLOSE and freed by their last RELEASE. CLOSE of a closed connection sets ``ERROR`` bit 1. An operation acts after every acknowledgment for its connection that was accepted up to the first cycle of its ``CONN_CTRL`` write's request (see Ordering). READ copies the connection's words into ``CONN_UNA``, ``CONN_NXT`` and ``CONN_LIST`` once no walk or POST is in progress on it.
+The counters wrap at 2^16. An event in the same cycle as a clearing write is counted after the clear. An empty list reads head 0 and tail 0. OPEN sets ``una`` and ``nxt`` to ``CONN_ISN``, empties the list and opens the connection. OPEN of an open connection sets ``ERROR`` bit 0 and changes nothing. CLOSE of an open connection waits for the connection to be free, processes an acknowledgment of ``nxt`` (counted in ``RETIRED`` but not in the acknowledgment counters), then closes it, leaving ``una`` and ``nxt`` at the old ``nxt`` and the list empty. Held descriptors are unlisted by the CLOSE and freed by their last RELEASE. CLOSE of a closed connection sets ``ERROR`` bit 1. An operation acts after every acknowledgment for its connection that was accepted up to the first cycle of its ``CONN_CTRL`` write's request (see Ordering). READ copies the connection's words into ``CONN_UNA``, ``CONN_NXT`` and ``CONN_LIST`` once no walk or POST holds the connection (see Ordering).

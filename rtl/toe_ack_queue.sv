@@ -52,6 +52,7 @@ module toe_ack_queue #(
   logic [DEPTH-1:0][7:0]  entry_conn;
   logic [DEPTH-1:0][31:0] entry_seq;
   logic [DEPTH-1:0]       entry_marked;
+  logic [DEPTH-1:0]       entry_waited;
 
   // oldest entry whose connection is neither locked nor behind an older entry
   logic [DEPTH-1:0] first;
@@ -74,7 +75,7 @@ module toe_ack_queue #(
     end
 
     eligible = first & ~held;
-    waiting = first & held;
+    waiting = first & (held | entry_waited);
 
     pick = 3'd0;
     waiting_pick = 3'd0;
@@ -88,6 +89,17 @@ module toe_ack_queue #(
 
   assign waiting_valid = |waiting;
   assign waiting_conn = entry_conn[waiting_pick];
+
+  // An entry stays waiting once it has found its connection locked. In the
+  // cycle in which the lock passes from one POST to the next its connection
+  // is free, and without the flag a reservation ending then would go to a
+  // waiter of another connection.
+  logic [DEPTH-1:0] waited_now;
+
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++)
+      waited_now[i] = i < count && (entry_waited[i] || (first[i] && held[i]));
+  end
 
   // entries present when a register operation arrives are marked, and the
   // operation waits until every marked entry has been taken
@@ -127,12 +139,15 @@ module toe_ack_queue #(
         entry_conn[i] <= in_conn;
         entry_seq[i] <= in_seq;
         entry_marked[i] <= in_marked_now;
+        entry_waited[i] <= 1'b0;
       end else if (take && i >= pick && i < DEPTH - 1) begin
         entry_conn[i] <= entry_conn[i + 1];
         entry_seq[i] <= entry_seq[i + 1];
         entry_marked[i] <= marked_now[i + 1];
+        entry_waited[i] <= waited_now[i + 1];
       end else begin
         entry_marked[i] <= marked_now[i];
+        entry_waited[i] <= waited_now[i];
       end
     end
   end

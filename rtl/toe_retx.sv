@@ -227,10 +227,52 @@ module toe_retx #(
   // A POST can hand the lock straight to the next POST, which would keep a
   // waiting acknowledgment or register operation out for good. The first one
   // found waiting on a locked connection holds further POST locks on it off
-  // until it has taken the connection.
+  // until it has taken the connection. A waiter stays a waiter until it is
+  // taken, since the connection is free in the cycle in which the lock passes
+  // from one POST to the next.
+  logic       operation_waited;
+  logic       operation_waiting;
   logic       reserve_valid;
   logic [7:0] reserve_conn;
+  logic       reserve_taken;
   logic [1:0] lock_free;
+
+  always_ff @(posedge clk) begin
+    if (reset || operation_go)
+      operation_waited <= 1'b0;
+    else if (operation_ready && locked(operation_conn))
+      operation_waited <= 1'b1;
+  end
+
+  assign operation_waiting = operation_ready && !operation_go && (operation_waited || locked(operation_conn));
+  assign reserve_taken = (operation_go && operation_conn == reserve_conn) || (ack_take && candidate_conn == reserve_conn);
+
+  // After a waiter has taken a connection that a POST also asked for, that
+  // POST has the next turn on it. Otherwise the next acknowledgment of the
+  // same connection reserves it during each walk and the POST never gets in.
+  logic [1:0] post_turn;
+  logic       turn_blocks_operation;
+  logic       turn_blocks_waiter;
+
+  always_ff @(posedge clk) begin
+    for (int channel = 0; channel < 2; channel++) begin
+      if (reset || lock_grant[channel])
+        post_turn[channel] <= 1'b0;
+      else if (reserve_valid && reserve_taken && lock_request[channel] && lock_conn[channel] == reserve_conn)
+        post_turn[channel] <= 1'b1;
+    end
+  end
+
+  always_comb begin
+    turn_blocks_operation = 1'b0;
+    turn_blocks_waiter = 1'b0;
+    for (int channel = 0; channel < 2; channel++) begin
+      if (post_turn[channel] && lock_conn[channel] == operation_conn)
+        turn_blocks_operation = 1'b1;
+      if (post_turn[channel] && lock_conn[channel] == waiting_conn)
+        turn_blocks_waiter = 1'b1;
+    end
+  end
 
   always_comb begin
     for (int channel = 0; channel < 2; channel++)
@@ -241,14 +283,18 @@ module toe_retx #(
     if (reset) begin
       reserve_valid <= 1'b0;
     end else if (reserve_valid) begin
-      if ((operation_go && operation_conn == reserve_conn) || (ack_take && candidate_conn == reserve_conn))
+      if (reserve_taken)
         reserve_valid <= 1'b0;
-    end else if (operation_ready && locked(operation_conn)) begin
-      reserve_valid <= 1'b1;
-      reserve_conn <= operation_conn;
-    end else if (waiting_valid) begin
-      reserve_valid <= 1'b1;
-      reserve_conn <= waiting_conn;
+    end else if (operation_waiting) begin
+      if (!turn_blocks_operation) begin
+        reserve_valid <= 1'b1;
+        reserve_conn <= operation_conn;
+      end
+    end else if (waiting_valid && !(ack_take && candidate_conn == waiting_conn)) begin
+      if (!turn_blocks_waiter) begin
+        reserve_valid <= 1'b1;
+        reserve_conn <= waiting_conn;
+      end
     end
   end
 
