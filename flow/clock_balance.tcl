@@ -181,7 +181,12 @@ proc balance_visit {net_name} {
     lassign $span low high count
     if {!$count} continue
     if {$low >= $::balance_low && $high <= $::balance_high} continue
-    if {$high - $low <= $::balance_window - $::balance_step} {
+
+    # A cell whose own net has taken a moved load in this round stays, since
+    # that load was placed against the net's present arrival. Moving it too
+    # chained up to four leaf buffers of one gate in series.
+    set fed [expr {$kind eq "node" && [dict get $::balance_added [$output getName]] > 0}]
+    if {!$fed && $high - $low <= $::balance_window - $::balance_step} {
       set shift [expr {($::balance_low + $::balance_high - $low - $high) / 2.0}]
       if {abs($shift) >= $::balance_step} {
         set exclude [dict create]
@@ -232,6 +237,61 @@ proc balance_prune {} {
     }
   }
   return $removed
+}
+
+# The tree builder now and then hangs a register on an upper buffer up to
+# 95 um away, whose wire broke the 60 ps clock slew limit at TT. Such a clock
+# pin moves to the nearest driver of a net of its own gating that already
+# clocks registers.
+proc balance_long_wires {root_name limit} {
+  set block [ord::get_db_block]
+  balance_tree [$block findNet $root_name]
+  set drivers [dict create]
+  dict for {net_name entry} $::balance_nets {
+    lassign $entry net gating loads
+    if {[string match macro_clock_* $net_name]} continue
+    set sinks 0
+    foreach load $loads {
+      if {[lindex $load 0] eq "sink"} {
+        incr sinks
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && $sinks} {
+        dict set drivers $net_name [concat [balance_location $iterm] [list $gating]]
+      }
+    }
+  }
+  set moved 0
+  dict for {net_name entry} $::balance_nets {
+    lassign $entry net gating loads
+    if {![dict exists $drivers $net_name]} continue
+    lassign [dict get $drivers $net_name] driver_x driver_y
+    foreach load $loads {
+      lassign $load kind iterm output
+      if {$kind ne "sink"} continue
+      lassign [balance_location $iterm] x y
+      set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+      if {$distance <= $limit} continue
+      set best ""
+      dict for {target place} $drivers {
+        lassign $place target_x target_y target_gating
+        if {$target_gating ne $gating} continue
+        set target_distance [expr {abs($x - $target_x) + abs($y - $target_y)}]
+        if {$best eq "" || $target_distance < [lindex $best 0]} {
+          set best [list $target_distance $target]
+        }
+      }
+      if {$best eq "" || [lindex $best 0] >= $distance} continue
+      lassign $best target_distance target
+      $iterm disconnect
+      $iterm connect [lindex [dict get $::balance_nets $target] 0]
+      puts [format "clock long wire %s/%s from %s at %.1f um to %s at %.1f um" [[$iterm getInst] getName] \
+        [[$iterm getMTerm] getName] $net_name $distance $target $target_distance]
+      incr moved
+    }
+  }
+  puts "clock long wires: $moved register clock pins moved"
 }
 
 proc balance_clock {root_name window rounds} {

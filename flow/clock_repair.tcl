@@ -115,6 +115,7 @@ proc macro_tap_points {root} {
 # buffer stands beside, and the delay from there to the macro is the one
 # measured in the last round, with the feed wire's length changed.
 proc macro_tap_rounds {first rounds} {
+  set ::macro_best [dict create]
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   for {set round $first} {$round < $first + $rounds} {incr round} {
@@ -135,6 +136,7 @@ proc macro_tap_rounds {first rounds} {
         set lead_slow [expr {$registers_slow - $macro_slow}]
         puts [format "macro clock %s/%s round %d: on %s, lead %.1f ps fast, %.1f ps slow" \
           [[$iterm getInst] getName] [[$iterm getMTerm] getName] $round [$current getName] $lead_fast $lead_slow]
+        macro_keep_best $iterm $input $current $lead_fast $lead_slow
         if {abs($lead_fast - $::macro_lead) < 10.0 && $lead_slow < $::macro_slow_limit} continue
         set feed_fast [expr {$macro_fast - [corner_arrival $input min]}]
         set feed_slow [expr {$macro_slow - [corner_arrival $input max]}]
@@ -171,7 +173,52 @@ proc macro_tap_rounds {first rounds} {
     estimate_parasitics -placement
     sta::worst_slack_cmd max
   }
+  if {!$moved} return
+
+  # The last round's moves are timed here, and a macro that came out worse
+  # than at a tap measured before goes back to that tap. Unchecked, one such
+  # move left a macro 136 ps ahead at SS.
+  set restored 0
+  foreach tap $::macro_taps {
+    lassign $tap iterm input
+    lassign [macro_registers $iterm] registers_fast registers_slow
+    set lead_fast [expr {$registers_fast - [corner_arrival $iterm min]}]
+    set lead_slow [expr {$registers_slow - [corner_arrival $iterm max]}]
+    set score [macro_score $lead_fast $lead_slow]
+    set key [$iterm getId]
+    if {![dict exists $::macro_best $key]} continue
+    lassign [dict get $::macro_best $key] best_score net_name location
+    if {$score <= $best_score} continue
+    $input disconnect
+    $input connect [$block findNet $net_name]
+    [$input getInst] setLocation {*}$location
+    puts [format "macro clock %s/%s: lead %.1f ps fast, %.1f ps slow after round %d, back on %s" \
+      [[$iterm getInst] getName] [[$iterm getMTerm] getName] $lead_fast $lead_slow [expr {$round - 1}] $net_name]
+    incr restored
+  }
+  if {$restored} {
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+  }
 }
+
+proc macro_score {lead_fast lead_slow} {
+  return [expr {abs($lead_fast - $::macro_lead) + ($lead_slow > $::macro_slow_limit ? 100.0 : 0.0)}]
+}
+
+# the best tap measured so far in this call for each macro
+proc macro_keep_best {iterm input net lead_fast lead_slow} {
+  set score [macro_score $lead_fast $lead_slow]
+  set key [$iterm getId]
+  if {[dict exists $::macro_best $key] && [lindex [dict get $::macro_best $key] 0] <= $score} return
+  dict set ::macro_best $key [list $score [$net getName] [[$input getInst] getLocation]]
+}
+
+# register clocks on long wires
+source [file join [file dirname [info script]] clock_balance.tcl]
+balance_long_wires clk 30.0
+estimate_parasitics -placement
+sta::worst_slack_cmd max
 
 # macro clocks
 # Each SRAM clock pin is driven by a buffer of its own beside the pin, fed by
@@ -217,7 +264,6 @@ foreach entry $::macro_clocks {
 macro_tap_rounds 0 5
 
 # register clock balance
-source [file join [file dirname [info script]] clock_balance.tcl]
 balance_clock clk $::env(TOE_CLOCK_WINDOW) $::env(TOE_CLOCK_ROUNDS)
 macro_tap_rounds 5 3
 
@@ -293,6 +339,20 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     dict lappend leaves $leaf $flop
     set previous $flop
   }
+
+  # The last flop keeps its place, since the wire to the scan output was
+  # buffered at placement. Another flop there drove up to 110 um of wire
+  # and broke the slew limit.
+  set last [lindex $members end]
+  set last_leaf [[$last findITerm CLK] getNet]
+  foreach leaf [dict keys $leaves] {
+    if {[lsearch -exact [dict get $leaves $leaf] $last] >= 0} {
+      set last_leaf $leaf
+    }
+  }
+  set last_flops [lsearch -all -inline -exact -not [dict get $leaves $last_leaf] $last]
+  dict unset leaves $last_leaf
+  dict set leaves $last_leaf [concat $last_flops [list $last]]
   set order [concat {*}[dict values $leaves]]
   incr hops_after [expr {[dict size $leaves] - 1}]
 

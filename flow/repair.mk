@@ -16,9 +16,10 @@ HOLD_MARGIN = 5
 # At global route 5 ps left the second rebuild of release 1.1 with 191
 # endpoints under 3 ps after extraction (worst -8.4 ps at FF), and the swap
 # round, kept off the clock network, found no cell for 29 scan hops (worst
-# -1.0 ps at FF). 8 ps there gives such hops a buffer while the router still
-# places its wires.
-GRT_HOLD_MARGIN = 8
+# -1.0 ps at FF). 8 ps gave those hops buffers but put 505 to 621 hold
+# buffers in, against the plan's 304 at most. 6 ps sits between, and the
+# swap round now may take a cell down to its setup floor for the hops left.
+GRT_HOLD_MARGIN = 6
 
 # Long nets came out up to 8% over the 0.32 ns slew limit after extraction.
 SLEW_MARGIN = 20
