@@ -175,9 +175,9 @@ proc macro_tap_rounds {first rounds} {
   }
   if {!$moved} return
 
-  # The last round's moves are timed here, and a macro that came out worse
-  # than at a tap measured before goes back to that tap. Unchecked, one such
-  # move left a macro 136 ps ahead at SS.
+  # The last round's moves are timed here, and a macro that came out of the
+  # band and worse than at a tap measured before goes back to that tap.
+  # Unchecked, one such move left a macro 136 ps ahead at SS.
   set restored 0
   foreach tap $::macro_taps {
     lassign $tap iterm input
@@ -188,6 +188,7 @@ proc macro_tap_rounds {first rounds} {
     set key [$iterm getId]
     if {![dict exists $::macro_best $key]} continue
     lassign [dict get $::macro_best $key] best_score net_name location
+    if {abs($lead_fast - $::macro_lead) < 10.0 && $lead_slow < $::macro_slow_limit} continue
     if {$score <= $best_score} continue
     $input disconnect
     $input connect [$block findNet $net_name]
