@@ -53,3 +53,71 @@ The after column comes from these runs on the working tree over commit 1d2c2bf, 
 Each new round was seen to fail on a bad input, a copy of the RTL under build/tb3_dev with the mutant applied by hand. With the group 3, slice 1 enable high in reset, ``test=reset`` failed with 4 mismatches, the first on beat 983 read with slice 1 new. With entry 6 blind to holder 2 and the RTL's assertions left out, as the mutant check reads the RTL, ``test=race`` failed with 50 mismatches, the first a POST to 65 answered ERROR, then ``nxt`` of 65 read 0x65000028 against 0x65000030. With the assertions in, the retransmission unit's lock clash assertion stops the same run.
 
 The wrap run is not repeated on the netlists or for the mutants. The HOLD that waits across a CLOSE and a new OPEN with the same initial sequence number stays open as a listed weakness, with no run.
+
+Waits of the retransmission unit
+--------------------------------
+
+``test=order``, which also runs at the end of ``test=race``, now keeps the acknowledgment queue full of duplicates while a POST, a READ or an acknowledgment waits for its connection, and checks each wait against a limit taken from the bounds in Interface of toe_slice, Acknowledgments. A duplicate is presented in the cycle after the previous one is accepted, so once eight are queued the port takes one each time an entry leaves the queue. The interface does not state how long a walk that retires nothing holds its connection. The limits count it as one engine step of 2 cycles, and a POST that holds a connection as the 24-cycle command bound.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - input
+     - limit
+   * - POST behind duplicates of its own connection
+     - Connection 44 at ISN 0x4400 lists one 10-byte segment. Duplicates of 0x4400 start in cycle 0, and a POST of 6 bytes at ``nxt`` is presented in cycle 40 to 51, on ``net_cmd`` and on ``dma_cmd`` (24 rounds).
+     - 28 cycles from acceptance to response, for the duplicate walk that holds 44 and one that has reserved it (2 cycles each) and then 24 as on a free connection
+   * - READ behind duplicates of another connection
+     - Connection 40 lists 256 segments of 4 bytes from 0x2000, so every descriptor is listed. Both channels POST to 40 from cycle 0, and each POST answered NOSPACE is presented again in the next cycle. Duplicates of 41 (open at 0x9000, empty list) start in cycle 62 to 67 (six rounds), and a READ of 40 is requested once the twelfth has been accepted.
+     - 52 cycles plus a READ of an idle connection (6 cycles) from the first request cycle to ``reg_ack``, for one reservation before its own and its own, each ended by a POST (24) and an engine step (2)
+   * - acknowledgment behind duplicates of another connection
+     - As for the READ, with an acknowledgment of the first 16 segments of 40 as the thirteenth item in place of the READ (six rounds).
+     - 288 cycles from its acceptance to the first POST answered OK, for eight reservations of 24 + 2 cycles (the seven duplicates queued before it and its own), 32 for the walk of 16 descriptors and two POST turns of 24 for a retry refused in the walk's last cycle
+
+Every POST answered OK must carry a descriptor that the model's stack may hand out. In the first case a duplicate must be held at the port at least once while the POST waits, so the POST is shown to get past waiters of its own connection that keep arriving. The READ's three words must match the model. After each acknowledgment round both channels must have had a POST answered OK, and the counters, ``FREE_DESC`` and ``FREE_UNITS`` must match the model, so the 16 descriptors were freed exactly once. Connection 40 is then filled to 256 segments again for the next round. The READ and acknowledgment rounds run on the list that the NOSPACE case leaves, so they need no setup of their own. ``test=order`` grows from 37,267 to 43,592 cycles with one engine and takes 0.24 s.
+
+The reference model is unchanged. It applies every acknowledgment and register write in the order in which the bench issues them, which is all these cases need.
+
+Release 1.2
+~~~~~~~~~~~
+
+With the retransmission unit and acknowledgment queue of commit 61c99e4 (release 1.2's RTL) in place of the current ones, ``test=order`` fails with 28 mismatches with one, two and four engines. All 24 POST rounds fail. The READ and the acknowledgment fail in the rounds that start in cycles 62 and 65, in which the duplicates reach the cycle in which the lock of 40 passes from one channel's POST to the other's. The bench stops the duplicates once a limit has passed, and the release then finishes the wait, so the times below are the bench's cut-off and not the release's own wait. The first lines with one engine::
+
+  BENCH FAIL at 18988.234 ns (cycle 17076): READ of 40 behind duplicates of 41 from cycle 62: acknowledged 154 cycles after the request, limit 58; 37 NOSPACE on net_cmd and 37 on dma_cmd, 61 acknowledgments accepted
+  BENCH FAIL at 20372.674 ns (cycle 18321): acknowledgment of 40 behind duplicates of 41 from cycle 62: 376 cycles after its acceptance net_cmd still refused and dma_cmd still refused, with 62 and 63 NOSPACE answers since and 138 acknowledgments accepted
+  BENCH FAIL at 24711.698 ns (cycle 22223): net_cmd POST to 44 presented 40 cycles into its duplicates: answered 83 cycles after acceptance, limit 28, 16 duplicates of 44 accepted meanwhile and the rest stopped 48 cycles after acceptance
+  BENCH FAIL 28 mismatches in test order
+
+With two and four engines the lines are the same but for the cycle numbers and the READ's 152 cycles.
+
+Current RTL
+~~~~~~~~~~~
+
+On the RTL of commit 053b693 every case passes. The worst waits are these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - engines
+     - POST to 44
+     - READ of 40
+     - acknowledgment of 40
+     - ``test=order``
+   * - 1 (default build and ``TB_WALK_ENGINES=1``)
+     - 14 of 28 cycles
+     - 13 of 58 cycles
+     - 69 of 288 cycles
+     - BENCH PASS, 43,592 cycles
+   * - 2
+     - 14 of 28 cycles
+     - 11 of 58 cycles
+     - 82 of 288 cycles
+     - BENCH PASS, 42,701 cycles
+   * - 4
+     - 14 of 28 cycles
+     - 11 of 58 cycles
+     - 82 of 288 cycles
+     - BENCH PASS, 42,549 cycles
+
+At most 2 duplicates of 44 were accepted while a POST to 44 waited, against 16 on release 1.2. ``make -f Makefile.bench bench`` and ``bench-engines`` pass 12 of 12 runs with the default build and with one and four engines, and the same 12 runs pass with two engines. ``test=race`` now takes 79,551 cycles with one engine. ``make -f Makefile.bench bench-life`` lists no read in the new cases. The new cases were not run on the gate netlists, and the sign-off command was not run.

@@ -645,11 +645,16 @@
     ack_present_ready = ack_ready;
   end
 
-  always @(posedge clk)
+  int unsigned ack_refusals = 0;
+
+  always @(posedge clk) begin
     if (live && ack_valid && ack_ready) begin
       ack_accept_cycle[ack_present_ticket] = cycle;
       acks_accepted++;
     end
+    if (live && ack_valid && !ack_ready)
+      ack_refusals++;
+  end
 
   // register port
   logic reg_driven_req = 1'b0;

@@ -128,6 +128,7 @@
   int unsigned retry_ok_cycle [2] = '{0, 0};
   int unsigned retry_refused [2][$];
   int unsigned retry_refused_accepted [2][$];
+  bit retry_halt = 0;
 
   task post_retry(int ch, int conn, int block, int unsigned give_up);
     cmd_req_t r;
@@ -138,7 +139,7 @@
     retry_ok_cycle[ch] = 0;
     retry_refused[ch].delete();
     retry_refused_accepted[ch].delete();
-    while (retry_ok_cycle[ch] == 0 && cycle < give_up) begin
+    while (retry_ok_cycle[ch] == 0 && cycle < give_up && !retry_halt) begin
       r = post_request(conn, model.conn_nxt[conn], 4, block, 0);
       ticket = cmd_push(ch, r);
       cmd_wait(ch, ticket, seen, done);
@@ -241,6 +242,7 @@
                      RETRY_HOLDER));
     settle("acknowledgment of 16 segments against NOSPACE retries");
     conn_check(40, "after an acknowledgment against NOSPACE retries");
+    waits_behind_duplicates();
     void'(ack_model(40, model.conn_nxt[40]));
     settle("connection 40 acknowledged");
   endtask
@@ -567,6 +569,216 @@
     settle("connections 67 to 69 acknowledged");
   endtask
 
+  // two acknowledgments stay queued in the bench, so the next one is on the
+  // port in the cycle after each acceptance
+  task flood_tick(int conn, logic [31:0] seq);
+    while (ack_queue_conn.size() < 2)
+      void'(ack_model(conn, seq));
+    tick();
+  endtask
+
+  // The POST waits for the duplicate walk that holds 44 when it asks for
+  // the lock and for one more that has reserved 44, each one engine step
+  // (2 cycles), and is then answered as on a free connection (24 cycles),
+  // 28 cycles in all.
+  localparam int FLOOD_POST_LIMIT = 2 + 2 + 24;
+  int flood_post_worst = 0;
+  int flood_post_taken = 0;
+
+  task post_behind_duplicates(int ch, int delay, int block);
+    cmd_rsp_t seen;
+    bit done;
+    int ticket;
+    int key;
+    int took;
+    int unsigned refusals;
+    int unsigned taken;
+    int unsigned give_up;
+    string what;
+    what = $sformatf("%s POST to 44 presented %0d cycles into its duplicates", channel_name(ch), delay);
+    for (int i = 0; i < delay; i++)
+      flood_tick(44, model.conn_una[44]);
+    refusals = ack_refusals;
+    taken = acks_accepted;
+    ticket = cmd_push_expect(ch, post_request(44, model.conn_nxt[44], 6, block, 0), '0, EXPECT_POST);
+    key = cmd_key(ch, ticket);
+    give_up = cycle + FLOOD_POST_LIMIT + 20;
+    while (!cmd_done_rsp.exists(key) && cycle < give_up)
+      flood_tick(44, model.conn_una[44]);
+    refusals = ack_refusals - refusals;
+    taken = acks_accepted - taken;
+    cmd_wait(ch, ticket, seen, done);
+    poll_reg(REG_ACK_DUPLICATE, model.count_duplicate, {"ACK_DUPLICATE after the ", what});
+    if (!done)
+      return;
+    took = int'(cmd_done_cycle[key] - cmd_done_accepted[key]);
+    if (took > flood_post_worst)
+      flood_post_worst = took;
+    if (int'(taken) > flood_post_taken)
+      flood_post_taken = taken;
+
+    // the queue must have stayed full of waiters for 44 while the POST got in
+    if (refusals == 0)
+      fail($sformatf("%s: no duplicate was held at the port while it waited, so no waiter competed", what));
+    if (took > FLOOD_POST_LIMIT)
+      fail($sformatf("%s: answered %0d cycles after acceptance, limit %0d, %0d duplicates of 44 accepted meanwhile and the rest stopped %0d cycles after acceptance",
+                     what, took, FLOOD_POST_LIMIT, taken, give_up - cmd_done_accepted[key]));
+  endtask
+
+  task posts_behind_duplicates();
+    int blocks [$];
+    cmd_rsp_t expected;
+    int desc;
+    conn_open(44, 32'h0000_4400);
+    segment(0, 44, 10, 0, desc);
+    for (int i = 0; i < 24; i++) begin
+      expected = model.execute(alloc_request(0));
+      void'(cmd_push_expect(1, alloc_request(0), expected));
+      blocks.push_back(expected.block);
+    end
+    cmd_wait_all(1);
+
+    flood_post_worst = 0;
+    flood_post_taken = 0;
+    for (int ch = 0; ch < 2; ch++)
+      for (int delay = 40; delay < 52; delay++)
+        post_behind_duplicates(ch, delay, blocks[ch * 12 + delay - 40]);
+    note($sformatf("POSTs to 44 behind its duplicates: answered at most %0d cycles after acceptance, limit %0d, with up to %0d duplicates accepted meanwhile",
+                   flood_post_worst, FLOOD_POST_LIMIT, flood_post_taken));
+    settle("POSTs to 44 behind its duplicates");
+    conn_check(44, "after POSTs behind its duplicates");
+  endtask
+
+  // Connection 40 lists 256 segments, so every POST to it is refused until
+  // an acknowledgment frees some, while duplicates of 41 keep the queue full.
+  // The acknowledgment of 40 has the seven duplicates queued before it and
+  // itself as reservations, each over once a POST of 24 cycles and an
+  // engine step of 2 have ended, then walks 16 descriptors (32 cycles), and
+  // a retry refused in the walk's last cycle needs two POST turns (48),
+  // 288 cycles in all.
+  localparam int FLOOD_ACK_LIMIT = 8 * (24 + 2) + 2 * 16 + 2 * 24;
+  int flood_ticket = 0;
+  int flood_idle = 0;
+  int flood_worst = 0;
+
+  // a READ has at most one reservation before its own, each ended by a
+  // POST and an engine step as above, and then takes as long as on an
+  // idle connection
+  function int flood_read_limit();
+    return 2 * (24 + 2) + flood_idle;
+  endfunction
+
+  task flood_lead(int start, bit read_instead, logic [31:0] upto, int unsigned give_up);
+    int twelfth;
+    tick(start);
+    for (int i = 0; i < 11; i++)
+      void'(ack_model(41, model.conn_una[41]));
+    twelfth = ack_model(41, model.conn_una[41]);
+    if (!read_instead)
+      flood_ticket = ack_model(40, upto);
+    while (read_instead && !ack_accept_cycle.exists(twelfth) && cycle < give_up)
+      flood_tick(41, model.conn_una[41]);
+    if (read_instead) begin
+      flood_ticket = reg_push(1'b1, REG_CONN_CTRL, {22'd0, CONN_READ, 8'd40});
+      model.reg_write(REG_CONN_CTRL, {22'd0, CONN_READ, 8'd40});
+    end
+    while (cycle < give_up && (read_instead ? !reg_done_cycle.exists(flood_ticket)
+                                            : retry_ok_cycle[0] == 0 || retry_ok_cycle[1] == 0))
+      flood_tick(41, model.conn_una[41]);
+    retry_halt = 1;
+  endtask
+
+  task flood_round(int start, bit read_instead, int spare0, int spare1);
+    logic [31:0] upto;
+    logic [31:0] unused;
+    int unsigned began;
+    int unsigned accepted;
+    int unsigned first_ok;
+    int duplicates;
+    string what;
+    what = read_instead ? $sformatf("READ of 40 behind duplicates of 41 from cycle %0d", start)
+                        : $sformatf("acknowledgment of 40 behind duplicates of 41 from cycle %0d", start);
+    upto = model.descs[model.conn_list[40][15]].end_seq;
+    retry_ok_cycle = '{0, 0};
+    retry_halt = 0;
+    flood_ticket = 0;
+    began = cycle;
+    duplicates = acks_accepted;
+    fork
+      post_retry(0, 40, spare0, began + start + 100 + FLOOD_ACK_LIMIT);
+      post_retry(1, 40, spare1, began + start + 100 + FLOOD_ACK_LIMIT);
+      flood_lead(start, read_instead, upto, began + start + 100 + (read_instead ? flood_read_limit() : FLOOD_ACK_LIMIT));
+    join
+    retry_halt = 0;
+
+    if (read_instead) begin
+      reg_wait(flood_ticket, unused);
+      duplicates = acks_accepted - duplicates;
+      if (reg_took(flood_ticket) > flood_worst)
+        flood_worst = reg_took(flood_ticket);
+      if (reg_took(flood_ticket) > flood_read_limit())
+        fail($sformatf("%s: acknowledged %0d cycles after the request, limit %0d; %0d NOSPACE on net_cmd and %0d on dma_cmd, %0d acknowledgments accepted",
+                       what, reg_took(flood_ticket), flood_read_limit(), retry_refused[0].size(),
+                       retry_refused[1].size(), duplicates));
+      if (retry_ok_cycle[0] != 0 || retry_ok_cycle[1] != 0)
+        fail($sformatf("%s: a POST to 40 was answered OK with every descriptor listed", what));
+      reg_check(REG_CONN_UNA, {"una from the ", what});
+      reg_check(REG_CONN_NXT, {"nxt from the ", what});
+      reg_check(REG_CONN_LIST, {"list word from the ", what});
+      acks_drained();
+      poll_reg(REG_ACK_DUPLICATE, model.count_duplicate, {"ACK_DUPLICATE after the ", what});
+    end
+    else begin
+      duplicates = acks_accepted - duplicates;
+      accepted = ack_accept_cycle.exists(flood_ticket) ? ack_accept_cycle[flood_ticket] : cycle;
+      first_ok = (retry_ok_cycle[0] == 0 || (retry_ok_cycle[1] != 0 && retry_ok_cycle[1] < retry_ok_cycle[0]))
+                 ? retry_ok_cycle[1] : retry_ok_cycle[0];
+      if (first_ok != 0 && int'(first_ok - accepted) > flood_worst)
+        flood_worst = first_ok - accepted;
+      if (retry_ok_cycle[0] == 0 || retry_ok_cycle[1] == 0)
+        fail($sformatf("%s: %0d cycles after its acceptance net_cmd %s and dma_cmd %s, with %0d and %0d NOSPACE answers since and %0d acknowledgments accepted",
+                       what, cycle - accepted, retry_ok_cycle[0] == 0 ? "still refused" : "OK",
+                       retry_ok_cycle[1] == 0 ? "still refused" : "OK", refused_after(0, accepted),
+                       refused_after(1, accepted), duplicates));
+      else if (first_ok - accepted > FLOOD_ACK_LIMIT)
+        fail($sformatf("%s: first OK %0d cycles after its acceptance, limit %0d", what, first_ok - accepted,
+                       FLOOD_ACK_LIMIT));
+      settle(what);
+      conn_check(40, {"after the ", what});
+    end
+  endtask
+
+  // run on the list that the NOSPACE case leaves, topped up to 256
+  task waits_behind_duplicates();
+    int spare [2];
+    int ticket;
+    conn_open(41, 32'h0000_9000);
+    segments(0, 40, model.free_desc(), 4, 0);
+    conn_ctrl(CONN_READ, 41, ticket);
+    flood_idle = reg_took(ticket);
+    alloc(0, 0, spare[0]);
+    alloc(1, 0, spare[1]);
+
+    flood_worst = 0;
+    for (int start = 62; start < 68; start++)
+      flood_round(start, 1, spare[0], spare[1]);
+    note($sformatf("READ of 40 behind duplicates of 41: acknowledged at most %0d cycles after the request, limit %0d",
+                   flood_worst, flood_read_limit()));
+    settle("READs of 40 behind duplicates of 41");
+
+    flood_worst = 0;
+    for (int start = 62; start < 68; start++) begin
+      flood_round(start, 0, spare[0], spare[1]);
+      if (start < 67) begin
+        alloc(0, 0, spare[0]);
+        alloc(1, 0, spare[1]);
+        segments(start % 2, 40, model.free_desc(), 4, 0);
+      end
+    end
+    note($sformatf("acknowledgment of 40 behind duplicates of 41: first OK at most %0d cycles after its acceptance, limit %0d",
+                   flood_worst, FLOOD_ACK_LIMIT));
+  endtask
+
   // register operations and acknowledgments queued for one connection, and
   // waiters against POSTs that follow each other on both channels
   task test_order();
@@ -575,6 +787,7 @@
     close_behind_queued_ack();
     open_behind_closed_acks();
     ack_against_nospace_retries();
+    posts_behind_duplicates();
     read_against_post_streams();
     acks_behind_other_waiters();
     fifth_entry_rounds();
