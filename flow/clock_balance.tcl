@@ -32,6 +32,7 @@ proc balance_arrival {iterm} {
 proc balance_tree {root} {
   set ::balance_nets [dict create]
   set ::balance_parent [dict create]
+  set ::balance_gate_nets [dict create]
   set queue [list [list $root {}]]
   while {[llength $queue]} {
     set queue [lassign $queue entry]
@@ -59,6 +60,7 @@ proc balance_tree {root} {
         }
         lappend loads [list node $iterm $output]
         lappend queue [list $output [concat $gating [list $enables]]]
+        dict set ::balance_gate_nets [$output getName] 1
       } elseif {$pin eq "CLK"} {
         lappend loads [list sink $iterm ""]
       }
@@ -132,6 +134,9 @@ proc balance_move {iterm from_name shift exclude reach} {
         || [dict exists $::balance_frozen $net_name] || [string match macro_clock_* $net_name]} continue
     if {[lindex [dict get $::balance_nets $net_name] 1] ne $gating} continue
     if {[dict get $::balance_added $net_name] >= $::balance_net_limit} continue
+    # A clock gate drives its net weakly: a root buffer moved onto a gate's
+    # output made that gate's registers 17 ps late.
+    if {[dict exists $::balance_gate_nets $net_name]} continue
     # the load and wire added must not push the registers below the net
     # out of the window
     lassign [balance_span $net_name] below_low below_high below_count
@@ -299,7 +304,7 @@ proc balance_clock {root_name window rounds} {
   set root [$block findNet $root_name]
   set ::balance_window $window
   set ::balance_step 4.0
-  set ::balance_reach 30.0
+  set ::balance_reach 45.0
   set ::balance_sink_reach 15.0
   set ::balance_wire_delay 0.25
   set ::balance_net_limit 1
