@@ -146,7 +146,11 @@ Weaknesses found later
      - serious
      - Fixed. A waiting acknowledgment or register operation reserves its connection, one at a time, and no POST takes a reserved connection until the waiter has it (Acknowledgments).
      - ``test=order`` (NOSPACE retries on both channels against the freeing acknowledgment, READ against two POST streams, an acknowledgment behind other waiters), failing on the released RTL; the message and walk models
-   * - An acknowledgment counts as waiting only in a cycle in which its connection is locked, and in the cycle in which the lock passes from one channel's POST to the other's its connection is free. A reservation that ends in such a cycle goes to a waiter of another connection, so with POSTs for connection X on both channels and waiters of other connections timed to those cycles, X's acknowledgment can be passed again and again. Found by reasoning about the RTL while the protocol models were brought to the reservation rule.
-     - minor
-     - Open. A flag per queue entry that keeps an acknowledgment waiting once it has found its connection locked gives the reservation to the oldest one, provided no entry is reserved in the cycle in which it is taken. It passed every bench run with one, two and four engines, and its rebuild failed sign-off on two slew pins, so it is not in the RTL (runs/release-1.2-rebuild.rst). The interface states the wait bound with this limit.
-     - No run. The walk model holds one queue entry and the message model makes the reservation in the step that finds the lock, so neither reaches the case, and the bench has no case for it.
+   * - An acknowledgment counted as waiting only in a cycle in which its connection was locked. A POST answered NOSPACE or ERROR drops its lock in its check cycle, so with POSTs for connection 40 on both channels the connection was free for one cycle at each hand-over, and a reservation that ended then went to a duplicate acknowledgment of connection 41 waiting on the walk just started. With every descriptor listed on 40, NOSPACE retries on both channels and duplicates of 41 back to back, the acknowledgment for 40 that would free 16 descriptors was not walked for 5,000 cycles, and a READ of 40 in its place was acknowledged 5,033 cycles later. A register operation was passed the same way.
+     - serious
+     - Fixed. A waiter stays one until it has taken its connection, and no entry is reserved in the cycle in which it is taken (Acknowledgments).
+     - ``test=order`` (the acknowledgment and the READ of 40 against duplicates of 41, the start swept over the hand-over cycles), failing on release 1.2's RTL; the message and walk models
+   * - With duplicate acknowledgments of connection 44 back to back, each queued acknowledgment found 44 locked by the walk of the one before it and reserved it, so a POST for 44 presented on either channel was answered only when the duplicates stopped, 5,033 to 5,035 cycles later, where release 1.0 answered it in 10 to 12 cycles.
+     - serious
+     - Fixed. A POST that asked for a connection while a waiter took it takes the connection next, before it can be reserved again (Acknowledgments).
+     - ``test=order`` (the POST for 44 on each channel, presented in each of 12 cycles), failing on release 1.2's RTL; the message and walk models
