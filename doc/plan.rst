@@ -119,9 +119,9 @@ Clocking and reset
 
 There is one clock, ``clk``, from the north edge. It runs at 1.111 ns in the functional mode ``func`` (``scan_en`` 0) and at 10 ns in the scan shift mode ``shift`` (``scan_en`` 1). Timing is closed at SS (0.63 V, 100 C) for setup and at FF for hold, with 5% on-chip variation on cells and nets, 33 ps of setup and 10 ps of hold uncertainty. The SRAM Liberty files are typical only, so the macros take a 10% derate, and their clock-to-output of 218 ps is about 240 ps after it.
 
-The tree is a single tree from the north pin with its wires on M5. Clock gates (ICG, with SE on ``scan_en``) are inferred on wide registers with an enable, and a gate whose registers spread over several bank rows is copied once for every 42 by 46 um tile that holds them. The tree builder leaves gated and ungated branches up to 65 ps apart, so the built tree is balanced at SS before timing is repaired. Every subtree whose registers fall outside a 30 ps window is moved whole onto another clock net of the same gating, whose arrival gives the shift it needs, and a register clock pin alone moves only to a leaf within 15 um. The balance adds no cell, and a buffer it leaves without a load is removed.
+The tree is a single tree from the north pin with its wires on M5. Clock gates (ICG, with SE on ``scan_en``) are inferred on wide registers with an enable, and a gate whose registers spread over several bank rows is copied once for every 42 by 46 um tile that holds them. The tree builder leaves gated and ungated branches up to 65 ps apart, so the built tree is balanced at SS before timing is repaired. Every subtree whose registers fall outside a 30 ps window is moved whole onto another clock net of the same gating within 45 um, whose arrival gives the shift it needs, and a register clock pin alone moves only to a leaf within 15 um. A clock gate's own output net takes no moved load, because the gate drives it weakly, and a cell whose net took a moved load stays where it is for the rest of that round, because the load was placed against the net's arrival before the move. The balance adds no cell, and a buffer it leaves without a load is removed. Before the balance, a register that the tree builder hung on a buffer more than 30 um away moves to the nearest driver of its gating that clocks registers, because such a wire breaks the clock slew limit.
 
-The SRAM clock pins are taken off the macro tree. Each is driven by a buffer of its own beside the pin, and that buffer by a feed buffer standing at a tap of the register tree. The tap puts the macro about 45 ps ahead of the registers that exchange data with it at FF, because the macro inputs need 50 ps of hold at every corner. That skew, rather than thousands of hold buffers, meets most of it, and the read capture registers gain the same time. The lead at SS is about twice the one at FF and is held under 92 ps when the tap is chosen. The tree carries only the feed buffer's input at the tap, and the long feed wire only the second buffer's input, so neither the macro's 25 fF clock pin nor a long wire slows the registers below the tap, and the wire delay, which does not shrink at FF, stays small. In release 1.0 the macro pins hung on the tree directly, which made the tapped leaves late and left one macro 0.6 ps ahead at FF after routing. The taps are found in rounds timed anew, before the register balance and again after it. The taps of the upper tree lie about 30 ps apart at FF, so a macro between two of them can end near the bottom of the band. Such a macro, under 35 ps at FF once the tree is repaired, has its pin buffer and then its feed buffer swapped to SLVT, each about 5 ps earlier at FF, while its lead at SS stays 15 ps under the limit.
+The SRAM clock pins are taken off the macro tree. Each is driven by a buffer of its own beside the pin, and that buffer by a feed buffer standing at a tap of the register tree. The tap puts the macro about 45 ps ahead of the registers that exchange data with it at FF, because the macro inputs need 50 ps of hold at every corner. That skew, rather than thousands of hold buffers, meets most of it, and the read capture registers gain the same time. The lead at SS is about twice the one at FF and is held under 92 ps when the tap is chosen. The tree carries only the feed buffer's input at the tap, and the long feed wire only the second buffer's input, so neither the macro's 25 fF clock pin nor a long wire slows the registers below the tap, and the wire delay, which does not shrink at FF, stays small. In release 1.0 the macro pins hung on the tree directly, which made the tapped leaves late and left one macro 0.6 ps ahead at FF after routing. The taps are found in rounds timed anew, before the register balance and again after it, and a macro that the last round leaves outside the band, worse than at a tap measured before, goes back to that tap. The taps of the upper tree lie about 30 ps apart at FF, so a macro between two of them can end near the bottom of the band. Such a macro, under 35 ps at FF once the tree is repaired, has its pin buffer and then its feed buffer swapped to SLVT, each about 5 ps earlier at FF, while its lead at SS stays 15 ps under the limit.
 
 The built tree is measured at both corners on the routed database before the ECO round and on the final database, each with its parasitics.
 
