@@ -7,10 +7,13 @@ command and register operations, each applied as one indivisible step.
 ``model/murphi/walk.m`` holds the walk pipeline cycle by cycle: the ``descA``
 slot, the walk engines, the connection words and locks, the listed flags, the
 hold counts, the free stack, the marks that a register operation puts on
-queued acknowledgments and the reservation register. Both are checked with
-rumur. ``make model`` generates, compiles (``-O2 -mcx16``) and runs both on 3
-threads and fails on any error. The generated C, the verifiers and their logs
-are placed in ``build/model/``.
+queued acknowledgments, the waiting flags, the reservation register and the
+POST turns. Both are checked with rumur. ``make model`` generates, compiles
+(``-O2 -mcx16``) and runs three verifiers on 3 threads and fails on any
+error: the message model, the walk model with one queue entry, and the walk
+model with two queue entries (``queue``, set from the same file by its
+constants). The generated C, the verifiers and their logs are placed in
+``build/model/``.
 
 Message model
 -------------
@@ -42,12 +45,21 @@ acknowledgment of ``nxt``.
 A POST of the second channel takes the connection lock in one step and drops
 it in a later one, so acknowledgments and register operations can find their
 connection locked by a POST. A POST of the first channel takes and drops the
-lock within its step. When no connection is reserved, a register operation
-with no marked entry left that finds its connection locked, or else the
-oldest queued acknowledgment of a connection that finds it locked, reserves
-that connection. No POST of either channel takes a reserved connection. The
-reservation ends when an engine takes an acknowledgment of that connection or
-its register operation is carried out.
+lock within its step. The oldest queued acknowledgment of a connection, and a
+register operation with no marked entry left, becomes a waiter in the first
+step in which it finds its connection locked and stays one until it takes the
+connection. When no connection is reserved, the register operation, if it
+waits, or else the oldest waiting acknowledgment reserves its connection. No
+POST of either channel takes a reserved connection. The reservation ends when
+an engine takes an acknowledgment of that connection or its register
+operation is carried out. A POST that asks for the connection in that step
+gets a turn, and while it has one the connection is not reserved again, no
+engine or register operation takes it, and the other channel's POST takes it
+only with a turn of its own.
+
+A POST that can take a free connection goes before the queue and the register
+unit, and a register operation that is ready goes before an acknowledgment of
+its connection, as in the RTL's lock arbiter.
 
 Walk model
 ----------
@@ -132,12 +144,23 @@ net channel before the dma channel, and the ready engines then take it in
 turn. An engine that compares in one cycle is ready again in the next, so one
 engine walks one descriptor every two cycles and two engines fill every slot.
 
-In a cycle that starts with no connection reserved, a READ that is ready but
-finds its connection locked, or else the oldest queued acknowledgment that is
-first for its connection and finds it locked, reserves that connection from
-the next cycle. No POST lock is granted on a reserved connection. The
-reservation is dropped at the end of the cycle in which the READ or an
-acknowledgment of that connection takes its lock.
+Each queue entry has a waiting flag, set at the end of a cycle in which it is
+first for its connection and finds the connection locked, and the READ has
+one of its own. In a cycle that starts with no connection reserved, a ready
+READ that is waiting (flag set or connection locked), or else the oldest
+waiting entry, reserves its connection from the next cycle. An entry or READ
+that takes its lock in that cycle is not reserved. No POST lock is granted on
+a reserved connection. The reservation is dropped at the end of the cycle in
+which the READ or an acknowledgment of that connection takes its lock, and a
+channel in ``POST_LOCK`` for that connection in that cycle gets a turn. While
+a channel has a turn, its connection is not reserved (no reservation is made
+when the READ or the oldest waiting entry is on that connection), and the
+other channel is granted that connection only with a turn of its own. A turn
+ends with the channel's grant.
+
+One lock is granted a cycle in all: a POST, else the READ, else the oldest
+eligible queue entry, as the connection word port of the RTL allows one
+access.
 
 Properties
 ----------
@@ -188,9 +211,21 @@ words, an idle engine's registers) are errors.
      - a connection is reserved only while an acknowledgment of it is queued
        or a register operation on it waits
    * - lock wait
-     - at most one POST takes a connection that has a waiting acknowledgment
-       or register operation while nothing is reserved, counted from the
-       last reservation or lock taken by a waiter
+     - a waiting acknowledgment sees at most ``2 * QUEUE - 1`` reservations
+       made for other waiters before its own (15 at the RTL's depth of 8,
+       3 with two entries and 1 with one)
+   * - lock wait
+     - a waiting register operation sees at most one reservation made for
+       another waiter before its own
+   * - lock wait
+     - POSTs take a waiter's connection at most twice in cycles (steps) in
+       which no connection is reserved and that waiter is the one due the
+       next reservation
+   * - lock wait
+     - while a POST asks for its connection, at most one walk or register
+       operation takes that connection, and in the walk model at most one
+       POST of the other channel (grants in the POST's first asking cycle
+       are not counted, because they make the holder it waits for)
    * - deadlock
      - rumur's deadlock check, and a liveness property that a quiet state
        can be reached from every state (queue empty, engines idle and no
@@ -204,38 +239,53 @@ Sizes and reductions
    :header-rows: 1
 
    * - item
-     - ``messages.m``
-     - ``walk.m``
+     - ``messages``
+     - ``walk``
+     - ``queue``
    * - connections
+     - 2
      - 2
      - 2
    * - descriptors
      - 2
      - 2
+     - 2
    * - blocks
      - 3
      - 2
+     - 2
    * - walk engines
+     - 2
      - 2
      - 2
    * - command channels
      - 1, and 1 with refused POSTs only
      - 2
+     - 2
+   * - command operations
+     - POST
+     - POST, HOLD, RELEASE
+     - POST
    * - register operations
      - OPEN, CLOSE
+     - READ
      - READ
    * - acknowledgment queue entries
      - 2
      - 1
+     - 2
    * - sequence number modulus
+     - 8
      - 8
      - 8
    * - segment length plus FIN
      - 1
      - 1 or 2
+     - 1
    * - hold limit
      - 1
      - 1
+     - none
 
 The wrapped compares are kept as specified, on 3-bit numbers. Because
 ``lt_le`` and ``le_lt`` do not change when one constant is added to all three
@@ -256,10 +306,13 @@ The models leave out the following:
 * in the message model, segments of length 2, so an acknowledgment inside
   the head segment is checked in the walk model only, and READ, an open of an
   open connection and a close of a closed one;
-* in the message model, valid POSTs, HOLD and RELEASE on the second channel;
+* in the message model's run, HOLD and RELEASE (only the fault variant of a
+  covered descriptor freed while held turns them on), and valid POSTs, HOLD
+  and RELEASE on the second channel;
+* in the ``walk`` run, a second queue entry, and in the ``queue`` run, HOLD,
+  RELEASE and segments of length 2;
 * in the walk model, open and close (both connections are open from the
-  start), a second queue entry (the queue order is checked in the message
-  model), NOSPACE (two blocks cannot cover two descriptors and a third POST),
+  start), NOSPACE (two blocks cannot cover two descriptors and a third POST),
   port contention on ``connA`` and ``connB`` (only the lock holder uses them)
   and the free stack's macro timing;
 * in the walk model, the queue's input register (an acknowledgment is queued
@@ -274,21 +327,42 @@ Modelling decisions
 Rumur's liveness property asks only that a state can be reached from every
 state. A host may always stop sending POSTs, so a waiter that POSTs keep out
 forever does not fail such a property. The lock wait is therefore checked
-with a count of POSTs that take a connection while an acknowledgment of it is
-queued or a register operation on it waits (from ``operation_valid`` in the
-walk model) and no connection is reserved. The count is cleared when a
-connection is reserved and when a waiter takes its lock, and one pass is
-allowed. That pass is the POST that takes the connection ahead of the queue
-in the cycle in which the waiter could have taken it, after which the waiter
-finds the connection locked. POSTs that take the connection while another
-connection is reserved are not counted. Only one connection is reserved at a
-time, and the message model has no time in which to bound them.
+with bounded counts kept in the state. Each queue entry and the register
+operation count the reservations made for other waiters while they wait,
+and the POSTs that take their connection in cycles with no connection
+reserved while they are the waiter due the next reservation. Each POST
+counts the walks and register operations, and in the walk model the POSTs
+of the other channel, that take its connection while it asks. The checker
+decides who is a waiter by the rule itself (first for its connection and has
+found it locked), not by the flags of the design, so the fault variants of
+the old rule are measured against the same definition.
+
+The reservation bound is the interface's, ``2 * QUEUE - 1``, which is 15 at
+the RTL's depth. The POST count is 2. With the rules, a waiter due the next
+reservation loses its connection to at most one POST in the cycle before its
+reservation is registered, or to the POSTs that hold turns on it, one for
+each channel.
+
+The message model has no time. A POST that holds a turn can wait any number
+of steps, and register operations on other connections can be reserved one
+after another meanwhile, so reservations made while a turn is pending on the
+waiter's own connection are not counted there. The walk model counts them.
+Without the RTL's arbitration order the steps would also let an engine take a
+free connection while a POST asks for it, so the message model gives a POST
+that can take a free connection precedence over the queue and the register
+unit, and a ready register operation precedence over an acknowledgment of
+its connection.
+
+The walk model sets the POST turn as the RTL does and also lets a POST with a
+turn go before the other channel's POST without one. The RTL's lock arbiter
+takes the net channel first whatever the turns, and that order is kept as
+fault variant ``walk_10``, which fails the POST wait check.
 
 In the message model nothing orders the steps of one channel, so a single
 channel can already pass a waiter twice. The RTL leaves a lock free for one
 cycle between two POSTs of one channel (its sequencer returns to IDLE), so
 only POSTs of both channels handing the lock on keep the queue out. The walk
-model keeps that cycle, and its failing trace needs both channels.
+model keeps that cycle.
 
 The second channel of the message model sends refused POSTs only (NOSPACE or
 a wrong sequence number, as in the streams that kept waiters out). A valid
@@ -316,6 +390,17 @@ length 1. The walk model with READ and HOLD or RELEASE in flight together had
 not finished after 420 s and 39.6 million states. READ shares only the cycles
 with them, so the host does not request one while the other is in flight.
 
+The waiting flags, turns and counts enlarge both models. The message model
+with HOLD and RELEASE had not finished after 420 s and 17.9 million states on
+3 threads, and without the counts it still had not finished after 280 s and
+4.0 million states on one thread, so its run leaves HOLD and RELEASE out. The
+walk model with two queue entries, HOLD and RELEASE had not finished after
+900 s and 79.6 million states, and with two queue entries and segments of
+length 2 it had not finished after 290 s and 9.7 million states on one
+thread. The walk model is therefore run twice: with one queue entry and
+everything else, and with two queue entries, segments of length 1 and no HOLD
+or RELEASE.
+
 Results
 -------
 
@@ -329,18 +414,24 @@ Measured with rumur 2025.02.02, 3 threads, on the project machine.
      - rules fired
      - run time
      - result
-   * - ``messages.m``
-     - 3,181,543
-     - 19,489,476
-     - 169 s
+   * - ``messages``
+     - 2,576,679
+     - 11,594,909
+     - 136 s
      - no error
-   * - ``walk.m``
-     - 7,303,501
-     - 18,659,391
-     - 239 s
+   * - ``walk``
+     - 7,771,483
+     - 19,564,612
+     - 282 s
+     - no error
+   * - ``queue``
+     - 3,174,756
+     - 7,601,930
+     - 129 s
      - no error
 
 More than half of each run is the liveness check, which runs on one thread.
+The ``walk`` run is within 20 s of the five-minute limit on a loaded machine.
 
 With only the stalls and bypasses of the specification, the walk model
 failed. A POST on each channel for two different connections in the same
@@ -389,12 +480,20 @@ The models fix the following rules, which the RTL must follow.
    that cycle is marked.
 #. A register operation takes a lock after the POSTs and ahead of the
    acknowledgment queue, and starts an idle engine.
-#. In a cycle with no connection reserved, a ready register operation whose
-   connection is locked, or else the oldest queued acknowledgment that is
-   first for its connection and finds it locked, reserves its connection
-   from the next cycle. No POST lock is granted on a reserved connection.
-   The reservation ends in the cycle in which the register operation or an
-   acknowledgment of that connection takes its lock.
+#. A queue entry that is first for its connection, or a ready register
+   operation, becomes a waiter in a cycle in which it finds its connection
+   locked and keeps a flag until it takes its lock. In a cycle with no
+   connection reserved, the waiting register operation, or else the oldest
+   waiting entry, reserves its connection from the next cycle, unless it
+   takes its lock in that cycle. No POST lock is granted on a reserved
+   connection. The reservation ends in the cycle in which the register
+   operation or an acknowledgment of that connection takes its lock.
+#. A channel that asks for a reserved connection in the cycle in which the
+   waiter takes it gets a turn, which ends with its grant. The connection is
+   not reserved while a turn on it is pending, and a channel without a turn
+   is not granted a connection on which the other channel has one.
+#. One connection lock is granted per cycle: a POST, else the register
+   operation, else the oldest eligible acknowledgment.
 
 Counterexamples
 ---------------
@@ -455,10 +554,52 @@ hands them out.
    connection. Expected: it is processed before the CLOSE (``ACK_DUPLICATE``
    + 1, ``ACK_DROPPED`` unchanged).
 
-Traces 2 to 8 are the testbench form of the counterexamples of the fault
+#. Register operation passed at the lock hand-over (``walk_7``, the small
+   form of a READ held out for 5,033 cycles). C0 is open with an empty list
+   and a READ of C0 is ready. POSTs of both channels for C0 hand its lock
+   on, each dropped in its check cycle, and duplicate acknowledgments of C1
+   follow each other so that each finds C1 locked by the walk of the one
+   before. With a waiter counted only while its connection is locked, the
+   READ is no waiter in the hand-over cycles, and each reservation that ends
+   then goes to the next duplicate of C1. The check fails at the second such
+   reservation. Expected: the READ is reserved after at most one other
+   reservation and takes C0 when the POST that holds it ends.
+#. Waiter reserved in the cycle it is taken (``walk_8``). A READ of C0 holds
+   the reservation, and the acknowledgment (C1, S) has found C1 locked and
+   keeps its flag. The READ takes C0, and in the next cycle, with nothing
+   reserved, the entry takes C1 and its flag reserves C1 in the same cycle.
+   C1 then stays reserved with nothing queued for it, and every later POST
+   of C1 is held off. Expected: C1 is not reserved after the walk starts,
+   and the next POST of C1 takes it when the walk ends.
+#. POST held out by the acknowledgments of its own connection (``walk_9``,
+   ``queue_9``, the small form of a POST answered 5,033 cycles late). C1 is
+   open. Both channels present POST (C1) and the acknowledgment (C1, S) is
+   accepted, with a READ of C1 requested. The net POST takes C1, the
+   acknowledgment finds it locked and reserves it, and takes C1 when the net
+   POST ends, while the dma POST asks for it. Without the turn, the READ
+   finds C1 locked by that walk and reserves it next, and the dma POST sees
+   a second waiter take C1 (in ``queue_9`` the second waiter is the next
+   duplicate acknowledgment). Expected: the dma POST takes C1 when the walk
+   ends, and the READ follows it.
+#. Net POST ahead of a dma POST that holds the turn (``walk_10``, the RTL of
+   commit 053b693). C1 is open with an empty list. The acknowledgment
+   (C1, S+1) is dropped by a walk in cycles L and L+1, and both channels
+   present POST (C1, S, length 1) in cycle L+1. The net POST takes C1 in
+   L+2, and the acknowledgment (C1, S+1), accepted again in L+1, finds C1
+   locked in L+3 and reserves it. The net POST ends in L+4, the
+   acknowledgment takes C1 in L+5 while the dma POST asks for it, so the dma
+   channel has the turn, and its walk drops the lock in L+8. The net channel
+   presents a second POST (C1) in L+9, and its grant comes first because
+   the net channel wins the arbiter. The dma POST has then waited for the
+   walk, the net POST, the waiter and a second net POST. Expected: the dma
+   POST takes C1 in L+9, ahead of the second net POST.
+
+Traces 2 to 12 are the testbench form of the counterexamples of the fault
 variants below. ``make -C model faults`` builds each variant from the
-committed model by setting ``FAULT`` and requires it to fail with the check
-shown.
+committed model by setting ``FAULT`` (and, for ``messages_1`` and
+``queue_7``, the settings shown) and requires it to fail with the check
+shown. A ``queue`` variant is built from the two-entry setting of the walk
+model.
 
 .. list-table::
    :header-rows: 1
@@ -467,7 +608,8 @@ shown.
      - change
      - failing check
    * - ``messages_1``, ``walk_3``
-     - a covered descriptor is freed while held
+     - a covered descriptor is freed while held (``messages_1`` with HOLD
+       and RELEASE on)
      - allocated descriptor freed
    * - ``messages_2``
      - a newer acknowledgment replaces a queued one of its connection
@@ -480,10 +622,32 @@ shown.
      - as ``messages_3``, with no acknowledgment sent for a closed
        connection
      - acknowledgment queued before an open acts on the opened connection
-   * - ``messages_5``, ``walk_6``
+   * - ``messages_5``, ``queue_6``
      - no reservation
-     - POSTs pass a waiting acknowledgment or register operation at most
-       once
+     - POSTs take a waiter's connection at most OVERTAKE_LIMIT times before
+       its reservation
+   * - ``messages_6``, ``walk_7``
+     - release 1.2: a waiter counts as one only while its connection is
+       locked
+     - waiting register operation passed by at most one reservation
+   * - ``queue_7``
+     - as ``walk_7``, with a third block (so NOSPACE) and no READ
+     - waiting acknowledgment passed by at most RESERVE_LIMIT reservations
+   * - ``walk_8``
+     - waiting flags without the rule that an entry is not reserved in the
+       cycle in which it is taken
+     - reserved connection has a waiter
+   * - ``messages_7``, ``walk_9``, ``queue_9``
+     - release 1.2: no POST turn
+     - POST waits for at most TAKE_LIMIT waiters (message model), POST
+       waits for at most one waiter and one POST of the other channel (walk
+       model)
+   * - ``messages_8``, ``walk_10``
+     - the RTL of commit 053b693: a POST turn holds reservations off, and
+       the other channel's POST still takes the connection first
+     - POSTs take a waiter's connection at most OVERTAKE_LIMIT times before
+       its reservation (message model), POST waits for at most one waiter
+       and one POST of the other channel (walk model)
    * - ``walk_1``
      - RELEASE commits in its request cycle without a ``descA`` slot
      - descriptor is exactly one of free, listed, held, being posted

@@ -85,3 +85,79 @@ The old rules are kept as fault variants, and each fails on the new check (``mak
 The shortest traces, from one-thread runs of the same variants, are the following. In ``messages_3`` an acknowledgment of the closed C1 is queued, OPEN of C1 is requested and carried out, and the engine then takes the acknowledgment on the open connection. In ``messages_4`` C1 is opened, an acknowledgment equal to ``una`` is queued, CLOSE and OPEN of C1 both run ahead of it, and it then acts on the reopened connection. In ``messages_5`` an acknowledgment of C1 is queued and two POSTs of one channel take C1 one after the other. In ``walk_5`` an acknowledgment of C1 accepted in the READ's first request cycle waits for C1's lock, and the READ takes the lock in its first ``operation_valid`` cycle ahead of it. In ``walk_6`` both channels present POST (C1) in one cycle with an acknowledgment of C1 queued, the net POST takes the lock ahead of it, and three cycles later the dma POST takes the lock again after the acknowledgment has found C1 locked for two cycles.
 
 Not run: the bench does not replay traces 6 to 8 of the protocol model document, and no RTL simulation was part of this run. The models use two engines, so the one-engine build is not checked. In the RTL an acknowledgment counts as waiting only in a cycle in which its connection is locked. If the reservation falls free in the cycle in which two POSTs hand that connection's lock on, a younger waiter of another connection takes the reservation. Neither model checks that case, because the walk model has one queue entry and the message model counts no passes while another connection is reserved.
+
+Waiters and POST turns, RTL of commit 053b693
+---------------------------------------------
+
+The retransmission unit of commit 053b693 keeps a waiter waiting until it has taken its connection, does not reserve an entry in the cycle in which it is taken, and gives a POST that asked for a reserved connection the next turn on it once the waiter has taken it. The models of commit aa0da72 followed release 1.2, in which a waiter counted only while its connection was locked. Their one lock wait check counted POSTs that took a waiter's connection while nothing was reserved, so a waiter passed by reservations of other connections, and a POST passed by waiters, went unchecked. The walk model also had a single queue entry, so neither the race for the reservation at a lock hand-over nor two waiters of one connection could arise in it.
+
+Both models gained the waiting flags, the rule against reserving an entry in its take cycle, and the POST turns. The walk model now grants one connection lock a cycle in all, as the RTL's connection word port does, and runs a second time with two queue entries (``queue``). The checks of the old count were replaced by four bounded counts: reservations before a waiting acknowledgment's own (3 at a depth of 2, the interface's ``2 * QUEUE - 1``), reservations before a waiting register operation's own (1), POSTs that take the connection of the waiter due the next reservation while nothing is reserved (2), and waiters and other-channel POSTs that take a POST's connection while it asks (1 each). To stay under five minutes, the message model's run leaves out HOLD and RELEASE, and the ``queue`` run leaves out HOLD, RELEASE and segments of length 2.
+
+With the turn as the RTL sets it, the walk model failed the POST wait check. The turn holds reservations off but does not order the two channels, and the lock arbiter takes the net channel first. A dma POST that was waiting when a waiter took its connection lost the connection to a net POST presented after that waiter's walk, so it waited for the walk that held the connection, a net POST, the waiter and a second net POST. The interface allows one POST of the other channel, and the rule says the waiting POST takes the connection next. The model now grants a channel without a turn no connection on which the other channel has one, and passes. The RTL's order is kept as fault variant ``walk_10`` (trace 12 of the protocol model document). The RTL has not been changed.
+
+``make -C model out=... model`` at 3 threads, on the project machine:
+
+.. code-block:: text
+
+   before (models of commit aa0da72)
+     messages: 3181543 states, 19489476 rules fired in 173s.   No error found.
+     walk: 7303501 states, 18659391 rules fired in 231s.   No error found.
+   after
+     messages: 2576679 states, 11594909 rules fired in 136s.   No error found.
+     walk: 7771483 states, 19564612 rules fired in 282s.   No error found.
+     queue: 3174756 states, 7601930 rules fired in 129s.   No error found.
+
+.. list-table::
+   :header-rows: 1
+
+   * - model
+     - states before
+     - states after
+     - time before
+     - time after
+   * - messages
+     - 3,181,543
+     - 2,576,679
+     - 173 s
+     - 136 s
+   * - walk
+     - 7,303,501
+     - 7,771,483
+     - 231 s
+     - 282 s
+   * - queue
+     - none
+     - 3,174,756
+     - none
+     - 129 s
+
+The ``walk`` run is 18 s short of the five-minute limit. ``make -C model faults`` caught nineteen of the twenty variants at the first run. ``queue_7`` tripped the POST count, which the old waiter rule also fails, before the reservation count, so its setting now lifts the POST count, and a second run of that variant alone tripped the reservation count. The lines of the new ones:
+
+.. code-block:: text
+
+   fault_messages_5  2164 states, 7546 rules fired in 1s.
+     invariant "POSTs take a waiter's connection at most OVERTAKE_LIMIT times before its reservation" failed
+   fault_messages_6  54411 states, 207376 rules fired in 1s.
+     invariant "waiting register operation passed by at most one reservation" failed
+   fault_messages_7  2832 states, 11166 rules fired in 0s.
+     invariant "POST waits for at most TAKE_LIMIT waiters" failed
+   fault_messages_8  33429 states, 129719 rules fired in 1s.
+     invariant "POSTs take a waiter's connection at most OVERTAKE_LIMIT times before its reservation" failed
+   fault_walk_7  658576 states, 1345845 rules fired in 6s.
+     invariant "waiting register operation passed by at most one reservation" failed
+   fault_walk_8  227780 states, 443193 rules fired in 2s.
+     invariant "reserved connection has a waiter" failed
+   fault_walk_9  52166 states, 105580 rules fired in 0s.
+     invariant "POST waits for at most one waiter and one POST of the other channel" failed
+   fault_walk_10  946976 states, 1977492 rules fired in 7s.
+     invariant "POST waits for at most one waiter and one POST of the other channel" failed
+   fault_queue_6  195559 states, 421690 rules fired in 1s.
+     invariant "POSTs take a waiter's connection at most OVERTAKE_LIMIT times before its reservation" failed
+   fault_queue_7  609990 states, 1361612 rules fired in 7s.
+     invariant "waiting acknowledgment passed by at most RESERVE_LIMIT reservations" failed
+   fault_queue_9  7551 states, 14277 rules fired in 0s.
+     invariant "POST waits for at most one waiter and one POST of the other channel" failed
+
+Under release 1.2's waiter rule, ``walk_7`` ends with a READ of C0 ready while POSTs of both channels hand C0's lock on and duplicates of C1 follow each other. In two hand-over cycles C0 is free, so the READ is no waiter, and the reservation that ends goes to the next duplicate of C1, which found C1 locked by the walk of the one before. ``queue_7`` ends the same way for an acknowledgment of C1 queued ahead of duplicates of C0, while POSTs of both channels hand C1's lock on every two cycles, and the acknowledgment is passed by four reservations of C0. ``messages_6`` shows it for an OPEN. Without the turn, ``walk_9`` ends with the dma POST asking for C1 while the acknowledgment that was reserved takes C1 and a READ of C1 then reserves it during that walk, so a second waiter takes C1 ahead of the POST. In ``walk_8`` the entry taken in the cycle after a READ's reservation ends is reserved in that same cycle, and C1 stays reserved with nothing queued. ``messages_8`` is the message-model form of ``walk_10``: after an OPEN takes C1 with both POSTs asking, the first channel's POST and then a second one of the same channel take C1 before the refused POST that holds the turn, so the acknowledgment that waits for C1 is passed by three POSTs.
+
+Not run: no RTL simulation or bench replay of traces 9 to 12. The message model counts no reservation made while a turn is pending on a waiter's own connection, because it has no time in which to bound the register operations that fit into a walk. In the RTL a waiting register operation is reserved even while a turn holds the reservation of the oldest waiting acknowledgment off, so register operations on other connections can be reserved one after another during a long walk, and the 15 of the interface does not count them. The walk model, whose walks last at most six cycles and whose READ takes five, found no such case. The models use two engines, so the one-engine build is not checked.

@@ -8,7 +8,13 @@ const
   SEQ_MOD : 8;
   SEGMENT_MAX : 1;
   HOLD_LIMIT : 1;
-  PASS_LIMIT : 1;
+  -- 0 leaves HOLD and RELEASE out
+  HOLDS : 0;
+
+  -- lock wait bounds of the interface at this queue depth
+  RESERVE_LIMIT : 2 * QUEUE - 1;
+  OVERTAKE_LIMIT : 2;
+  TAKE_LIMIT : 1;
 
   -- every connection's numbers are rotated so that una stays at BASE
   BASE : SEQ_MOD - 2;
@@ -17,7 +23,10 @@ const
   -- 2 a newer acknowledgment replaces a queued one of its connection,
   -- 3 open and close pass the acknowledgments queued before them,
   -- 4 as 3, and the peer sends nothing for a closed connection,
-  -- 5 no reservation, so POSTs pass a waiting acknowledgment
+  -- 5 no reservation, so POSTs pass a waiting acknowledgment,
+  -- 6 a waiter counts as one only while its connection is locked,
+  -- 7 no POST turn after a waiter takes a connection that a POST asked for,
+  -- 8 a POST turn holds reservations off but not the other channel's POST
   FAULT : 0;
 
 type
@@ -35,7 +44,10 @@ type
   slot_t : 1..QUEUE;
   stack_index_t : 0..DESCS - 1;
   older_t : 0..QUEUE + ENGINES;
-  pass_t : 0..PASS_LIMIT + 1;
+  reserve_count_t : 0..RESERVE_LIMIT + 1;
+  overtake_t : 0..OVERTAKE_LIMIT + 1;
+  take_count_t : 0..TAKE_LIMIT + 1;
+  poster_t : enum { COMMAND_POST, REFUSED_POST };
   op_t : enum { POST, HOLD, RELEASE };
   register_op_t : enum { OPEN, CLOSE };
   refused_phase_t : enum { REFUSED_IDLE, REFUSED_WAITING, REFUSED_HOLDING };
@@ -70,6 +82,9 @@ type
     older : older_t;
     marked : boolean;
     before_open : boolean;
+    waited : boolean;
+    reservations : reserve_count_t;
+    overtaken : overtake_t;
   end;
 
   engine_state_t : record
@@ -96,6 +111,9 @@ type
     pending : boolean;
     op : register_op_t;
     conn : conn_t;
+    waited : boolean;
+    reservations : reserve_count_t;
+    overtaken : overtake_t;
   end;
 
 var
@@ -119,12 +137,13 @@ var
   register : register_t;
   reserved : boolean;
   reserve_conn : conn_t;
+  post_turn : array[poster_t] of boolean;
 
   -- checker state
   block_state : array[block_t] of block_state_t;
   block_owner : array[block_t] of desc_b_t;
   acks_outstanding : array[conn_t] of older_t;
-  passes : pass_t;
+  waiter_takes : array[poster_t] of take_count_t;
 
 -- wrapped compares
 function lt_le(a : seq_t; b : seq_t; c : seq_t) : boolean;
@@ -260,37 +279,113 @@ begin
   return register_waiting() & (!marks_pending() | FAULT = 3 | FAULT = 4);
 end;
 
+function asking(p : poster_t; c : conn_t) : boolean;
+begin
+  if p = COMMAND_POST then
+    return exists ch : channel_t do
+      command[ch].pending & command[ch].op = POST & command[ch].conn = c
+    endexists;
+  else
+    return refused_phase = REFUSED_WAITING & refused_conn = c;
+  end;
+end;
+
+function turn_on(c : conn_t) : boolean;
+begin
+  return exists p : poster_t do post_turn[p] & asking(p, c) endexists;
+end;
+
+function ack_waiter(i : slot_t) : boolean;
+begin
+  return first_of_conn(i) & ack_queue[i].waited;
+end;
+
+function operation_waiter() : boolean;
+begin
+  return register_ready() & register.waited;
+end;
+
 -- The RTL registers the reservation one cycle after the waiter finds its
 -- connection locked. No POST can take that connection in between, because
 -- it is locked in that cycle, so here the reservation is made in the same step.
 procedure update_waiters();
+var pick_valid : boolean;
+    pick : slot_t;
+    for_operation : boolean;
+    made : boolean;
 begin
+  for i : slot_t do
+    if first_of_conn(i) & locked[ack_queue[i].conn] then
+      ack_queue[i].waited := true;
+    end;
+  end;
+  if register_ready() & locked[register.conn] then
+    register.waited := true;
+  end;
+
+  made := false;
+  for_operation := false;
   if FAULT != 5 & !reserved then
-    if register_ready() & locked[register.conn] then
-      reserved := true;
-      reserve_conn := register.conn;
+    if register_ready() & (locked[register.conn] | (register.waited & FAULT != 6)) then
+      if !turn_on(register.conn) then
+        made := true;
+        for_operation := true;
+        reserve_conn := register.conn;
+      end;
     else
+      pick_valid := false;
+      undefine pick;
       for i : slot_t do
-        if !reserved & first_of_conn(i) & locked[ack_queue[i].conn] then
-          reserved := true;
-          reserve_conn := ack_queue[i].conn;
+        if !pick_valid & first_of_conn(i)
+           & (locked[ack_queue[i].conn] | (ack_queue[i].waited & FAULT != 6)) then
+          pick_valid := true;
+          pick := i;
+        end;
+      end;
+      if pick_valid then
+        if !turn_on(ack_queue[pick].conn) then
+          made := true;
+          reserve_conn := ack_queue[pick].conn;
         end;
       end;
     end;
-    if reserved then
-      passes := 0;
+    reserved := made;
+  end;
+
+  -- Steps have no duration, so any number of register operations could be
+  -- reserved while a POST turn holds a waiter's own reservation off. Those
+  -- are not counted here.
+  if made then
+    for i : slot_t do
+      if ack_waiter(i) & (for_operation | ack_queue[i].conn != reserve_conn)
+         & !turn_on(ack_queue[i].conn)
+         & ack_queue[i].reservations <= RESERVE_LIMIT then
+        ack_queue[i].reservations := ack_queue[i].reservations + 1;
+      end;
+    end;
+    if operation_waiter() & !for_operation & register.reservations <= RESERVE_LIMIT then
+      register.reservations := register.reservations + 1;
     end;
   end;
 end;
 
--- a waiter takes its connection
+-- a waiter takes its connection, and POSTs that asked for it take it next
 procedure served(c : conn_t);
 begin
   if reserved & reserve_conn = c then
+    for p : poster_t do
+      if asking(p, c) & FAULT != 7 then
+        post_turn[p] := true;
+      end;
+    end;
     reserved := false;
     undefine reserve_conn;
   end;
-  passes := 0;
+  for p : poster_t do
+    if asking(p, c) & waiter_takes[p] <= TAKE_LIMIT then
+      waiter_takes[p] := waiter_takes[p] + 1;
+    end;
+  end;
 end;
 
 function has_waiter(c : conn_t) : boolean;
@@ -298,12 +393,48 @@ begin
   return queued_for(c) > 0 | (register_waiting() & register.conn = c);
 end;
 
--- a POST takes a connection that a waiter is queued for
-procedure count_pass(c : conn_t);
+-- a POST takes a connection, passing the waiter that is due the next reservation
+procedure post_granted(p : poster_t; c : conn_t);
+var pick_valid : boolean;
+    pick : slot_t;
 begin
-  if has_waiter(c) & !reserved & passes <= PASS_LIMIT then
-    passes := passes + 1;
+  if !reserved then
+    if operation_waiter() then
+      if register.conn = c & register.overtaken <= OVERTAKE_LIMIT then
+        register.overtaken := register.overtaken + 1;
+      end;
+    else
+      pick_valid := false;
+      undefine pick;
+      for i : slot_t do
+        if !pick_valid & ack_waiter(i) then
+          pick_valid := true;
+          pick := i;
+        end;
+      end;
+      if pick_valid then
+        if ack_queue[pick].conn = c & ack_queue[pick].overtaken <= OVERTAKE_LIMIT then
+          ack_queue[pick].overtaken := ack_queue[pick].overtaken + 1;
+        end;
+      end;
+    end;
   end;
+  post_turn[p] := false;
+  waiter_takes[p] := 0;
+end;
+
+-- with a turn pending on its connection, the other channel's POST waits
+function post_free(p : poster_t; c : conn_t) : boolean;
+begin
+  return !locked[c] & !(reserved & reserve_conn = c)
+         & (post_turn[p] | FAULT = 8
+            | !exists o : poster_t do o != p & post_turn[o] & asking(o, c) endexists);
+end;
+
+-- a POST that can take a free connection goes before the queue and the register unit
+function post_first(c : conn_t) : boolean;
+begin
+  return exists p : poster_t do asking(p, c) & post_free(p, c) endexists;
 end;
 
 function compares_rotate() : boolean;
@@ -451,13 +582,15 @@ begin
   register.pending := false;
   reserved := false;
   undefine reserve_conn;
+  for p : poster_t do
+    post_turn[p] := false;
+    waiter_takes[p] := 0;
+  end;
 
   for b : block_t do
     block_state[b] := BLOCK_FREE;
     undefine block_owner[b];
   end;
-
-  passes := 0;
 end;
 
 -- peer
@@ -488,6 +621,9 @@ ruleset c : conn_t; k : 0..DESCS * SEGMENT_MAX + 1 do
       ack_queue[queued].older := queued_for(c) - 1 + walking_for(c);
       ack_queue[queued].marked := false;
       ack_queue[queued].before_open := false;
+      ack_queue[queued].waited := false;
+      ack_queue[queued].reservations := 0;
+      ack_queue[queued].overtaken := 0;
     end;
     update_waiters();
   end;
@@ -496,7 +632,8 @@ end;
 -- acknowledgment queue to engines
 ruleset e : engine_t; i : slot_t do
   rule "engine takes acknowledgment"
-    !engine[e].busy & i <= queued & !locked[ack_queue[i].conn]
+    !engine[e].busy & i <= queued & !locked[ack_queue[i].conn] & !post_first(ack_queue[i].conn)
+    & !(register_ready() & register.conn = ack_queue[i].conn)
     & !exists j : slot_t do j < i & ack_queue[j].conn = ack_queue[i].conn endexists
   ==>
   var c : conn_t;
@@ -606,7 +743,7 @@ end;
 
 ruleset ch : channel_t; d : desc_t do
   rule "host sends HOLD"
-    !command[ch].pending & allocated(d) & holds_elsewhere(d) = 0
+    HOLDS = 1 & !command[ch].pending & allocated(d) & holds_elsewhere(d) = 0
   ==>
   begin
     command[ch].pending := true;
@@ -617,7 +754,7 @@ ruleset ch : channel_t; d : desc_t do
   end;
 
   rule "host sends RELEASE"
-    !command[ch].pending
+    HOLDS = 1 & !command[ch].pending
   ==>
   begin
     command[ch].pending := true;
@@ -628,7 +765,7 @@ end;
 
 ruleset ch : channel_t; d : desc_t; c : conn_t do
   rule "host sends HOLD for a free descriptor"
-    !command[ch].pending & !allocated(d) & holds_elsewhere(d) = 0
+    HOLDS = 1 & !command[ch].pending & !allocated(d) & holds_elsewhere(d) = 0
   ==>
   begin
     command[ch].pending := true;
@@ -642,8 +779,7 @@ end;
 -- command unit
 ruleset ch : channel_t do
   rule "block serves POST"
-    command[ch].pending & command[ch].op = POST & !locked[command[ch].conn]
-    & !(reserved & reserve_conn = command[ch].conn)
+    command[ch].pending & command[ch].op = POST & post_free(COMMAND_POST, command[ch].conn)
   ==>
   var c : conn_t;
       d : desc_t;
@@ -699,7 +835,7 @@ ruleset ch : channel_t do
     end;
     -- the lock is held within this step, and a waiter that finds it so is
     -- reserved as in the cycle after a grant
-    count_pass(c);
+    post_granted(COMMAND_POST, c);
     locked[c] := true;
     update_waiters();
     locked[c] := false;
@@ -767,13 +903,12 @@ ruleset c : conn_t do
 end;
 
 rule "block grants refused POST lock"
-  refused_phase = REFUSED_WAITING & !locked[refused_conn]
-  & !(reserved & reserve_conn = refused_conn)
+  refused_phase = REFUSED_WAITING & post_free(REFUSED_POST, refused_conn)
 ==>
 begin
+  post_granted(REFUSED_POST, refused_conn);
   locked[refused_conn] := true;
   refused_phase := REFUSED_HOLDING;
-  count_pass(refused_conn);
   update_waiters();
 end;
 
@@ -792,6 +927,9 @@ begin
   register.pending := true;
   register.op := op;
   register.conn := c;
+  register.waited := false;
+  register.reservations := 0;
+  register.overtaken := 0;
   for i : slot_t do
     if i <= queued & ack_queue[i].conn = c then
       ack_queue[i].marked := true;
@@ -831,6 +969,7 @@ end;
 
 rule "register opens connection"
   register.pending & register.op = OPEN & register_ready() & !locked[register.conn]
+  & !post_first(register.conn)
 ==>
 var c : conn_t;
 begin
@@ -847,6 +986,7 @@ end;
 
 rule "register closes connection"
   register.pending & register.op = CLOSE & register_ready() & !locked[register.conn]
+  & !post_first(register.conn)
   & conn_word[register.conn].count = 0
 ==>
 var c : conn_t;
@@ -862,6 +1002,7 @@ end;
 ruleset e : engine_t do
   rule "register closes connection through a walk"
     register.pending & register.op = CLOSE & register_ready() & !locked[register.conn]
+  & !post_first(register.conn)
     & conn_word[register.conn].count > 0 & !engine[e].busy
   ==>
   var c : conn_t;
@@ -959,8 +1100,18 @@ invariant "every accepted acknowledgment is queued or walking"
 invariant "reserved connection has a waiter"
   reserved -> has_waiter(reserve_conn);
 
-invariant "POSTs pass a waiting acknowledgment or register operation at most once"
-  passes <= PASS_LIMIT;
+invariant "waiting acknowledgment passed by at most RESERVE_LIMIT reservations"
+  forall i : slot_t do i <= queued -> ack_queue[i].reservations <= RESERVE_LIMIT endforall;
+
+invariant "waiting register operation passed by at most one reservation"
+  register.pending -> register.reservations <= 1;
+
+invariant "POSTs take a waiter's connection at most OVERTAKE_LIMIT times before its reservation"
+  (register.pending -> register.overtaken <= OVERTAKE_LIMIT)
+  & forall i : slot_t do i <= queued -> ack_queue[i].overtaken <= OVERTAKE_LIMIT endforall;
+
+invariant "POST waits for at most TAKE_LIMIT waiters"
+  forall p : poster_t do waiter_takes[p] <= TAKE_LIMIT endforall;
 
 -- deadlock
 liveness "block can drain"

@@ -8,7 +8,16 @@ const
   SEQ_MOD : 8;
   SEGMENT_MAX : 2;
   HOLD_LIMIT : 1;
-  PASS_LIMIT : 1;
+  -- 0 leaves HOLD and RELEASE out, for the run with a deeper queue
+  HOLDS : 1;
+  -- 0 leaves READ out
+  READS : 1;
+
+  -- lock wait bounds of the interface at this queue depth: one reservation
+  -- for each older acknowledgment and one for a register operation before
+  -- each of those and before its own
+  RESERVE_LIMIT : 2 * QUEUE - 1;
+  OVERTAKE_LIMIT : CHANNELS;
 
   -- every connection's numbers are rotated so that una stays at BASE
   BASE : SEQ_MOD - 2;
@@ -18,7 +27,11 @@ const
   -- 3 a covered descriptor is freed while held,
   -- 4 POST locks granted to both channels in one cycle,
   -- 5 a register operation goes without waiting for the marked acknowledgments,
-  -- 6 no reservation, so POSTs pass a waiting acknowledgment
+  -- 6 no reservation, so POSTs pass a waiting acknowledgment,
+  -- 7 a waiter counts as one only in a cycle in which its connection is locked,
+  -- 8 an entry can be reserved in the cycle in which it is taken,
+  -- 9 no POST turn after a waiter takes a connection that a POST asked for,
+  -- 10 a POST turn holds reservations off but not the other channel's POSTs
   FAULT : 0;
 
 type
@@ -35,7 +48,9 @@ type
   depth_t : 0..QUEUE;
   slot_t : 1..QUEUE;
   stack_index_t : 0..DESCS - 1;
-  pass_t : 0..PASS_LIMIT + 1;
+  reserve_count_t : 0..RESERVE_LIMIT + 1;
+  overtake_t : 0..OVERTAKE_LIMIT + 1;
+  post_wait_t : 0..2;
   block_state_t : enum { BLOCK_FREE, BLOCK_HOST, BLOCK_POSTED };
 
   engine_phase_t : enum { ENGINE_IDLE, ENGINE_CONN_READ, ENGINE_READY, ENGINE_COMPARE,
@@ -71,6 +86,9 @@ type
     seq : seq_t;
     marked : boolean;
     before_request : boolean;
+    waited : boolean;
+    reservations : reserve_count_t;
+    overtaken : overtake_t;
   end;
 
   engine_state_t : record
@@ -117,13 +135,19 @@ var
 
   register_stage : register_stage_t;
   register_conn : conn_t;
+  operation_waited : boolean;
   reserve_valid : boolean;
   reserve_conn : conn_t;
+  post_turn : array[channel_t] of boolean;
 
   -- checker state
   block_state : array[block_t] of block_state_t;
   block_owner : array[block_t] of desc_b_t;
-  passed : array[conn_t] of pass_t;
+  operation_reservations : reserve_count_t;
+  operation_overtaken : overtake_t;
+  post_asked : array[channel_t] of boolean;
+  post_waiter_takes : array[channel_t] of post_wait_t;
+  post_other_grants : array[channel_t] of post_wait_t;
 
 -- wrapped compares
 function lt_le(a : seq_t; b : seq_t; c : seq_t) : boolean;
@@ -184,6 +208,13 @@ procedure idle_engine(e : engine_t);
 begin
   undefine engine[e];
   engine[e].phase := ENGINE_IDLE;
+end;
+
+procedure clear_post_wait(ch : channel_t);
+begin
+  post_asked[ch] := false;
+  post_waiter_takes[ch] := 0;
+  post_other_grants[ch] := 0;
 end;
 
 procedure idle_command(ch : channel_t);
@@ -395,16 +426,19 @@ begin
 
   register_stage := REGISTER_IDLE;
   undefine register_conn;
+  operation_waited := false;
   reserve_valid := false;
   undefine reserve_conn;
+  for ch : channel_t do
+    post_turn[ch] := false;
+    clear_post_wait(ch);
+  end;
+  operation_reservations := 0;
+  operation_overtaken := 0;
 
   for b : block_t do
     block_state[b] := BLOCK_FREE;
     undefine block_owner[b];
-  end;
-
-  for c : conn_t do
-    passed[c] := 0;
   end;
 end;
 
@@ -419,17 +453,22 @@ ruleset c : conn_t; k : 0..DESCS * SEGMENT_MAX + 1 do
     ack_queue[queued].seq := seq_add(conn_word[c].una, k);
     ack_queue[queued].marked := false;
     ack_queue[queued].before_request := false;
+    ack_queue[queued].waited := false;
+    ack_queue[queued].reservations := 0;
+    ack_queue[queued].overtaken := 0;
   end;
 end;
 
 -- a CONN_CTRL READ, whose first request cycle follows
 ruleset c : conn_t do
   rule "host requests READ"
-    !register_busy() & !holding()
+    READS = 1 & !register_busy() & !holding()
   ==>
   begin
     register_stage := REGISTER_REQUEST;
     register_conn := c;
+    operation_reservations := 0;
+    operation_overtaken := 0;
   end;
 end;
 
@@ -449,7 +488,8 @@ end;
 
 ruleset ch : channel_t; d : desc_t do
   rule "host sends HOLD"
-    command[ch].phase = COMMAND_IDLE & !register_busy() & allocated(d) & holds_elsewhere(d) = 0
+    HOLDS = 1 & command[ch].phase = COMMAND_IDLE & !register_busy() & allocated(d)
+    & holds_elsewhere(d) = 0
   ==>
   begin
     command[ch].phase := HOLD_SLOT;
@@ -459,7 +499,7 @@ ruleset ch : channel_t; d : desc_t do
   end;
 
   rule "host sends RELEASE"
-    command[ch].phase = COMMAND_IDLE & !register_busy()
+    HOLDS = 1 & command[ch].phase = COMMAND_IDLE & !register_busy()
   ==>
   begin
     command[ch].phase := RELEASE_SLOT;
@@ -469,7 +509,8 @@ end;
 
 ruleset ch : channel_t; d : desc_t; c : conn_t do
   rule "host sends HOLD for a free descriptor"
-    command[ch].phase = COMMAND_IDLE & !register_busy() & !allocated(d) & holds_elsewhere(d) = 0
+    HOLDS = 1 & command[ch].phase = COMMAND_IDLE & !register_busy() & !allocated(d)
+    & holds_elsewhere(d) = 0
   ==>
   begin
     command[ch].phase := HOLD_SLOT;
@@ -477,6 +518,24 @@ ruleset ch : channel_t; d : desc_t; c : conn_t do
     command[ch].conn := c;
     command[ch].seq := conn_word[c].nxt;
   end;
+end;
+
+procedure count_waiter_take(c : conn_t);
+begin
+  for ch : channel_t do
+    if command[ch].phase = POST_LOCK & post_asked[ch] & command[ch].conn = c
+       & post_waiter_takes[ch] < 2 then
+      post_waiter_takes[ch] := post_waiter_takes[ch] + 1;
+    end;
+  end;
+end;
+
+-- a POST that asked for c when a waiter took it goes before the next reservation of c
+function turn_on(c : conn_t) : boolean;
+begin
+  return exists ch : channel_t do
+    post_turn[ch] & command[ch].phase = POST_LOCK & command[ch].conn = c
+  endexists;
 end;
 
 -- one clock cycle
@@ -490,8 +549,15 @@ var
   engine_was : array[engine_t] of engine_phase_t;
   command_was : array[channel_t] of command_phase_t;
   was_reserved : array[conn_t] of boolean;
-  waiter_was : array[conn_t] of boolean;
+  waiter : array[slot_t] of boolean;
+  first_entry : boolean;
+  operation_waiter : boolean;
+  entitled_valid : boolean;
+  entitled : slot_t;
   reserve_was : boolean;
+  reserve_taken : boolean;
+  reserve_made : boolean;
+  reserve_for_operation : boolean;
   register_was : register_stage_t;
   marks_were : boolean;
   operation_ready : boolean;
@@ -536,7 +602,6 @@ begin
     unlocked[x] := false;
     una_moved[x] := false;
     was_reserved[x] := reserve_valid & reserve_conn = x;
-    waiter_was[x] := has_waiter(x);
   end;
   reserve_was := reserve_valid;
   register_was := register_stage;
@@ -551,16 +616,35 @@ begin
     end;
   end;
 
-  -- oldest queued acknowledgment that is first for its connection and finds it locked
+  if FAULT = 5 then
+    operation_ready := register_was = OPERATION_MARK | register_was = OPERATION_WAIT;
+  else
+    operation_ready := register_was = OPERATION_WAIT & !marks_were;
+  end;
+
+  -- waiters, and the oldest one that the RTL sees
   waiting_valid := false;
   undefine waiting_conn;
+  entitled_valid := false;
+  undefine entitled;
   for i : slot_t do
-    if !waiting_valid & i <= queued & was_locked[ack_queue[i].conn]
-       & !exists j : slot_t do j < i & ack_queue[j].conn = ack_queue[i].conn endexists then
-      waiting_valid := true;
-      waiting_conn := ack_queue[i].conn;
+    waiter[i] := false;
+    if i <= queued then
+      c := ack_queue[i].conn;
+      first_entry := !exists j : slot_t do j < i & ack_queue[j].conn = c endexists;
+      waiter[i] := first_entry & (ack_queue[i].waited | was_locked[c]);
+      if !waiting_valid & first_entry
+         & (was_locked[c] | (ack_queue[i].waited & FAULT != 7)) then
+        waiting_valid := true;
+        waiting_conn := c;
+      end;
+      if waiter[i] & !entitled_valid then
+        entitled_valid := true;
+        entitled := i;
+      end;
     end;
   end;
+  operation_waiter := operation_ready & (operation_waited | was_locked[register_conn]);
 
   -- descA slot: commands by channel, then ready engines in turn
   slot_command := false;
@@ -592,11 +676,27 @@ begin
   for ch : channel_t do
     if command_was[ch] = POST_LOCK & (!post_granted | FAULT = 4) then
       c := command[ch].conn;
-      if !was_locked[c] & !granted[c] & !was_reserved[c] then
+      if !was_locked[c] & !granted[c] & !was_reserved[c]
+         & (post_turn[ch] | FAULT = 10
+            | !exists o : channel_t do o != ch & post_turn[o] & command[o].conn = c endexists) then
         granted[c] := true;
         post_granted := true;
-        if waiter_was[c] & !reserve_was & passed[c] <= PASS_LIMIT then
-          passed[c] := passed[c] + 1;
+        if !reserve_was then
+          if operation_waiter then
+            if register_conn = c & operation_overtaken <= OVERTAKE_LIMIT then
+              operation_overtaken := operation_overtaken + 1;
+            end;
+          elsif entitled_valid then
+            if ack_queue[entitled].conn = c & ack_queue[entitled].overtaken <= OVERTAKE_LIMIT then
+              ack_queue[entitled].overtaken := ack_queue[entitled].overtaken + 1;
+            end;
+          end;
+        end;
+        for o : channel_t do
+          if o != ch & command_was[o] = POST_LOCK & post_asked[o] & command[o].conn = c
+             & post_other_grants[o] < 2 then
+            post_other_grants[o] := post_other_grants[o] + 1;
+          end;
         end;
         command[ch].word := conn_word[c];
         command[ch].phase := POST_CHECK;
@@ -613,13 +713,8 @@ begin
     end;
   end;
 
-  if FAULT = 5 then
-    operation_ready := register_was = OPERATION_MARK | register_was = OPERATION_WAIT;
-  else
-    operation_ready := register_was = OPERATION_WAIT & !marks_were;
-  end;
   operation_go := false;
-  if operation_ready & idle_found & !was_locked[register_conn] & !granted[register_conn] then
+  if operation_ready & idle_found & !post_granted & !was_locked[register_conn] then
     for i : slot_t do
       if i <= queued & ack_queue[i].conn = register_conn then
         assert !ack_queue[i].before_request
@@ -628,14 +723,14 @@ begin
     end;
     operation_go := true;
     granted[register_conn] := true;
-    passed[register_conn] := 0;
+    count_waiter_take(register_conn);
   end;
 
   dispatch := false;
   undefine dispatch_entry;
   undefine dispatch_word;
   undefine dispatch_conn;
-  if idle_found & !operation_go then
+  if idle_found & !operation_go & !post_granted then
     for i : slot_t do
       if !dispatch & i <= queued then
         c := ack_queue[i].conn;
@@ -651,31 +746,74 @@ begin
           dispatch_conn := c;
           dispatch_word := conn_word[c];
           granted[c] := true;
-          passed[c] := 0;
+          count_waiter_take(c);
         end;
       end;
     end;
   end;
 
-  -- reservation register
+  -- reservation register and POST turns
+  reserve_taken := reserve_was
+                   & ((operation_go & register_conn = reserve_conn)
+                      | (dispatch & dispatch_conn = reserve_conn));
+  reserve_made := false;
+  reserve_for_operation := false;
   if reserve_was then
-    if (operation_go & register_conn = reserve_conn)
-       | (dispatch & dispatch_conn = reserve_conn) then
+    if reserve_taken then
+      for ch : channel_t do
+        if FAULT != 9 & command_was[ch] = POST_LOCK & command[ch].conn = reserve_conn then
+          post_turn[ch] := true;
+        end;
+      end;
       reserve_valid := false;
       undefine reserve_conn;
     end;
   elsif FAULT != 6 then
-    if operation_ready & was_locked[register_conn] then
-      reserve_valid := true;
-      reserve_conn := register_conn;
-    elsif waiting_valid then
-      reserve_valid := true;
-      reserve_conn := waiting_conn;
-    end;
-    if reserve_valid then
-      for x : conn_t do
-        passed[x] := 0;
+    if operation_ready & !operation_go
+       & (was_locked[register_conn] | (operation_waited & FAULT != 7)) then
+      if !turn_on(register_conn) then
+        reserve_made := true;
+        reserve_for_operation := true;
+        reserve_conn := register_conn;
       end;
+    elsif waiting_valid & !(dispatch & dispatch_conn = waiting_conn & FAULT != 8) then
+      if !turn_on(waiting_conn) then
+        reserve_made := true;
+        reserve_conn := waiting_conn;
+      end;
+    end;
+    reserve_valid := reserve_made;
+  end;
+
+  if reserve_made then
+    for i : slot_t do
+      if waiter[i] & (reserve_for_operation | ack_queue[i].conn != reserve_conn)
+         & ack_queue[i].reservations <= RESERVE_LIMIT then
+        ack_queue[i].reservations := ack_queue[i].reservations + 1;
+      end;
+    end;
+    if operation_waiter & !reserve_for_operation & operation_reservations <= RESERVE_LIMIT then
+      operation_reservations := operation_reservations + 1;
+    end;
+  end;
+
+  for ch : channel_t do
+    if command_was[ch] = POST_LOCK & command[ch].phase != POST_LOCK then
+      post_turn[ch] := false;
+    end;
+  end;
+
+  if operation_go then
+    operation_waited := false;
+    operation_reservations := 0;
+    operation_overtaken := 0;
+  elsif operation_ready & was_locked[register_conn] then
+    operation_waited := true;
+  end;
+
+  for i : slot_t do
+    if waiter[i] then
+      ack_queue[i].waited := true;
     end;
   end;
 
@@ -911,6 +1049,14 @@ begin
     end;
   end;
 
+  for ch : channel_t do
+    if command[ch].phase = POST_LOCK then
+      post_asked[ch] := true;
+    elsif command_was[ch] = POST_LOCK then
+      clear_post_wait(ch);
+    end;
+  end;
+
   -- lock flops
   for x : conn_t do
     assert !(granted[x] & unlocked[x]) "lock taken and dropped in one cycle";
@@ -1014,8 +1160,18 @@ invariant "walking engine holds its connection lock"
 invariant "reserved connection has a waiter"
   reserve_valid -> has_waiter(reserve_conn);
 
-invariant "POSTs pass a waiting acknowledgment or register operation at most once"
-  forall c : conn_t do passed[c] <= PASS_LIMIT endforall;
+invariant "waiting acknowledgment passed by at most RESERVE_LIMIT reservations"
+  forall i : slot_t do i <= queued -> ack_queue[i].reservations <= RESERVE_LIMIT endforall;
+
+invariant "waiting register operation passed by at most one reservation"
+  operation_reservations <= 1;
+
+invariant "POSTs take a waiter's connection at most OVERTAKE_LIMIT times before its reservation"
+  operation_overtaken <= OVERTAKE_LIMIT
+  & forall i : slot_t do i <= queued -> ack_queue[i].overtaken <= OVERTAKE_LIMIT endforall;
+
+invariant "POST waits for at most one waiter and one POST of the other channel"
+  forall ch : channel_t do post_waiter_takes[ch] <= 1 & post_other_grants[ch] <= 1 endforall;
 
 -- deadlock
 liveness "pipeline can go idle"
