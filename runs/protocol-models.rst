@@ -131,7 +131,7 @@ With the turn as the RTL sets it, the walk model failed the POST wait check. The
      - none
      - 129 s
 
-The ``walk`` run is 18 s short of the five-minute limit. ``make -C model faults`` caught nineteen of the twenty variants at the first run. ``queue_7`` tripped the POST count, which the old waiter rule also fails, before the reservation count, so its setting now lifts the POST count, and a second run of that variant alone tripped the reservation count. The lines of the new ones:
+A second run of the committed files gave the same counts in 144 s, 283 s and 117 s. The ``walk`` run is 17 to 18 s short of the five-minute limit. ``make -C model faults`` caught nineteen of the twenty variants at the first run. ``queue_7`` tripped the POST count, which the old waiter rule also fails, before the reservation count, so its setting now lifts the POST count, and a second run of that variant alone tripped the reservation count. The lines of the new ones:
 
 .. code-block:: text
 
