@@ -234,7 +234,9 @@ module toe_retx #(
   logic       operation_waiting;
   logic       reserve_valid;
   logic [7:0] reserve_conn;
+  logic       reserve_operation;
   logic       reserve_taken;
+  logic       operation_last;
   logic [1:0] lock_free;
 
   always_ff @(posedge clk) begin
@@ -245,7 +247,7 @@ module toe_retx #(
   end
 
   assign operation_waiting = operation_ready && !operation_go && (operation_waited || locked(operation_conn));
-  assign reserve_taken = (operation_go && operation_conn == reserve_conn) || (ack_take && candidate_conn == reserve_conn);
+  assign reserve_taken = reserve_operation ? operation_go : ack_take && candidate_conn == reserve_conn;
 
   // After a waiter has taken a connection that a POST also asked for, that
   // POST has the next turn on it. Otherwise the next acknowledgment of the
@@ -274,26 +276,40 @@ module toe_retx #(
     end
   end
 
+  // a dma POST with the turn goes ahead of a net POST without one
+  logic dma_first;
+
+  assign dma_first = post_turn[1] & ~post_turn[0];
+
   always_comb begin
     for (int channel = 0; channel < 2; channel++)
       lock_free[channel] = !locked(lock_conn[channel]) && !(reserve_valid && reserve_conn == lock_conn[channel]);
   end
 
+  // A reservation stays with its waiter until the waiter has taken the
+  // connection. Register operations and acknowledgments take reservations
+  // in turn, since a stream of register operations would otherwise keep
+  // the oldest acknowledgment out.
   always_ff @(posedge clk) begin
     if (reset) begin
       reserve_valid <= 1'b0;
+      operation_last <= 1'b0;
     end else if (reserve_valid) begin
       if (reserve_taken)
         reserve_valid <= 1'b0;
-    end else if (operation_waiting) begin
+    end else if (operation_waiting && !(operation_last && waiting_valid)) begin
       if (!turn_blocks_operation) begin
         reserve_valid <= 1'b1;
+        reserve_operation <= 1'b1;
         reserve_conn <= operation_conn;
+        operation_last <= 1'b1;
       end
     end else if (waiting_valid && !(ack_take && candidate_conn == waiting_conn)) begin
       if (!turn_blocks_waiter) begin
         reserve_valid <= 1'b1;
+        reserve_operation <= 1'b0;
         reserve_conn <= waiting_conn;
+        operation_last <= 1'b0;
       end
     end
   end
@@ -330,7 +346,7 @@ module toe_retx #(
         conn_b_write = conn_write_b[conn_write_grant[1]];
       end else begin
         conn_write = 1'b0;
-        if (lock_request[0] && lock_free[0]) begin
+        if (lock_request[0] && lock_free[0] && !(dma_first && lock_request[1] && lock_free[1])) begin
           lock_grant[0] = 1'b1;
           conn_address = lock_conn[0];
         end else if (lock_request[1] && lock_free[1]) begin
