@@ -121,3 +121,58 @@ On the RTL of commit 053b693 every case passes. The worst waits are these.
      - BENCH PASS, 42,549 cycles
 
 At most 2 duplicates of 44 were accepted while a POST to 44 waited, against 16 on release 1.2. ``make -f Makefile.bench bench`` and ``bench-engines`` pass 12 of 12 runs with the default build and with one and four engines, and the same 12 runs pass with two engines. ``test=race`` now takes 79,551 cycles with one engine. ``make -f Makefile.bench bench-life`` lists no read in the new cases. The new cases were not run on the gate netlists, and the sign-off command was not run.
+
+Turn of a waiting dma POST
+--------------------------
+
+``test=order`` now ends with rounds on connection 120, open at 0x78000000 with an empty list. In each round an acknowledgment beyond ``nxt`` is presented, and 0 to 3 cycles later (the lead) a POST of one byte at ``nxt`` on ``net_cmd`` and a POST of one byte at ``nxt`` + 1 on ``dma_cmd``. A duplicate of 120 follows the POSTs after 0 to 2 cycles. A second ``net_cmd`` POST at ``nxt`` + 1 is queued behind the first, or pushed 6 to 11 cycles after the POSTs. Both channels accept their POSTs in the same cycle, so the two ask for the lock together and the ``net_cmd`` POST goes first. Whichever acknowledgment of 120 is still queued then finds the connection locked and waits. Once it has taken the connection, the ``dma_cmd`` POST has waited, besides whatever held the connection when it asked, for one POST of the other channel and one reservation, which is all that the bound in Interface of toe_slice, Acknowledgments allows. It must therefore go ahead of the second ``net_cmd`` POST, and that POST is then refused ERROR for its number. A round fails when the ``dma_cmd`` POST is answered after the first ``net_cmd`` POST with ERROR and the second ``net_cmd`` POST is answered OK. The round also fails if the two POSTs were not accepted together.
+
+Four more rounds (second POST pushed 0 to 3 cycles after the others) add a walk of eight one-byte segments on every engine, acknowledged with the first acknowledgment. No engine is then free when the first ``net_cmd`` POST ends, and the waiting acknowledgment takes the connection only after the second ``net_cmd`` POST has asked for it as well. After each round the list of 120 is acknowledged in full. At the end of each group of rounds the counters, ``FREE_DESC``, ``FREE_UNITS`` and the connection words must match the model. The 22 rounds add about 2,750 cycles to ``test=order``, which takes 46,345 cycles with one engine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - engines
+     - rounds failed, of 18
+     - rounds failed with busy engines, of 4
+     - ``test=order``
+   * - 053b693
+     - 1, 2 and 4
+     - 13
+     - 4
+     - BENCH FAIL 17 mismatches
+   * - current (c643852)
+     - 1 (default build and ``TB_WALK_ENGINES=1``)
+     - 0
+     - 4
+     - BENCH FAIL 4 mismatches, 46,345 cycles
+   * - current (c643852)
+     - 2
+     - 0
+     - 4
+     - BENCH FAIL 4 mismatches, 46,089 cycles
+   * - current (c643852)
+     - 4
+     - 0
+     - 4
+     - BENCH FAIL 4 mismatches, 47,237 cycles
+
+On 053b693 the rounds with a lead of 1 and a duplicate at 0 or 1 cycles, with a lead of 2 and a duplicate at 0, and with the second POST pushed 10 or 11 cycles late pass. The rest fail, with the same rounds for one, two and four engines. The first line with one engine::
+
+  BENCH FAIL at 48825.418 ns (cycle 43908): dma_cmd POST of 120 with the turn, lead 0, duplicate at 0, second net_cmd POST at 0: refused ERROR after the second net_cmd POST took 0x78000001, so it waited for two net_cmd POSTs (accepted in cycle 43886 with the first, answered in cycle 43907, second net_cmd POST accepted in cycle 43895 and answered in cycle 43904)
+
+The current RTL passes the 18 rounds with free engines and fails all four rounds with busy engines, with one, two and four engines. The first line with one engine::
+
+  BENCH FAIL at 51102.794 ns (cycle 45956): dma_cmd POST of 120 with the turn, lead 0, duplicate at 0, second net_cmd POST at 0, engines busy: refused ERROR after the second net_cmd POST took 0x78000025, so it waited for two net_cmd POSTs (accepted in cycle 45919 with the first, answered in cycle 45955, second net_cmd POST accepted in cycle 45928 and answered in cycle 45952)
+
+A probe of the lock signals in a scratch copy of the bench shows the cause with one engine. The ``dma_cmd`` and first ``net_cmd`` POSTs ask in one cycle and ``net_cmd`` takes the lock. The acknowledgment beyond ``nxt`` reserves 120 while the other walk holds the engine. The second ``net_cmd`` POST asks 3 cycles after the first one has ended, and the waiter takes 120 12 cycles later, when the engine is free. Both channels are asking in that cycle, so both get the turn. The lock arbiter puts a ``dma_cmd`` POST first only when it alone has the turn, so the lock goes to ``net_cmd`` again. These four rounds stay in ``test=order`` as a listed miss of the current RTL. Because ``test=race`` ends with ``test=order``, it fails with the same four lines.
+
+Runs on the working tree over c643852, at three threads:
+
+- ``make -f Makefile.bench bench BENCH_DIR=build/tb_h4``: 11 of 12 runs pass. ``test=race`` fails with the four busy-engine rounds (82,304 cycles).
+- ``make -f Makefile.bench bench-engines BENCH_DIR=build/tb_h4``: 11 of 12 runs with one engine and 11 of 12 with four. The same 12 runs with two engines give 11 of 12. Each time ``test=race`` is the failing run, with the same four rounds.
+- ``+test=order`` with the default build and one, two and four engines on the current RTL, and with one, two and four engines on the retransmission unit and acknowledgment queue of 053b693, as in the table.
+- ``make -f Makefile.bench bench-life`` lists no read in the new rounds. The one read that it lists was already there before.
+
+There is no round for the other two changes of c643852, which were read against the RTL of 053b693 and not simulated. On 053b693 a register operation that goes first on a connection ends the reservation of a waiting acknowledgment accepted after its request began, and the acknowledgment then loses one POST turn. Register operations on other connections can take reservations one after another while a POST turn holds the oldest waiting acknowledgment off, and once the turn has passed the acknowledgment waits for the last of them at most. Neither shows at the ports as a wait beyond a limit that the interface's bounds give in cycles, so no check was found that fails on 053b693 and passes on the current RTL. The new rounds were not run on the gate netlists, and the sign-off command was not run.

@@ -779,6 +779,153 @@
                    flood_worst, FLOOD_ACK_LIMIT));
   endtask
 
+  // A net POST and a dma POST of connection 120 are accepted in one cycle,
+  // lead cycles after an acknowledgment beyond nxt, so they ask for the lock
+  // together and the net POST goes first. A duplicate of 120 follows delay
+  // cycles after the POSTs, and whichever acknowledgment of 120 is still
+  // queued finds the connection locked. A second net POST is pushed gap
+  // cycles after the first. Besides the holder when it asked, the dma POST
+  // may wait for one POST of the other channel and one reservation, so it
+  // must go ahead of the second net POST. Both name the number after the
+  // first POST, so the one that goes second is refused ERROR. With busy
+  // set, a walk of eight segments on every engine keeps the waiter from
+  // taking the connection until the second net POST is asking as well.
+  int turn_blocks [$];
+  int turn_misses = 0;
+  int turn_rounds = 0;
+  int turn_kept = 0;
+  localparam int TURN_CONN = 120;
+  localparam int TURN_BUSY_STEP = 8;
+  localparam int TURN_BUSY_ROUNDS = 4;
+  string turn_busy_text [2] = '{"", ", engines busy"};
+
+  task turn_round(int lead, int delay, int gap, bit busy);
+    cmd_req_t requests [3];
+    cmd_rsp_t seen [3];
+    int tickets [3];
+    int keys [3];
+    bit done [3];
+    logic [31:0] start;
+    string what;
+    while (turn_blocks.size() < 3) begin
+      int block;
+      alloc(0, 0, block);
+      turn_blocks.push_back(block);
+    end
+    start = model.conn_nxt[TURN_CONN];
+    requests[0] = post_request(TURN_CONN, start, 1, turn_blocks[0], 0);
+    requests[1] = post_request(TURN_CONN, start + 1, 1, turn_blocks[1], 0);
+    requests[2] = post_request(TURN_CONN, start + 1, 1, turn_blocks[2], 0);
+    what = $sformatf("dma_cmd POST of %0d with the turn, lead %0d, duplicate at %0d, second net_cmd POST at %0d%s",
+                     TURN_CONN, lead, delay, gap, turn_busy_text[busy]);
+
+    // an acknowledgment beyond nxt is dropped whatever the POSTs do
+    model.begin_group();
+    void'(ack_model(TURN_CONN, start + 3));
+    if (busy)
+      for (int e = 0; e < ENGINES; e++)
+        void'(ack_model(130 + e, model.descs[model.conn_list[130 + e][TURN_BUSY_STEP - 1]].end_seq));
+    model.end_group();
+    tick(lead);
+    tickets[0] = cmd_push(0, requests[0]);
+    tickets[1] = cmd_push(1, requests[1]);
+    fork
+      begin
+        tick(delay);
+        void'(ack_model(TURN_CONN, start));
+      end
+      begin
+        tick(gap);
+        tickets[2] = cmd_push(0, requests[2]);
+        cmd_wait(0, tickets[0], seen[0], done[0]);
+        cmd_wait(0, tickets[2], seen[2], done[2]);
+      end
+      cmd_wait(1, tickets[1], seen[1], done[1]);
+    join
+    turn_rounds++;
+    if (!(done[0] && done[1] && done[2]))
+      return;
+    keys[0] = cmd_key(0, tickets[0]);
+    keys[1] = cmd_key(1, tickets[1]);
+    keys[2] = cmd_key(0, tickets[2]);
+
+    if (cmd_done_accepted[keys[0]] != cmd_done_accepted[keys[1]]) begin
+      fail($sformatf("%s: the POSTs were accepted in cycles %0d and %0d, not together", what,
+                     cmd_done_accepted[keys[0]], cmd_done_accepted[keys[1]]));
+      return;
+    end
+
+    // the first net POST goes before the dma POST, then one of the other two takes start + 1
+    if (seen[0].status != ST_OK || (seen[1].status == ST_OK) == (seen[2].status == ST_OK) ||
+        (seen[1].status != ST_OK && seen[1].status != ST_ERROR) || (seen[2].status != ST_OK && seen[2].status != ST_ERROR)) begin
+      fail($sformatf("%s: net_cmd %s, dma_cmd %s and net_cmd %s", what, rsp_text(seen[0]), rsp_text(seen[1]),
+                     rsp_text(seen[2])));
+      return;
+    end
+    if (!model.desc_free(seen[0].desc) || !model.desc_free(seen[seen[1].status == ST_OK ? 1 : 2].desc))
+      fail($sformatf("%s: descriptors %0d and %0d, not both free in the model", what, seen[0].desc,
+                     seen[seen[1].status == ST_OK ? 1 : 2].desc));
+    void'(model.post_with(requests[0], seen[0].desc));
+    void'(turn_blocks.pop_front());
+    if (seen[1].status == ST_OK) begin
+      void'(model.post_with(requests[1], seen[1].desc));
+      turn_blocks.delete(0);
+      turn_kept++;
+    end
+    else begin
+      void'(model.post_with(requests[2], seen[2].desc));
+      turn_blocks.delete(1);
+      if (cmd_done_cycle[keys[1]] > cmd_done_cycle[keys[0]]) begin
+        turn_misses++;
+        fail($sformatf("%s: refused ERROR after the second net_cmd POST took 0x%0h, so it waited for two net_cmd POSTs (accepted in cycle %0d with the first, answered in cycle %0d, second net_cmd POST accepted in cycle %0d and answered in cycle %0d)",
+                         what, start + 1, cmd_done_accepted[keys[1]], cmd_done_cycle[keys[1]],
+                         cmd_done_accepted[keys[2]], cmd_done_cycle[keys[2]]));
+      end
+    end
+
+    // the list is acknowledged in full before the next round
+    acks_drained();
+    tick(24);
+    void'(ack_model(TURN_CONN, model.conn_nxt[TURN_CONN]));
+    acks_drained();
+    tick(8);
+  endtask
+
+  task post_turn_rounds();
+    reset_block();
+    conn_open(TURN_CONN, 32'h7800_0000);
+    turn_blocks.delete();
+
+    // the second net POST queued behind the first, then presented later
+    turn_misses = 0;
+    turn_rounds = 0;
+    turn_kept = 0;
+    for (int lead = 0; lead < 4; lead++)
+      for (int delay = 0; delay < 3; delay++)
+        turn_round(lead, delay, 0, 0);
+    for (int gap = 6; gap < 12; gap++)
+      turn_round(0, 0, gap, 0);
+    settle("dma POSTs with the turn");
+    conn_check(TURN_CONN, "after dma POSTs with the turn");
+    note($sformatf("dma POSTs of %0d with the turn: %0d rounds, %0d ahead of the second net POST, %0d behind it",
+                   TURN_CONN, turn_rounds, turn_kept, turn_misses));
+
+    // the waiter takes the connection only after the second net POST asks
+    for (int e = 0; e < ENGINES; e++) begin
+      conn_open(130 + e, 32'h8200_0000 + 32'h0100_0000 * e);
+      segments(e % 2, 130 + e, TURN_BUSY_STEP * TURN_BUSY_ROUNDS, 1, 0);
+    end
+    turn_misses = 0;
+    turn_rounds = 0;
+    turn_kept = 0;
+    for (int gap = 0; gap < TURN_BUSY_ROUNDS; gap++)
+      turn_round(0, 0, gap, 1);
+    settle("dma POSTs with the turn behind busy engines");
+    conn_check(TURN_CONN, "after dma POSTs with the turn behind busy engines");
+    note($sformatf("dma POSTs of %0d with the turn, engines busy: %0d rounds, %0d ahead of the second net POST, %0d behind it",
+                   TURN_CONN, turn_rounds, turn_kept, turn_misses));
+  endtask
+
   // register operations and acknowledgments queued for one connection, and
   // waiters against POSTs that follow each other on both channels
   task test_order();
@@ -791,5 +938,6 @@
     read_against_post_streams();
     acks_behind_other_waiters();
     fifth_entry_rounds();
+    post_turn_rounds();
     settle("end of the ordering cases");
   endtask
