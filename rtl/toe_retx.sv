@@ -276,10 +276,22 @@ module toe_retx #(
     end
   end
 
-  // a dma POST with the turn goes ahead of a net POST without one
+  // A dma POST with the turn goes ahead of a net POST without one, and of
+  // one with the turn that began to ask later. The net channel is served
+  // first otherwise.
+  logic dma_older;
   logic dma_first;
 
-  assign dma_first = post_turn[1] & ~post_turn[0];
+  always_ff @(posedge clk) begin
+    if (reset)
+      dma_older <= 1'b0;
+    else if (lock_request[1] && !lock_request[0])
+      dma_older <= 1'b1;
+    else if (lock_request[0] && !lock_request[1])
+      dma_older <= 1'b0;
+  end
+
+  assign dma_first = post_turn[1] & (~post_turn[0] | dma_older);
 
   always_comb begin
     for (int channel = 0; channel < 2; channel++)
