@@ -48,14 +48,18 @@ connection locked by a POST. A POST of the first channel takes and drops the
 lock within its step. The oldest queued acknowledgment of a connection, and a
 register operation with no marked entry left, becomes a waiter in the first
 step in which it finds its connection locked and stays one until it takes the
-connection. When no connection is reserved, the register operation, if it
-waits, or else the oldest waiting acknowledgment reserves its connection. No
-POST of either channel takes a reserved connection. The reservation ends when
-an engine takes an acknowledgment of that connection or its register
-operation is carried out. A POST that asks for the connection in that step
-gets a turn, and while it has one the connection is not reserved again, no
-engine or register operation takes it, and the other channel's POST takes it
-only with a turn of its own.
+connection. When no connection is reserved, a waiting register operation
+reserves its connection, unless the last reservation was a register
+operation's and an acknowledgment waits. The oldest waiting acknowledgment
+reserves its connection otherwise. No POST of either channel takes a reserved
+connection. A reservation made for an acknowledgment ends only when an engine
+takes that acknowledgment, and one made for the register operation only when
+the operation is carried out. A register operation that does not wait for
+the reserved acknowledgment can still take the connection first, and the
+reservation then stays in place. A POST that asks for the connection when
+the reserved waiter takes it gets a turn, and while it has one the
+connection is not reserved again, no engine or register operation takes it,
+and the other channel's POST takes it only with a turn of its own.
 
 A POST that can take a free connection goes before the queue and the register
 unit, and a register operation that is ready goes before an acknowledgment of
@@ -147,20 +151,25 @@ engine walks one descriptor every two cycles and two engines fill every slot.
 Each queue entry has a waiting flag, set at the end of a cycle in which it is
 first for its connection and finds the connection locked, and the READ has
 one of its own. In a cycle that starts with no connection reserved, a ready
-READ that is waiting (flag set or connection locked), or else the oldest
-waiting entry, reserves its connection from the next cycle. An entry or READ
-that takes its lock in that cycle is not reserved. No POST lock is granted on
-a reserved connection. The reservation is dropped at the end of the cycle in
-which the READ or an acknowledgment of that connection takes its lock, and a
-channel in ``POST_LOCK`` for that connection in that cycle gets a turn. While
-a channel has a turn, its connection is not reserved (no reservation is made
-when the READ or the oldest waiting entry is on that connection), and the
-other channel is granted that connection only with a turn of its own. A turn
+READ that is waiting (flag set or connection locked) reserves its connection
+from the next cycle, unless the last reservation was the READ's and an entry
+waits. The oldest waiting entry reserves its connection otherwise. An entry
+or READ that takes its lock in that cycle is not reserved. No POST lock is
+granted on a reserved connection. A reservation made for the READ is dropped
+at the end of the cycle in which the READ takes its lock, and one made for
+an entry at the end of the cycle in which an acknowledgment of that
+connection takes it, so a READ that passes an unmarked entry leaves the
+entry's reservation in place. A channel in ``POST_LOCK`` for the connection
+in the cycle in which the reservation is dropped gets a turn. While a
+channel has a turn, its connection is not reserved (no reservation is made
+when the READ or the oldest waiting entry is on that connection). A turn
 ends with the channel's grant.
 
 One lock is granted a cycle in all: a POST, else the READ, else the oldest
 eligible queue entry, as the connection word port of the RTL allows one
-access.
+access. The net channel's POST goes first, unless the dma channel has a
+turn, the net channel has none and the dma channel's connection is free and
+not reserved.
 
 Properties
 ----------
@@ -211,21 +220,26 @@ words, an idle engine's registers) are errors.
      - a connection is reserved only while an acknowledgment of it is queued
        or a register operation on it waits
    * - lock wait
-     - a waiting acknowledgment sees at most ``2 * QUEUE - 1`` reservations
-       made for other waiters before its own (15 at the RTL's depth of 8,
-       3 with two entries and 1 with one)
+     - a waiting acknowledgment sees at most ``2 * QUEUE`` reservations
+       for other waiters before its own, counting one that is held when it
+       starts to wait (16 at the RTL's depth of 8, 4 with two entries and 2
+       with one)
    * - lock wait
-     - a waiting register operation sees at most one reservation made for
-       another waiter before its own
+     - a waiting register operation sees at most one reservation for
+       another waiter before its own, counted the same way
+   * - lock wait
+     - no POST takes the connection of a waiter that has held a reservation
+       and has not yet taken its connection
    * - lock wait
      - POSTs take a waiter's connection at most twice in cycles (steps) in
        which no connection is reserved and that waiter is the one due the
        next reservation
    * - lock wait
-     - while a POST asks for its connection, at most one walk or register
-       operation takes that connection, and in the walk model at most one
-       POST of the other channel (grants in the POST's first asking cycle
-       are not counted, because they make the holder it waits for)
+     - while a POST asks for its connection, at most ``TAKE_LIMIT`` (1)
+       walks or register operations take that connection, and in the walk
+       model at most one POST of the other channel (grants in the POST's
+       first asking cycle are not counted, because they make the holder it
+       waits for)
    * - deadlock
      - rumur's deadlock check, and a liveness property that a quiet state
        can be reached from every state (queue empty, engines idle and no
@@ -311,6 +325,14 @@ The models leave out the following:
   and RELEASE on the second channel;
 * in the ``walk`` run, a second queue entry, and in the ``queue`` run, HOLD,
   RELEASE and segments of length 2;
+* in the walk model, register operations that follow each other closely
+  enough to be reserved twice while a POST turn holds an acknowledgment
+  off: a READ there takes five cycles and a walk at most six, and variant 12
+  of the walk model (a waiting register operation always reserved first)
+  finds no error with two queue entries and none in the safety search with
+  one, so only the message model checks the alternation;
+* the arbiter of commit 2595211, in which the POST that began to ask first
+  goes first when both channels hold a turn;
 * in the walk model, open and close (both connections are open from the
   start), NOSPACE (two blocks cannot cover two descriptors and a third POST),
   port contention on ``connA`` and ``connB`` (only the lock holder uses them)
@@ -337,26 +359,44 @@ decides who is a waiter by the rule itself (first for its connection and has
 found it locked), not by the flags of the design, so the fault variants of
 the old rule are measured against the same definition.
 
-The reservation bound is the interface's, ``2 * QUEUE - 1``, which is 15 at
-the RTL's depth. The POST count is 2. With the rules, a waiter due the next
-reservation loses its connection to at most one POST in the cycle before its
-reservation is registered, or to the POSTs that hold turns on it, one for
-each channel.
+The reservation bound is the interface's, ``2 * QUEUE``, which is 16 at
+the RTL's depth. A reservation already held when a waiter starts to wait is
+counted against it, as the interface counts it. The POST count is 2. With
+the rules, a waiter due the next reservation loses its connection to at most
+one POST in the cycle before its reservation is registered, or to the POSTs
+that hold turns on it, one for each channel. The count starts again when a reservation of the waiter's
+connection is taken, because the POSTs that waited for that connection may
+take it before its next reservation.
 
-The message model has no time. A POST that holds a turn can wait any number
-of steps, and register operations on other connections can be reserved one
-after another meanwhile, so reservations made while a turn is pending on the
-waiter's own connection are not counted there. The walk model counts them.
-Without the RTL's arbitration order the steps would also let an engine take a
+The message model has no time, so a POST that holds a turn can wait any
+number of steps. Register operations on other connections still take at most
+one reservation while a turn holds the oldest waiting acknowledgment off,
+because a register operation is not reserved twice in a row while an
+acknowledgment waits, so both models count every reservation. Without the
+RTL's arbitration order the steps would also let an engine take a
 free connection while a POST asks for it, so the message model gives a POST
 that can take a free connection precedence over the queue and the register
 unit, and a ready register operation precedence over an acknowledgment of
 its connection.
 
-The walk model sets the POST turn as the RTL does and also lets a POST with a
-turn go before the other channel's POST without one. The RTL's lock arbiter
-takes the net channel first whatever the turns, and that order is kept as
-fault variant ``walk_10``, which fails the POST wait check.
+The walk model sets the POST turn and grants POST locks as the RTL of commit
+c643852 does. The net channel goes first unless only the dma channel has a
+turn and its connection can be granted, so the channel that holds the turn takes the
+connection ahead of the other channel's POST. In the message model the two
+channels have no order, and a POST with a turn simply goes before the other
+channel's POST on that connection. The arbiter that takes the net channel
+first whatever the turns is kept as fault variants ``walk_10`` and
+``messages_8``.
+
+A register operation takes a free connection ahead of the acknowledgment
+queue, also when that connection is reserved for an acknowledgment that was
+accepted after the operation's first request cycle. The models keep that
+order, because the RTL has it. A POST that asked for the connection while the
+holder had it then sees the register operation and the reserved
+acknowledgment take it, which is two waiters against the interface's one,
+so the POST wait check fails in both models (trace 13). Every fault variant
+that is not aimed at the POST wait is run with ``TAKE_LIMIT`` set to 2, so
+that it is measured against a model that passes (see Results).
 
 In the message model nothing orders the steps of one channel, so a single
 channel can already pass a waiter twice. The RTL leaves a lock free for one
@@ -404,7 +444,8 @@ or RELEASE.
 Results
 -------
 
-Measured with rumur 2025.02.02, 3 threads, on the project machine.
+Measured with rumur 2025.02.02, 3 threads, on the project machine, against
+the rules of the RTL of commit c643852. Each model stops at its first error.
 
 .. list-table::
    :header-rows: 1
@@ -415,23 +456,55 @@ Measured with rumur 2025.02.02, 3 threads, on the project machine.
      - run time
      - result
    * - ``messages``
-     - 2,576,679
-     - 11,594,909
-     - 136 s
+     - 75,102
+     - 292,101
+     - 2 s
+     - POST waits for at most TAKE_LIMIT waiters (trace 13)
+   * - ``walk``
+     - 4,820,378
+     - 11,231,356
+     - 50 s
+     - POST waits for at most TAKE_LIMIT waiters and one POST of the other
+       channel (trace 13)
+   * - ``queue``
+     - 2,477,445
+     - 5,740,949
+     - 28 s
+     - as ``walk`` (trace 13)
+
+With ``TAKE_LIMIT`` set to 2, the count that trace 13 reaches, the models
+give the following. The ``walk`` run was stopped in its liveness check. It
+was made before the POST count was set to start again at each reservation
+taken (see Modelling decisions), which only loosens that count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - model
+     - states
+     - rules fired
+     - run time
+     - result
+   * - ``messages``
+     - 4,419,850
+     - 19,083,493
+     - 248 s
      - no error
    * - ``walk``
-     - 7,771,483
-     - 19,564,612
-     - 282 s
-     - no error
+     - 12.7 million, safety only
+     - 33.0 million
+     - 458 s on one thread
+     - no safety error
    * - ``queue``
-     - 3,174,756
-     - 7,601,930
-     - 129 s
+     - 4,092,581
+     - 9,991,549
+     - 188 s on 2 threads
      - no error
 
-More than half of each run is the liveness check, which runs on one thread.
-The ``walk`` run is within 20 s of the five-minute limit on a loaded machine.
+More than half of a complete run is the liveness check, which runs on one
+thread. The reservation kind and the alternation flag raised the ``walk``
+model from 7.8 to 12.7 million states, so a passing ``walk`` run no longer
+fits in five minutes.
 
 With only the stalls and bypasses of the specification, the walk model
 failed. A POST on each channel for two different connections in the same
@@ -454,9 +527,10 @@ The models fix the following rules, which the RTL must follow.
    or RELEASE), using the flop values of that cycle. POST sets its listed
    flag in its last slot. At most one such change happens per cycle, which
    makes HOLD and RELEASE atomic against retirement.
-#. At most one POST is granted a connection lock per cycle, net before dma,
-   so the free stack is popped at most once per cycle. A POST takes a lock
-   before the acknowledgment queue does.
+#. At most one POST is granted a connection lock per cycle, net before dma
+   unless only the dma channel has a turn (rule 13), so the free stack is
+   popped at most once per cycle. A POST takes a lock before the
+   acknowledgment queue does.
 #. A pop and a push in the same cycle are both served. The pop takes the top
    as it was at the start of the cycle, and the pushed index then lies on
    top.
@@ -483,17 +557,24 @@ The models fix the following rules, which the RTL must follow.
 #. A queue entry that is first for its connection, or a ready register
    operation, becomes a waiter in a cycle in which it finds its connection
    locked and keeps a flag until it takes its lock. In a cycle with no
-   connection reserved, the waiting register operation, or else the oldest
-   waiting entry, reserves its connection from the next cycle, unless it
-   takes its lock in that cycle. No POST lock is granted on a reserved
-   connection. The reservation ends in the cycle in which the register
-   operation or an acknowledgment of that connection takes its lock.
+   connection reserved, the waiting register operation reserves its
+   connection from the next cycle, unless the last reservation was a
+   register operation's and an entry waits. The oldest waiting entry
+   reserves its connection otherwise. A waiter that takes its lock in that
+   cycle is not reserved. No POST lock is granted on a reserved connection.
+   A reservation ends only in the cycle in which its own waiter takes its
+   lock.
 #. A channel that asks for a reserved connection in the cycle in which the
    waiter takes it gets a turn, which ends with its grant. The connection is
-   not reserved while a turn on it is pending, and a channel without a turn
-   is not granted a connection on which the other channel has one.
+   not reserved while a turn on it is pending. When only the dma channel
+   has a turn, its POST is granted ahead of the net channel's.
 #. One connection lock is granted per cycle: a POST, else the register
    operation, else the oldest eligible acknowledgment.
+#. While a POST asks for its connection, at most one waiter takes that
+   connection. The RTL of commit c643852 breaks this rule (trace 13): a
+   register operation takes a connection that is reserved for an
+   acknowledgment accepted after its first request cycle, and the
+   acknowledgment then takes it too.
 
 Counterexamples
 ---------------
@@ -593,12 +674,48 @@ hands them out.
    the net channel wins the arbiter. The dma POST has then waited for the
    walk, the net POST, the waiter and a second net POST. Expected: the dma
    POST takes C1 in L+9, ahead of the second net POST.
+#. Register operation and reserved acknowledgment both ahead of a POST (the
+   RTL of commit c643852, found by all three models, in the walk model's
+   cycles). C0 is open with an
+   empty list, and the last reservation was a READ's. A READ of C0 is
+   requested in cycle R, the duplicate acknowledgment (C0, S) is accepted
+   in R+1 and walked in R+2 and R+3, and a second duplicate (C0, S) is
+   accepted in R+2, after the READ's first request cycle, so it is not
+   marked. The net channel presents POST (C0, S, length 1) in R+2. In R+3
+   the READ has no marked entry left, and it and the second duplicate both
+   find C0 locked. The duplicate takes the reservation, because the last
+   one was a register operation's. In R+4 the READ takes C0 ahead of the
+   queue and the reservation stays with the duplicate, which takes C0 in
+   R+6. The net POST has waited for the walk that held C0, the READ and the
+   reserved duplicate. Expected: the POST waits for the walk and at most one
+   waiter.
+#. Register operation ending an acknowledgment's reservation (``walk_11``,
+   ``messages_9``, the RTL of commit 053b693). A READ of C1 waits for a walk
+   of C1, and the acknowledgment (C1, S), accepted after the READ's first
+   request cycle, finds C1 locked and takes the reservation. The net
+   channel asks for C1. When the walk ends the READ takes C1, which ends
+   the acknowledgment's reservation and gives the net POST the turn, and
+   the net POST then takes C1 ahead of the acknowledgment that had held the
+   reservation. Expected: the acknowledgment takes C1 when the READ ends.
+#. Register operations reserved one after another (``messages_10``, the RTL
+   of commit 053b693). The acknowledgment (C1, S) waits for C1 while the
+   refused POST holds a turn on C1. Meanwhile OPEN, CLOSE and OPEN of C0
+   are requested one after the other, each finds C0 locked by a POST, and
+   each takes the reservation of C0, so the acknowledgment is passed by
+   five reservations against a limit of four. Expected: after one register
+   operation's reservation the next goes to the acknowledgment, once its
+   turn has passed.
 
-Traces 2 to 12 are the testbench form of the counterexamples of the fault
-variants below. ``make -C model faults`` builds each variant from the
-committed model by setting ``FAULT`` (and, for ``messages_1`` and
+Traces 2 to 12, 14 and 15 are the testbench form of the counterexamples of
+the fault variants below. ``make -C model faults`` builds each variant from
+the committed model by setting ``FAULT`` (and, for ``messages_1`` and
 ``queue_7``, the settings shown) and requires it to fail with the check
-shown. A ``queue`` variant is built from the two-entry setting of the walk
+shown. Every variant except ``messages_7``, ``walk_9``, ``walk_10`` and
+``queue_9`` also sets ``TAKE_LIMIT`` to 2, so that trace 13 does not trip it
+first. The four that keep ``TAKE_LIMIT`` at 1 fail on cases of their own,
+found well before trace 13 (``walk_10`` on a second POST of the other
+channel, the other three on a second waiter that the missing turn lets
+in). A ``queue`` variant is built from the two-entry setting of the walk
 model.
 
 .. list-table::
@@ -640,14 +757,22 @@ model.
    * - ``messages_7``, ``walk_9``, ``queue_9``
      - release 1.2: no POST turn
      - POST waits for at most TAKE_LIMIT waiters (message model), POST
-       waits for at most one waiter and one POST of the other channel (walk
-       model)
+       waits for at most TAKE_LIMIT waiters and one POST of the other
+       channel (walk model)
    * - ``messages_8``, ``walk_10``
      - the RTL of commit 053b693: a POST turn holds reservations off, and
-       the other channel's POST still takes the connection first
+       the net channel's POST still takes the connection first
      - POSTs take a waiter's connection at most OVERTAKE_LIMIT times before
-       its reservation (message model), POST waits for at most one waiter
-       and one POST of the other channel (walk model)
+       its reservation (message model), POST waits for at most TAKE_LIMIT
+       waiters and one POST of the other channel (walk model)
+   * - ``messages_9``, ``walk_11``
+     - the RTL of commit 053b693: a register operation that takes a
+       connection ends the reservation made there for an acknowledgment
+     - POST takes the connection of a waiter that has held its reservation
+   * - ``messages_10``
+     - the RTL of commit 053b693: a waiting register operation is always
+       reserved first
+     - waiting acknowledgment passed by at most RESERVE_LIMIT reservations
    * - ``walk_1``
      - RELEASE commits in its request cycle without a ``descA`` slot
      - descriptor is exactly one of free, listed, held, being posted

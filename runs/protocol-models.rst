@@ -161,3 +161,93 @@ A second run of the committed files gave the same counts in 144 s, 283 s and 117
 Under release 1.2's waiter rule, ``walk_7`` ends with a READ of C0 ready while POSTs of both channels hand C0's lock on and duplicates of C1 follow each other. In two hand-over cycles C0 is free, so the READ is no waiter, and the reservation that ends goes to the next duplicate of C1, which found C1 locked by the walk of the one before. ``queue_7`` ends the same way for an acknowledgment of C1 queued ahead of duplicates of C0, while POSTs of both channels hand C1's lock on every two cycles, and the acknowledgment is passed by four reservations of C0. ``messages_6`` shows it for an OPEN. Without the turn, ``walk_9`` ends with the dma POST asking for C1 while the acknowledgment that was reserved takes C1 and a READ of C1 then reserves it during that walk, so a second waiter takes C1 ahead of the POST. In ``walk_8`` the entry taken in the cycle after a READ's reservation ends is reserved in that same cycle, and C1 stays reserved with nothing queued. ``messages_8`` is the message-model form of ``walk_10``: after an OPEN takes C1 with both POSTs asking, the first channel's POST and then a second one of the same channel take C1 before the refused POST that holds the turn, so the acknowledgment that waits for C1 is passed by three POSTs.
 
 Not run: no RTL simulation or bench replay of traces 9 to 12. The message model counts no reservation made while a turn is pending on a waiter's own connection, because it has no time in which to bound the register operations that fit into a walk. In the RTL a waiting register operation is reserved even while a turn holds the reservation of the oldest waiting acknowledgment off, so register operations on other connections can be reserved one after another during a long walk, and the 15 of the interface does not count them. The walk model, whose walks last at most six cycles and whose READ takes five, found no such case. The models use two engines, so the one-engine build is not checked.
+
+Reservation owner and alternation, RTL of commit c643852
+--------------------------------------------------------
+
+The retransmission unit of commit c643852 grants a dma POST that holds the turn ahead of a net POST without one, keeps a reservation until its own waiter takes the connection, and alternates the reservation between register operations and acknowledgments. The models followed commit 053b693. Both now record which kind of waiter holds the reservation and which kind held the last one, and the walk model's lock arbiter is the RTL's. The reservation bound became the interface's ``2 * QUEUE`` and counts a reservation already held when a waiter starts to wait. A new check fails when a POST takes the connection of a waiter that has held its reservation. The POST count of a turn round starts again when a reservation of that connection is taken, because the interface lets the POSTs that waited take the connection before its next reservation.
+
+``make -k -C model out=... model`` at 3 threads, on the project machine:
+
+.. code-block:: text
+
+   running messages
+   	75102 states, 292101 rules fired in 2s.
+   messages: FAILED
+   running walk
+   	4820378 states, 11231356 rules fired in 50s.
+   walk: FAILED
+   running queue
+   	2477445 states, 5740949 rules fired in 28s.
+   queue: FAILED
+
+All three fail the POST wait check (``invariant "POST waits for at most TAKE_LIMIT waiters" failed`` in the message model, ``invariant "POST waits for at most TAKE_LIMIT waiters and one POST of the other channel" failed`` in the other two) on one case, trace 13 of the protocol model document. A register operation takes a free connection ahead of the acknowledgment queue even when the connection is reserved for an acknowledgment accepted after the operation's first request cycle. With the reservation now kept for that acknowledgment, the acknowledgment takes the connection right after the operation, so a POST that asked while the walk held the connection waits for two waiters. The interface allows one walk or register operation that has reserved the connection. The alternation makes the case easy to reach, because the acknowledgment takes the reservation whenever the last one was a register operation's. The models keep the RTL's order, so ``make model`` fails until the RTL or the interface changes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - model
+     - states before (053b693 rules)
+     - states now
+     - time before
+     - time now
+     - result now
+   * - messages
+     - 2,576,679
+     - 75,102
+     - 136 s
+     - 2 s
+     - POST wait check fails
+   * - walk
+     - 7,771,483
+     - 4,820,378
+     - 282 s
+     - 50 s
+     - POST wait check fails
+   * - queue
+     - 3,174,756
+     - 2,477,445
+     - 129 s
+     - 28 s
+     - POST wait check fails
+
+With ``TAKE_LIMIT`` set to 2, the count that trace 13 reaches, the models were run again on copies to see whether anything else fails:
+
+.. code-block:: text
+
+   messages  4419850 states, 19083493 rules fired in 248s.   No error found.
+   queue     4092581 states, 9991549 rules fired in 188s.   No error found.
+   walk      12710000 states explored in 458s (one thread), safety search done, stopped in the liveness check
+
+The message model first failed this run on its count of POSTs that take a waiter's connection while it is due the next reservation (3 against 2, after 3,748,685 states in 243 s). An acknowledgment of C1 that a CLOSE passed was counted for a POST that took C1 before the CLOSE's reservation and then for the two POSTs that held the turns of that reservation. The interface lets those POSTs in, so the count now starts again when a reservation of the waiter's connection is taken, and the second run above passed. The ``queue`` run gave the same count before and after that change, and the ``walk`` run was made before it and only on one thread, because its 12.7 million states (7.8 million under the rules of commit 053b693) need more than five minutes. The ``walk`` model's safety search at TAKE_LIMIT 2 is the only check of the reservation and POST bounds with one queue entry, HOLD and RELEASE, and its liveness check was not finished.
+
+``make -k -C model out=... faults`` at 3 threads took 624 s, and all 23 variants now in the list were caught. Two more variants were in that run and have been taken out of the list, because neither was caught: ``walk_12`` and ``queue_12``, the walk model without the alternation. ``queue_12`` ended with ``No error found.`` after 3,742,586 states in 152 s, and ``walk_12`` was stopped after 1.65 million states, since the same setting had already passed the safety search at 12.4 million states on one thread. The lines of the new and changed variants:
+
+.. code-block:: text
+
+   fault_messages_9  56104 states, 217119 rules fired in 1s.
+     Assertion failed: POST takes the connection of a waiter that has held its reservation
+   fault_messages_10  1046623 states, 4028513 rules fired in 22s.
+     invariant "waiting acknowledgment passed by at most RESERVE_LIMIT reservations" failed
+   fault_walk_11  6468835 states, 15537262 rules fired in 73s.
+     Assertion failed: POST takes the connection of a waiter that has held its reservation
+   fault_walk_9  25144 states, 57873 rules fired in 0s.
+     invariant "POST waits for at most TAKE_LIMIT waiters and one POST of the other channel" failed
+   fault_walk_10  1329941 states, 2809745 rules fired in 12s.
+     invariant "POST waits for at most TAKE_LIMIT waiters and one POST of the other channel" failed
+   fault_queue_7  555382 states, 1229457 rules fired in 6s.
+     invariant "waiting acknowledgment passed by at most RESERVE_LIMIT reservations" failed
+   fault_queue_9  6893 states, 12902 rules fired in 0s.
+     invariant "POST waits for at most TAKE_LIMIT waiters and one POST of the other channel" failed
+
+``walk_10`` ends on a second net POST (the other-channel count reaches 2), not on trace 13, and ``walk_9``, ``queue_9`` and ``messages_7`` end on a second waiter that the missing turn lets in, found after far fewer states than trace 13. ``queue_7`` still trips the reservation count with the limit raised from 3 to 4. ``messages_10`` is the case that the alternation mends: register operations on C0 are reserved one after another while a turn holds the acknowledgment of C1 off.
+
+A trial of one possible repair was run on copies of the models, outside the committed files: a register operation that does not take a connection reserved for an acknowledgment (the acknowledgment going first, which the Ordering table of the Interface of toe_slice allows for one accepted after the operation's first request cycle). The walk model then passed its safety search at TAKE_LIMIT 1 (12.6 million states on one thread, liveness not finished, made before the POST count reset). With the committed message model and that change, the message model passed at TAKE_LIMIT 1:
+
+.. code-block:: text
+
+   messages  4210983 states, 18243523 rules fired in 229s.   No error found.
+
+The same trial on the message model without the POST count reset had failed ``invariant "POSTs take a waiter's connection at most OVERTAKE_LIMIT times before its reservation" failed`` after 459,486 states.
+
+Not run: no RTL simulation or bench replay of traces 13 to 15, no complete ``walk`` run with its liveness check, and no one-engine build. Only the message model reaches the case that the alternation mends.

@@ -12,7 +12,7 @@ const
   HOLDS : 0;
 
   -- lock wait bounds of the interface at this queue depth
-  RESERVE_LIMIT : 2 * QUEUE - 1;
+  RESERVE_LIMIT : 2 * QUEUE;
   OVERTAKE_LIMIT : 2;
   TAKE_LIMIT : 1;
 
@@ -26,7 +26,9 @@ const
   -- 5 no reservation, so POSTs pass a waiting acknowledgment,
   -- 6 a waiter counts as one only while its connection is locked,
   -- 7 no POST turn after a waiter takes a connection that a POST asked for,
-  -- 8 a POST turn holds reservations off but not the other channel's POST
+  -- 8 a POST turn holds reservations off but not the other channel's POST,
+  -- 9 a register operation ends a reservation made for an acknowledgment,
+  -- 10 a waiting register operation is always reserved first
   FAULT : 0;
 
 type
@@ -83,6 +85,7 @@ type
     marked : boolean;
     before_open : boolean;
     waited : boolean;
+    was_reserved : boolean;
     reservations : reserve_count_t;
     overtaken : overtake_t;
   end;
@@ -112,6 +115,7 @@ type
     op : register_op_t;
     conn : conn_t;
     waited : boolean;
+    was_reserved : boolean;
     reservations : reserve_count_t;
     overtaken : overtake_t;
   end;
@@ -137,6 +141,8 @@ var
   register : register_t;
   reserved : boolean;
   reserve_conn : conn_t;
+  reserve_operation : boolean;
+  operation_last : boolean;
   post_turn : array[poster_t] of boolean;
 
   -- checker state
@@ -308,25 +314,49 @@ end;
 -- The RTL registers the reservation one cycle after the waiter finds its
 -- connection locked. No POST can take that connection in between, because
 -- it is locked in that cycle, so here the reservation is made in the same step.
+function ack_pick_valid() : boolean;
+begin
+  return exists i : slot_t do
+    first_of_conn(i) & (locked[ack_queue[i].conn] | (ack_queue[i].waited & FAULT != 6))
+  endexists;
+end;
+
+-- reservations alternate between register operations and acknowledgments
+function operation_due() : boolean;
+begin
+  return register_ready() & (locked[register.conn] | (register.waited & FAULT != 6))
+         & !(operation_last & ack_pick_valid() & FAULT != 10);
+end;
+
 procedure update_waiters();
 var pick_valid : boolean;
     pick : slot_t;
     for_operation : boolean;
     made : boolean;
 begin
+  -- a reservation already held when a waiter starts to wait counts against it
   for i : slot_t do
     if first_of_conn(i) & locked[ack_queue[i].conn] then
+      if !ack_queue[i].waited & reserved
+         & (reserve_operation | ack_queue[i].conn != reserve_conn)
+         & ack_queue[i].reservations <= RESERVE_LIMIT then
+        ack_queue[i].reservations := ack_queue[i].reservations + 1;
+      end;
       ack_queue[i].waited := true;
     end;
   end;
   if register_ready() & locked[register.conn] then
+    if !register.waited & reserved & !reserve_operation
+       & register.reservations <= RESERVE_LIMIT then
+      register.reservations := register.reservations + 1;
+    end;
     register.waited := true;
   end;
 
   made := false;
   for_operation := false;
   if FAULT != 5 & !reserved then
-    if register_ready() & (locked[register.conn] | (register.waited & FAULT != 6)) then
+    if operation_due() then
       if !turn_on(register.conn) then
         made := true;
         for_operation := true;
@@ -346,19 +376,20 @@ begin
         if !turn_on(ack_queue[pick].conn) then
           made := true;
           reserve_conn := ack_queue[pick].conn;
+          ack_queue[pick].was_reserved := true;
         end;
       end;
     end;
     reserved := made;
+    if made then
+      reserve_operation := for_operation;
+      operation_last := for_operation;
+    end;
   end;
 
-  -- Steps have no duration, so any number of register operations could be
-  -- reserved while a POST turn holds a waiter's own reservation off. Those
-  -- are not counted here.
   if made then
     for i : slot_t do
       if ack_waiter(i) & (for_operation | ack_queue[i].conn != reserve_conn)
-         & !turn_on(ack_queue[i].conn)
          & ack_queue[i].reservations <= RESERVE_LIMIT then
         ack_queue[i].reservations := ack_queue[i].reservations + 1;
       end;
@@ -366,13 +397,16 @@ begin
     if operation_waiter() & !for_operation & register.reservations <= RESERVE_LIMIT then
       register.reservations := register.reservations + 1;
     end;
+    if for_operation then
+      register.was_reserved := true;
+    end;
   end;
 end;
 
 -- a waiter takes its connection, and POSTs that asked for it take it next
-procedure served(c : conn_t);
+procedure served(c : conn_t; by_operation : boolean);
 begin
-  if reserved & reserve_conn = c then
+  if reserved & reserve_conn = c & (by_operation = reserve_operation | FAULT = 9) then
     for p : poster_t do
       if asking(p, c) & FAULT != 7 then
         post_turn[p] := true;
@@ -380,6 +414,19 @@ begin
     end;
     reserved := false;
     undefine reserve_conn;
+    reserve_operation := false;
+
+    -- POSTs that hold the turns of this reservation are counted afresh
+    for i : slot_t do
+      if i <= queued & ack_queue[i].conn = c then
+        ack_queue[i].overtaken := 0;
+      end;
+    end;
+    if register.pending & !by_operation then
+      if register.conn = c then
+        register.overtaken := 0;
+      end;
+    end;
   end;
   for p : poster_t do
     if asking(p, c) & waiter_takes[p] <= TAKE_LIMIT then
@@ -398,8 +445,18 @@ procedure post_granted(p : poster_t; c : conn_t);
 var pick_valid : boolean;
     pick : slot_t;
 begin
+  for i : slot_t do
+    if i <= queued & ack_queue[i].conn = c then
+      assert !ack_queue[i].was_reserved
+        "POST takes the connection of a waiter that has held its reservation";
+    end;
+  end;
+  if register_waiting() & register.conn = c then
+    assert !register.was_reserved
+      "POST takes the connection of a waiter that has held its reservation";
+  end;
   if !reserved then
-    if operation_waiter() then
+    if operation_waiter() & !(operation_last & ack_pick_valid() & FAULT != 10) then
       if register.conn = c & register.overtaken <= OVERTAKE_LIMIT then
         register.overtaken := register.overtaken + 1;
       end;
@@ -582,6 +639,8 @@ begin
   register.pending := false;
   reserved := false;
   undefine reserve_conn;
+  reserve_operation := false;
+  operation_last := false;
   for p : poster_t do
     post_turn[p] := false;
     waiter_takes[p] := 0;
@@ -622,6 +681,7 @@ ruleset c : conn_t; k : 0..DESCS * SEGMENT_MAX + 1 do
       ack_queue[queued].marked := false;
       ack_queue[queued].before_open := false;
       ack_queue[queued].waited := false;
+      ack_queue[queued].was_reserved := false;
       ack_queue[queued].reservations := 0;
       ack_queue[queued].overtaken := 0;
     end;
@@ -648,7 +708,7 @@ ruleset e : engine_t; i : slot_t do
       "acknowledgment queued before an open acts on the opened connection";
     take_entry(i);
     locked[c] := true;
-    served(c);
+    served(c, false);
 
     if !conn_word[c].open | a = conn_word[c].una
        | !lt_le(conn_word[c].una, a, conn_word[c].nxt) then
@@ -928,6 +988,7 @@ begin
   register.op := op;
   register.conn := c;
   register.waited := false;
+  register.was_reserved := false;
   register.reservations := 0;
   register.overtaken := 0;
   for i : slot_t do
@@ -948,7 +1009,7 @@ begin
       ack_queue[i].marked := false;
     end;
   end;
-  served(c);
+  served(c, true);
 end;
 
 ruleset c : conn_t do

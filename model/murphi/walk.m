@@ -13,11 +13,13 @@ const
   -- 0 leaves READ out
   READS : 1;
 
-  -- lock wait bounds of the interface at this queue depth: one reservation
-  -- for each older acknowledgment and one for a register operation before
-  -- each of those and before its own
-  RESERVE_LIMIT : 2 * QUEUE - 1;
+  -- lock wait bounds of the interface at this queue depth: the reservation
+  -- held when a waiter starts to wait, one for each older acknowledgment and
+  -- one for a register operation before each of those and before its own
+  RESERVE_LIMIT : 2 * QUEUE;
   OVERTAKE_LIMIT : CHANNELS;
+  -- waiters that take a POST's connection while it asks
+  TAKE_LIMIT : 1;
 
   -- every connection's numbers are rotated so that una stays at BASE
   BASE : SEQ_MOD - 2;
@@ -31,7 +33,9 @@ const
   -- 7 a waiter counts as one only in a cycle in which its connection is locked,
   -- 8 an entry can be reserved in the cycle in which it is taken,
   -- 9 no POST turn after a waiter takes a connection that a POST asked for,
-  -- 10 a POST turn holds reservations off but not the other channel's POSTs
+  -- 10 a POST turn holds reservations off but not the other channel's POSTs,
+  -- 11 a register operation ends a reservation made for an acknowledgment,
+  -- 12 a waiting register operation is always reserved first
   FAULT : 0;
 
 type
@@ -50,7 +54,7 @@ type
   stack_index_t : 0..DESCS - 1;
   reserve_count_t : 0..RESERVE_LIMIT + 1;
   overtake_t : 0..OVERTAKE_LIMIT + 1;
-  post_wait_t : 0..2;
+  post_wait_t : 0..TAKE_LIMIT + 1;
   block_state_t : enum { BLOCK_FREE, BLOCK_HOST, BLOCK_POSTED };
 
   engine_phase_t : enum { ENGINE_IDLE, ENGINE_CONN_READ, ENGINE_READY, ENGINE_COMPARE,
@@ -87,6 +91,7 @@ type
     marked : boolean;
     before_request : boolean;
     waited : boolean;
+    was_reserved : boolean;
     reservations : reserve_count_t;
     overtaken : overtake_t;
   end;
@@ -138,6 +143,8 @@ var
   operation_waited : boolean;
   reserve_valid : boolean;
   reserve_conn : conn_t;
+  reserve_operation : boolean;
+  operation_last : boolean;
   post_turn : array[channel_t] of boolean;
 
   -- checker state
@@ -145,6 +152,7 @@ var
   block_owner : array[block_t] of desc_b_t;
   operation_reservations : reserve_count_t;
   operation_overtaken : overtake_t;
+  operation_was_reserved : boolean;
   post_asked : array[channel_t] of boolean;
   post_waiter_takes : array[channel_t] of post_wait_t;
   post_other_grants : array[channel_t] of post_wait_t;
@@ -429,12 +437,15 @@ begin
   operation_waited := false;
   reserve_valid := false;
   undefine reserve_conn;
+  reserve_operation := false;
+  operation_last := false;
   for ch : channel_t do
     post_turn[ch] := false;
     clear_post_wait(ch);
   end;
   operation_reservations := 0;
   operation_overtaken := 0;
+  operation_was_reserved := false;
 
   for b : block_t do
     block_state[b] := BLOCK_FREE;
@@ -454,6 +465,7 @@ ruleset c : conn_t; k : 0..DESCS * SEGMENT_MAX + 1 do
     ack_queue[queued].marked := false;
     ack_queue[queued].before_request := false;
     ack_queue[queued].waited := false;
+    ack_queue[queued].was_reserved := false;
     ack_queue[queued].reservations := 0;
     ack_queue[queued].overtaken := 0;
   end;
@@ -469,6 +481,7 @@ ruleset c : conn_t do
     register_conn := c;
     operation_reservations := 0;
     operation_overtaken := 0;
+    operation_was_reserved := false;
   end;
 end;
 
@@ -524,7 +537,7 @@ procedure count_waiter_take(c : conn_t);
 begin
   for ch : channel_t do
     if command[ch].phase = POST_LOCK & post_asked[ch] & command[ch].conn = c
-       & post_waiter_takes[ch] < 2 then
+       & post_waiter_takes[ch] <= TAKE_LIMIT then
       post_waiter_takes[ch] := post_waiter_takes[ch] + 1;
     end;
   end;
@@ -555,6 +568,8 @@ var
   entitled_valid : boolean;
   entitled : slot_t;
   reserve_was : boolean;
+  reserve_conn_was : conn_t;
+  reserve_operation_was : boolean;
   reserve_taken : boolean;
   reserve_made : boolean;
   reserve_for_operation : boolean;
@@ -562,6 +577,9 @@ var
   marks_were : boolean;
   operation_ready : boolean;
   operation_go : boolean;
+  operation_due : boolean;
+  lock_free : array[channel_t] of boolean;
+  dma_first : boolean;
   waiting_valid : boolean;
   waiting_conn : conn_t;
   dispatch_conn : conn_t;
@@ -604,6 +622,12 @@ begin
     was_reserved[x] := reserve_valid & reserve_conn = x;
   end;
   reserve_was := reserve_valid;
+  reserve_operation_was := reserve_operation;
+  if reserve_valid then
+    reserve_conn_was := reserve_conn;
+  else
+    undefine reserve_conn_was;
+  end;
   register_was := register_stage;
   marks_were := exists i : slot_t do i <= queued & ack_queue[i].marked endexists;
   retirements := 0;
@@ -646,6 +670,26 @@ begin
   end;
   operation_waiter := operation_ready & (operation_waited | was_locked[register_conn]);
 
+  -- reservations alternate between register operations and acknowledgments
+  operation_due := operation_ready
+                   & (was_locked[register_conn] | (operation_waited & FAULT != 7))
+                   & !(operation_last & waiting_valid & FAULT != 12);
+
+  -- a reservation already held when a waiter starts to wait counts against it
+  if reserve_was then
+    for i : slot_t do
+      if waiter[i] & !ack_queue[i].waited
+         & (reserve_operation_was | ack_queue[i].conn != reserve_conn_was)
+         & ack_queue[i].reservations <= RESERVE_LIMIT then
+        ack_queue[i].reservations := ack_queue[i].reservations + 1;
+      end;
+    end;
+    if operation_waiter & !operation_waited & !reserve_operation_was
+       & operation_reservations <= RESERVE_LIMIT then
+      operation_reservations := operation_reservations + 1;
+    end;
+  end;
+
   -- descA slot: commands by channel, then ready engines in turn
   slot_command := false;
   undefine slot_channel;
@@ -670,19 +714,37 @@ begin
     end;
   end;
 
-  -- connection locks: one POST a cycle, then the register operation, then
-  -- the acknowledgment queue
+  -- connection locks: one POST a cycle, net first unless only the dma
+  -- channel has a turn, then the register operation, then the
+  -- acknowledgment queue
+  for ch : channel_t do
+    lock_free[ch] := false;
+    if command_was[ch] = POST_LOCK then
+      c := command[ch].conn;
+      lock_free[ch] := !was_locked[c] & !was_reserved[c];
+    end;
+  end;
+  dma_first := post_turn[1] & !post_turn[0] & FAULT != 10;
+
   post_granted := false;
   for ch : channel_t do
-    if command_was[ch] = POST_LOCK & (!post_granted | FAULT = 4) then
+    if lock_free[ch] & (!post_granted | FAULT = 4) & !(ch = 0 & dma_first & lock_free[1]) then
       c := command[ch].conn;
-      if !was_locked[c] & !granted[c] & !was_reserved[c]
-         & (post_turn[ch] | FAULT = 10
-            | !exists o : channel_t do o != ch & post_turn[o] & command[o].conn = c endexists) then
+      if !granted[c] then
         granted[c] := true;
         post_granted := true;
+        for i : slot_t do
+          if i <= queued & ack_queue[i].conn = c then
+            assert !ack_queue[i].was_reserved
+              "POST takes the connection of a waiter that has held its reservation";
+          end;
+        end;
+        if operation_ready & register_conn = c then
+          assert !operation_was_reserved
+            "POST takes the connection of a waiter that has held its reservation";
+        end;
         if !reserve_was then
-          if operation_waiter then
+          if operation_waiter & !(operation_last & waiting_valid & FAULT != 12) then
             if register_conn = c & operation_overtaken <= OVERTAKE_LIMIT then
               operation_overtaken := operation_overtaken + 1;
             end;
@@ -753,9 +815,16 @@ begin
   end;
 
   -- reservation register and POST turns
-  reserve_taken := reserve_was
-                   & ((operation_go & register_conn = reserve_conn)
-                      | (dispatch & dispatch_conn = reserve_conn));
+  if !reserve_was then
+    reserve_taken := false;
+  elsif FAULT = 11 then
+    reserve_taken := (operation_go & register_conn = reserve_conn)
+                     | (dispatch & dispatch_conn = reserve_conn);
+  elsif reserve_operation then
+    reserve_taken := operation_go;
+  else
+    reserve_taken := dispatch & dispatch_conn = reserve_conn;
+  end;
   reserve_made := false;
   reserve_for_operation := false;
   if reserve_was then
@@ -765,12 +834,21 @@ begin
           post_turn[ch] := true;
         end;
       end;
+      -- POSTs that hold the turns of this reservation are counted afresh
+      for i : slot_t do
+        if i <= queued & ack_queue[i].conn = reserve_conn then
+          ack_queue[i].overtaken := 0;
+        end;
+      end;
+      if operation_ready & register_conn = reserve_conn then
+        operation_overtaken := 0;
+      end;
       reserve_valid := false;
       undefine reserve_conn;
+      reserve_operation := false;
     end;
   elsif FAULT != 6 then
-    if operation_ready & !operation_go
-       & (was_locked[register_conn] | (operation_waited & FAULT != 7)) then
+    if operation_due & !operation_go then
       if !turn_on(register_conn) then
         reserve_made := true;
         reserve_for_operation := true;
@@ -783,6 +861,10 @@ begin
       end;
     end;
     reserve_valid := reserve_made;
+    if reserve_made then
+      reserve_operation := reserve_for_operation;
+      operation_last := reserve_for_operation;
+    end;
   end;
 
   if reserve_made then
@@ -791,9 +873,16 @@ begin
          & ack_queue[i].reservations <= RESERVE_LIMIT then
         ack_queue[i].reservations := ack_queue[i].reservations + 1;
       end;
+      if i <= queued & !reserve_for_operation & ack_queue[i].conn = reserve_conn
+         & !exists j : slot_t do j < i & ack_queue[j].conn = reserve_conn endexists then
+        ack_queue[i].was_reserved := true;
+      end;
     end;
     if operation_waiter & !reserve_for_operation & operation_reservations <= RESERVE_LIMIT then
       operation_reservations := operation_reservations + 1;
+    end;
+    if reserve_for_operation then
+      operation_was_reserved := true;
     end;
   end;
 
@@ -807,6 +896,7 @@ begin
     operation_waited := false;
     operation_reservations := 0;
     operation_overtaken := 0;
+    operation_was_reserved := false;
   elsif operation_ready & was_locked[register_conn] then
     operation_waited := true;
   end;
@@ -1170,8 +1260,8 @@ invariant "POSTs take a waiter's connection at most OVERTAKE_LIMIT times before 
   operation_overtaken <= OVERTAKE_LIMIT
   & forall i : slot_t do i <= queued -> ack_queue[i].overtaken <= OVERTAKE_LIMIT endforall;
 
-invariant "POST waits for at most one waiter and one POST of the other channel"
-  forall ch : channel_t do post_waiter_takes[ch] <= 1 & post_other_grants[ch] <= 1 endforall;
+invariant "POST waits for at most TAKE_LIMIT waiters and one POST of the other channel"
+  forall ch : channel_t do post_waiter_takes[ch] <= TAKE_LIMIT & post_other_grants[ch] <= 1 endforall;
 
 -- deadlock
 liveness "pipeline can go idle"
