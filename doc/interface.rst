@@ -153,7 +153,7 @@ Acknowledgments
 
 An acknowledgment names a connection and the sequence number up to which the peer has received everything. Accepted acknowledgments wait in a queue of eight entries, and an acknowledgment leaves the queue when a walk engine starts on it. ``ack_ready`` is low while the queue is full. No queued acknowledgment is ever replaced or merged. Acknowledgments for one connection are processed in the order in which they were accepted. An acknowledgment for a connection that is busy waits, and those of other connections may pass it.
 
-POSTs cannot keep a waiting acknowledgment or register operation out of its connection, and waiters cannot keep a POST out. The oldest queued acknowledgment of a connection, or a register operation that no longer waits for earlier acknowledgments, becomes a waiter when it finds its connection locked, and stays one until it has taken the connection. One connection is reserved at a time. Waiting register operations and the oldest waiting acknowledgment take the reservation in turn, with the register operation first unless the previous reservation was a register operation's. No POST of either channel takes a reserved connection, and the reservation stays with its waiter until the waiter has taken the connection. The reserved waiter takes it in the first cycle in which the walk, operation or POST that holds it has ended, a walk engine is free and the connection port serves no write-back, lock, register operation or older acknowledgment. When a waiter takes a connection for which a POST was waiting, that POST takes the connection next, ahead of any POST of the other channel that began to wait after it, and the connection is not reserved again before it has.
+POSTs cannot keep a waiting acknowledgment or register operation out of its connection, and waiters cannot keep a POST out. The oldest queued acknowledgment of a connection, or a register operation that no longer waits for earlier acknowledgments, becomes a waiter when it finds its connection locked, and stays one until it has taken the connection. One connection is reserved at a time. Waiting register operations and the oldest waiting acknowledgment take the reservation in turn, with the register operation first unless the previous reservation was a register operation's. No POST of either channel takes a reserved connection, nor does a register operation take one reserved for an acknowledgment, and the reservation stays with its waiter until the waiter has taken the connection. The reserved waiter takes it in the first cycle in which the walk, operation or POST that holds it has ended, a walk engine is free and the connection port serves no write-back, lock, register operation or older acknowledgment. When a waiter takes a connection for which a POST was waiting, that POST takes the connection next, ahead of any POST of the other channel that began to wait after it, and the connection is not reserved again before it has.
 
 The waits are bounded as follows. A waiting acknowledgment has at most 16 reservations before its own: the one held when it starts to wait, one for each of the seven acknowledgments that can be queued before it, and one for a register operation before each of those and before its own. A register operation that waits has at most one reservation before its own. Each reservation ends once its waiter has taken its connection, and a POST that waited for that connection may take it before the next reservation of it. A POST waits at most for the walk, operation or POST that holds its connection when it asks for it, one POST of the other channel, and one walk or register operation that has reserved the connection.
 

@@ -100,7 +100,7 @@ Listed flags and hold counts sit in flops and are changed in one place, so HOLD,
 - ``descA`` serves one access a cycle: a POST write, a HOLD read, a RELEASE read (it needs the block and order to free them) or an engine read. Commands go first, the net channel before the dma channel, then the ready engines in turn.
 - Listed flags, hold counts and free-stack pushes change only in the cycle after the ``descA`` slot of the operation that changes them, so at most one such change happens a cycle.
 - One POST lock is granted a cycle, the net channel first, and a POST takes its lock before the acknowledgment queue does. Without this rule POSTs on both channels for two connections in one cycle pop the free stack twice.
-- A connection can be reserved. The oldest queued acknowledgment of a connection, or a register operation that no longer waits for earlier acknowledgments, becomes a waiter when it finds its connection locked and stays one until it has taken the connection. One connection is reserved at a time, for waiting register operations and the oldest waiting acknowledgment in turn, the reservation stays with its waiter until the waiter has taken the connection, no entry is reserved in the cycle in which it is taken, and no POST takes a reserved connection. Without the reservation POSTs on both channels hand the lock to each other in consecutive cycles and keep acknowledgments and register operations out for as long as they go on. A waiter that counted only while its connection was locked lost its turn in the cycle in which the lock passed between two POSTs.
+- A connection can be reserved. The oldest queued acknowledgment of a connection, or a register operation that no longer waits for earlier acknowledgments, becomes a waiter when it finds its connection locked and stays one until it has taken the connection. One connection is reserved at a time, for waiting register operations and the oldest waiting acknowledgment in turn, the reservation stays with its waiter until the waiter has taken the connection, no entry is reserved in the cycle in which it is taken, no POST takes a reserved connection, and no register operation takes one reserved for an acknowledgment. Without the reservation POSTs on both channels hand the lock to each other in consecutive cycles and keep acknowledgments and register operations out for as long as they go on. A waiter that counted only while its connection was locked lost its turn in the cycle in which the lock passed between two POSTs.
 - A POST that asked for a connection while a waiter took it gets the next turn on it, ahead of a POST of the other channel that began to ask later, and the connection is not reserved again before that POST has its lock. Otherwise each queued acknowledgment of the connection reserves it during the walk of the one before, and the POST waits for the whole queue and every acknowledgment that follows.
 - The lock has no bypass. The connection words are written no later than the cycle in which the lock is dropped, and the next holder reads them in its grant cycle.
 - One walk engine starts a cycle, and an entry leaves the acknowledgment queue when its engine starts.

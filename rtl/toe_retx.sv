@@ -249,6 +249,14 @@ module toe_retx #(
   assign operation_waiting = operation_ready && !operation_go && (operation_waited || locked(operation_conn));
   assign reserve_taken = reserve_operation ? operation_go : ack_take && candidate_conn == reserve_conn;
 
+  // A register operation leaves a connection reserved for an acknowledgment
+  // to it. That acknowledgment came after the operation's first request
+  // cycle, so either order is allowed, and passing it would let a POST that
+  // waited see two waiters before its turn.
+  logic operation_held;
+
+  assign operation_held = reserve_valid && !reserve_operation && reserve_conn == operation_conn;
+
   // After a waiter has taken a connection that a POST also asked for, that
   // POST has the next turn on it. Otherwise the next acknowledgment of the
   // same connection reserves it during each walk and the POST never gets in.
@@ -364,7 +372,7 @@ module toe_retx #(
         end else if (lock_request[1] && lock_free[1]) begin
           lock_grant[1] = 1'b1;
           conn_address = lock_conn[1];
-        end else if (operation_ready && free_engine_valid && !locked(operation_conn)) begin
+        end else if (operation_ready && free_engine_valid && !locked(operation_conn) && !operation_held) begin
           operation_go = 1'b1;
           conn_address = operation_conn;
         end else if (candidate_valid && free_engine_valid) begin
