@@ -5,12 +5,13 @@
 #
 # Threshold swaps alone, which keep every wire: clock buffers for the port
 # registers' clock arrival and the SRAM clock lead (clock), drivers of nets
-# over the slew limit (slew_swap), setup (setup), then hold (hold_swap). On
+# over the slew limit (slew_swap), setup (setup), hold (hold_swap), then the
+# clock of an SRAM whose data input still misses hold (macro_hold). On
 # the rebuild's final database the full round (design setup hold) added 124
 # hold buffers, and with only their 361 nets
 # guided the router's first pass still took about 4 minutes for each tenth of
 # the die at 12 threads, about 40 minutes; it was stopped there.
-ECO_STEPS = clock slew_swap setup hold_swap
+ECO_STEPS = clock slew_swap setup hold_swap macro_hold
 
 # setup and hold margins in ps
 # The cells that the round adds are timed without wires until they are routed,

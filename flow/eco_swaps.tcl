@@ -266,6 +266,53 @@ proc repair_macro_lead {least limit} {
   }
 }
 
+# SRAM input hold
+# A macro data input that misses hold with no cell to swap on its path gets
+# its clock earlier: the macro's clock buffers one threshold faster, the
+# leaf and its parent at most, each kept only if the pin's hold grows by
+# 0.5 ps while the lead at SS stays under the limit and the macro's input
+# setup keeps the floor. On the first build of release 1.3 a bank's write
+# data input was left at 0.0 ps at FF.
+proc worst_slack_to {pins side corner} {
+  set worst ""
+  foreach end [find_timing_paths -to $pins -corner $corner -path_delay $side -group_path_count 1000 -endpoint_path_count 1] {
+    set slack [expr {[$end slack] * 1e12}]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+proc repair_macro_hold {margins slow_limit setup_floor} {
+  set seen [dict create]
+  foreach end [hold_ends $margins] {
+    lassign $end slack corner pin cells
+    set name [join [lrange [split $pin /] 0 end-1] /]
+    if {[dict exists $seen $name] || ![[[db_inst $name] getMaster] isBlock]} continue
+    dict set seen $name 1
+    set macro [get_full_name [get_cells $name]]
+    set neighbours [macro_neighbours $macro]
+    if {![llength $neighbours]} continue
+    set inputs [check_pins $macro]
+    foreach driver [lrange [clock_drivers $macro] 0 1] {
+      if {[vt_swapped $driver] != 0 || ![vt_swap $driver 1]} continue
+      set after [worst_slack_to [get_pins $pin] min $corner]
+      set setup [worst_slack_to $inputs max slow]
+      set macro_latency [dict get [capture_latencies $inputs slow] $macro]
+      set values [dict values [capture_latencies [concat {*}[lmap other $neighbours {check_pins $other}]] slow]]
+      set lead [expr {[tcl::mathop::+ {*}$values] / [llength $values] - $macro_latency}]
+      if {$after ne "" && $after > $slack + 0.5 && $lead < $slow_limit && ($setup eq "" || $setup >= $setup_floor)} {
+        puts [format "eco macro hold: %s to %s, %s %.1f to %.1f ps on %s, lead %.1f ps and input setup %s ps at slow" \
+          $driver [[[db_inst $driver] getMaster] getName] $pin $slack $after $corner $lead \
+          [expr {$setup eq "" ? "none" : [format %.1f $setup]}]]
+        break
+      }
+      vt_unswap
+    }
+  }
+}
+
 # Slew
 # The driver of every net with a pin over the slew limit is swapped one
 # threshold faster, which keeps every wire. On the first rebuild of release
