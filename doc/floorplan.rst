@@ -472,27 +472,25 @@ One tree is built from the ``clk`` pin in the middle of the north edge, of ``BUF
 
 Before the tree is built, every clock gate whose registers lie in more than one tile of 42 x 46 um is copied once for each further tile, and each copy is placed at the centre of its registers. A copy carries the gate's name with ``_tileN`` appended, and its output net the same suffix. Without the copies, a gate whose registers span four bank rows reached them about 100 ps later than a local gate, and the tree builder does not balance that.
 
-The 23 clock pins of the 22 macros are disconnected before the tree is built, because the tree builder would give them a tree of their own. Afterwards each pin is connected to the branch of its former net whose arrival at the fast corner is nearest to 50 ps ahead of the 40 closest registers on that net, with 0.2 ps added for every um between the branch's driver and the pin. The early clock gives the macros' 50 ps of input hold without hold buffers.
+The 23 clock pins of the 22 macros are disconnected before the tree is built, because the tree builder would give them a tree of their own. Afterwards each pin is driven by a buffer beside it, fed by a second buffer that stands at a tap of the register tree, chosen in rounds for a lead of 45 ps over the macro's registers at FF and under 92 ps at SS (Plan, Clocking and reset).
 
-Timing is repaired after the tree with the constraints read again, so that the port budgets count from the built tree, and with a hold margin of 5 ps.
+The built tree is balanced at SS before timing is repaired. A register that the tree builder hung more than 30 um from its buffer first moves to the nearest buffer of its gating, and then, in up to six rounds, every subtree whose registers fall outside a 30 ps window moves whole onto another clock net of its gating. Timing is repaired after the tree with the constraints read again, so that the port budgets count from the built tree, and with a hold margin of 5 ps.
 
 .. list-table::
    :header-rows: 1
 
-   * - ``make cts`` in build/toe_slice
+   * - ``make cts`` of release 1.3
      - value
    * - clock gate copies
-     - 156
-   * - register clock latency, slow corner
-     - up to 491 ps
-   * - skew between registers, setup
-     - 249 ps
-   * - macro clocks ahead of their registers, fast corner
-     - -9 to 45 ps, 26 ps on average
+     - 149
+   * - register clock arrival after the balance, slow corner
+     - 357.6 to 414.0 ps, 12,166 of 12,351 registers within 382.4 to 412.4 ps
+   * - macro clocks ahead of their registers
+     - 35.8 to 53.6 ps at FF, 57.0 to 90.9 ps at SS
    * - hold buffers
-     - 6,927
-   * - setup and hold slack
-     - -43.8 ps (``rst_n``), 4.5 ps
+     - 3,703
+   * - setup and hold slack in the flow's constraints
+     - 14.2 ps, 4.5 ps
 
 Global route
 ------------

@@ -1,0 +1,84 @@
+Release 1.3 rebuild
+===================
+
+Release 1.3 repairs two waits of the retransmission unit that release 1.2 left without a bound, and brings the clock tree back under the plan's bars. The outline, pins, macro placement and limits are release 1.0's.
+
+Retransmission unit
+-------------------
+
+Release 1.2 counted an acknowledgment as waiting only in a cycle in which its connection was locked, so a reservation that ended in the cycle in which the lock passed between the two channels' POSTs went to a waiter of another connection, and each queued acknowledgment of one connection reserved it during the walk of the one before, which kept a POST of that connection out as long as acknowledgments followed each other. The repair went through four versions. Each was run on the bench with one, two and four walk engines and in the three protocol models, and each of the last three mends a case that the one before it failed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - commit
+     - change
+     - found against it
+   * - 053b693
+     - a waiter stays one until it takes its connection; no entry is reserved in the cycle in which it is taken; a POST that asked for a connection while a waiter took it has the next turn on it
+     - walk model: a dma POST with the turn waited for a walk, a net POST, the waiter and a second net POST (fault variant ``walk_10``)
+   * - c643852
+     - a dma POST with the turn goes ahead of a net POST without one; a reservation stays with its waiter; register operations and acknowledgments take reservations in turn
+     - bench, ``test=order`` with every engine busy: both channels got the turn and the second net POST went first (4 mismatches with one, two and four engines)
+   * - 2595211
+     - of two POSTs with the turn, the one that began to ask first goes first
+     - message, walk and queue models: a register operation took a connection past its reservation, so a POST waited for the operation and the reserved acknowledgment (trace 13)
+   * - d0e9d0a
+     - a register operation does not take a connection reserved for an acknowledgment
+     - none; every bench run and ``test=order`` pass with one, two and four engines
+
+On release 1.2's RTL (61c99e4) the cases of the defect report fail in ``test=order`` with 28 mismatches with one, two and four engines::
+
+    BENCH FAIL at 18988.234 ns (cycle 17076): READ of 40 behind duplicates of 41 from cycle 62: acknowledged 154 cycles after the request, limit 58; 37 NOSPACE on net_cmd and 37 on dma_cmd, 61 acknowledgments accepted
+    BENCH FAIL at 24711.698 ns (cycle 22223): net_cmd POST to 44 presented 40 cycles into its duplicates: answered 83 cycles after acceptance, limit 28, 16 duplicates of 44 accepted meanwhile and the rest stopped 48 cycles after acceptance
+
+The retirement rate (481 per 1000 cycles), the port rate (999) and the read latency (6 in the workload) did not change.
+
+Clock tree and hold
+-------------------
+
+Release 1.2 ended at 125.6 ps of register skew at SS and 621 hold buffers at global route. Its trial rebuild had shown three more faults of the tree stage (runs/release-1.2-rebuild.rst). The causes and the changes:
+
+- The balance moved the leaf buffers below one gate's root net onto each other's leaf nets within one round, so that four ended in series (gate ``_43534_``, 483.8 ps). A cell whose own net has taken a moved load in the same round now stays (7f0cb4c).
+- The tree builder hung ``array_read`` of group 0 on a buffer 95 um away, and its clock slew at TT was 83.9 ps against 60. A register clock pin more than 30 um from its driver now moves to the nearest driver of its gating that clocks registers (7f0cb4c). On that placement the step moved three pins, the one at 95.1 um to a driver 3.7 um away.
+- The SRAM taps' last round moved the feed of bank 1 of group 1 without timing it again, which left the macro 136.2 ps ahead at SS. The last round's moves are now timed, and a macro that came out of the band and worse than at a tap measured before goes back to it (7f0cb4c, 82fb703).
+- The scan chains' reordering by clock leaf gave chain 8 a last flop 110 um from its output buffer, unbuffered, at 0.3266 ns of slew at SS. A chain now keeps its last flop (7f0cb4c).
+- The first build of the repair moved the root buffer of a gate copy onto the gate's own output net, whose weak drive made both subtrees 17 ps late (gates ``_44401_`` and ``_44403_``, 448 ps against a window edge of 408 ps)::
+
+      clock balance move clkbuf_0__44403__tile1/A from _44403__tile1 to _44403_: 362.8 wanted 336.1 estimated 346.3 got 372.3
+
+  A clock gate's output net now takes no moved load, and tree cells may move to nets up to 45 um away instead of 30, so that a gated subtree that is early as a whole finds a later net (36af622). On the same placement the stage then ended at 357.3 to 410.5 ps, with 12,240 of 12,348 registers in the window.
+- Global route keeps 6 ps of hold instead of 8 (7f0cb4c).
+
+First build
+-----------
+
+A clean clone with an empty build folder ran ``make signoff NUM_CORES=12 SIGNOFF_FLAGS=--record`` with the RTL of 053b693 and the flow of 36af622. From the end of its detailed route on it ran at a lower priority beside the next build. It ended ``make signoff: 7120 s, failed: none``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - result
+   * - clock tree
+     - 8:04; balance 357.3 to 410.5 ps, 12,240 of 12,348 registers in the window; 3,721 hold buffers; SRAM clocks 35.4 to 88.4 ps ahead at SS
+   * - global route
+     - 10:10; 0 overflow, 621,219 um; 283 hold buffers; clock slack +5.4 ps in the flow's constraints
+   * - detailed route
+     - 52:41, clean at iteration 7; markers 19,194, 2,581, 1,678, 46, 3, 3, 0
+   * - ECO round
+     - 351 hold swaps; 10 endpoints left under 3 ps, the worst ``wd_in[12]`` of bank 3 of group 0 at 0.0 ps at FF
+   * - sign-off
+     - SIGNOFF PASS, 28 passed; setup +20.2 ps at SS, hold +9.7 / +7.6 / +0.04 ps at SS / TT / FF; IR drop 2.47%; power 193.26 mW; clock slew 22.1 ps at TT
+   * - own checks
+     - all pass; register skew 54.7 ps at SS and 35.4 ps at FF, SRAM clocks 39.1 to 79.6 ps ahead at SS
+
+Its RTL is not the release's, because the models and the bench then found the three cases in the table above.
+
+The FF hold of +0.04 ps lay on an SRAM data input whose path had no cell to swap. The ECO round now gives such a macro its clock one threshold faster, leaf buffer first and then its parent, each kept if the pin's hold grows by 0.5 ps while the macro's lead at SS stays under 95 ps and its input setup keeps the 10 ps floor (1cd862b). On a copy of this build's routed database the round then ended at +0.8 ps at FF in its own timing::
+
+    eco macro hold: macro_clock_buffer_5 to BUFx4_ASAP7_75t_SL, u_buffer.g_group[0].u_group.g_bank[3].u_bank.u_macro/wd_in[12] 0.0 to 5.7 ps on fast, lead 56.1 ps and input setup 698.6 ps at slow
+    eco after macro hold swaps, fast: setup WNS 227.0 ps, TNS 0.0 ps, hold WNS 0.8 ps
+    eco done: 375 cells swapped in place on the routed database, no net routed again
+
+The first version of the step was not among the round's swap-only steps, so the round opened the incremental global route and stopped with ``eco: nets lost their wires although none was to be routed again``.
