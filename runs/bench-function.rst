@@ -176,3 +176,72 @@ Runs on the working tree over c643852, at three threads:
 - ``make -f Makefile.bench bench-life`` lists no read in the new rounds. The one read that it lists was already there before.
 
 There is no round for the other two changes of c643852, which were read against the RTL of 053b693 and not simulated. On 053b693 a register operation that goes first on a connection ends the reservation of a waiting acknowledgment accepted after its request began, and the acknowledgment then loses one POST turn. Register operations on other connections can take reservations one after another while a POST turn holds the oldest waiting acknowledgment off, and once the turn has passed the acknowledgment waits for the last of them at most. Neither shows at the ports as a wait beyond a limit that the interface's bounds give in cycles, so no check was found that fails on 053b693 and passes on the current RTL. The new rounds were not run on the gate netlists, and the sign-off command was not run.
+
+Register operation against a reserved acknowledgment
+----------------------------------------------------
+
+``test=order`` now ends with 16 rounds on connection 140, open at 0x8C000000. Each round lists 27 segments of 4 bytes on 140, six on connection 141 and six on each of connections 142 onwards, one connection per engine. An acknowledgment of all of 141 is presented first, and a READ of 141 follows once it has been accepted, so the READ waits for the walk and the last reservation before the round is a register operation's. Then the lists of 142 onwards are acknowledged in full, which takes every engine, and an acknowledgment of the first 24 segments of 140 is queued behind them. A READ of 140 is raised 0 or 1 cycles after that acknowledgment is accepted, so the acknowledgment is walked first. An acknowledgment of the next two segments is pushed 1 or 2 cycles after the READ's first request cycle, so the order between the two is free. A POST of 4 bytes at ``nxt`` is pushed 14, 22, 30 or 38 cycles after the second acknowledgment was accepted, on ``net_cmd`` and ``dma_cmd`` in turn. When an engine is free, the walk of 24 segments takes 140, and the READ and the second acknowledgment then both wait for it, the acknowledgment holding the reservation.
+
+The round reads ``CONN_UNA``, ``CONN_NXT`` and ``CONN_LIST`` after the READ's ``reg_ack``. ``una`` tells whether the second acknowledgment came before the READ, and ``nxt`` whether the POST did. The POST came after that acknowledgment exactly when it took the last descriptor of that acknowledgment's walk, which is the top of the free stack once that walk has ended. A POST asks for the lock within the 24 cycles in which it is answered on a free connection. A READ ends no later after taking its connection than the READ of the idle connection (6 cycles) takes in all. A POST accepted at least 24 + 6 cycles before the READ's ``reg_ack`` has therefore asked while the walk held 140. A round fails when such a POST comes after both the READ and the second acknowledgment. It has then waited for the walk and for two waiters, against the bound in Interface of toe_slice, Acknowledgments. A round also fails when the READ's words match none of the four orders, when the POST is not answered OK with a descriptor that the model holds free, or when the first acknowledgment was not accepted by the READ's first request cycle. The rounds fail as a group when the second acknowledgment never went ahead of a POST that asked during the walk. After each round 140 is acknowledged in full and the counters, ``FREE_DESC``, ``FREE_UNITS`` and ``ERROR`` must match the model.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - engines
+     - rounds checked, of 16
+     - acknowledgment ahead of the POST
+     - passed by two waiters
+     - ``test=order``
+   * - 2595211
+     - 1
+     - 13
+     - 13
+     - 13
+     - BENCH FAIL 13 mismatches
+   * - 2595211
+     - 2
+     - 13
+     - 13
+     - 13
+     - BENCH FAIL 13 mismatches
+   * - 2595211
+     - 4
+     - 16
+     - 12
+     - 12
+     - BENCH FAIL 12 mismatches
+   * - current (d0e9d0a)
+     - 1 (default build and ``TB_WALK_ENGINES=1``)
+     - 16
+     - 16
+     - 0
+     - BENCH PASS, 60,996 cycles
+   * - current (d0e9d0a)
+     - 2
+     - 16
+     - 16
+     - 0
+     - BENCH PASS, 62,575 cycles
+   * - current (d0e9d0a)
+     - 4
+     - 16
+     - 12
+     - 0
+     - BENCH PASS, 67,498 cycles
+
+On 2595211 the READ goes first as soon as the walk ends, because its start does not look at the reservation. The reserved acknowledgment follows it and the POST comes last. With one and two engines three of the four rounds with the POST 38 cycles late are not checked, because on this RTL the READ ends too soon after the POST's acceptance. With four engines the walk starts later, and in the four rounds with the POST 14 cycles late the POST goes ahead of the READ and of the second acknowledgment on both RTLs. The first line with one engine::
+
+  BENCH FAIL at 52818.610 ns (cycle 47499): POST of 140 on net_cmd behind a walk, READ 0 cycles after the walk's acknowledgment, acknowledgment 1 cycles after the READ, POST 14 cycles after it: waited for two waiters, the READ (acknowledged in cycle 47483) and the acknowledgment (whose walk freed descriptor 25, which the POST took); POST accepted in cycle 47429 and answered in cycle 47498
+
+On the current RTL every checked round in which the acknowledgment went ahead of the POST has the READ last, after the POST. The 16 rounds add about 14,700 cycles to ``test=order``, and the busy-engine rounds of connection 120 now pass as well, so ``test=order`` has no listed miss.
+
+Runs on the working tree over d0e9d0a, at three threads:
+
+- ``make -f Makefile.bench bench BENCH_DIR=build/tb_h6``: 12 of 12 runs pass. ``test=race`` takes 96,955 cycles.
+- ``make -f Makefile.bench bench-engines BENCH_DIR=build/tb_h6``: 12 of 12 runs with one engine and 12 of 12 with four. The same 12 runs with two engines give 12 of 12.
+- ``+test=order`` with the default build and one, two and four engines on the current RTL, and with one, two and four engines on the retransmission unit and acknowledgment queue of 2595211, as in the table. ``test=race`` on 2595211 fails with the same 13, 13 and 12 lines.
+- ``make -f Makefile.bench bench-life`` lists no read in the new rounds. The one read that it lists was already there before.
+- ``signoff run signoff/toe_slice.toml -j 3 --only lock,design,bench,coverage,mutants --out build/so_h6``: lock, design, bench, coverage and mutants pass (SIGNOFF PARTIAL, 5 passed). Lines 99.473 % and branches 98.704 %. All mutants 30 of 30 caught (2 proved equivalent). Control mutants 19 of 20 caught (1 proved equivalent), and the one survivor is the equivalent mutant 92 (``i < count`` stuck at 1 in ``marked_pending`` of the acknowledgment queue). Mutant 20 (``sync_n`` inverted in the reset synchroniser) hung in ``test=model`` and is counted as caught.
+
+The new rounds were not run on the gate netlists or on 053b693 and c643852.

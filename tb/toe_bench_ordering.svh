@@ -926,6 +926,182 @@
                    TURN_CONN, turn_rounds, turn_kept, turn_misses));
   endtask
 
+  // A walk of 24 segments on connection 140 holds it when a POST asks for
+  // it. A READ of 140 waits behind the acknowledgment of those segments,
+  // which is queued while every engine walks a list of its own, and an
+  // acknowledgment of the next two segments comes after the READ's first
+  // request cycle, so both find 140 locked in the cycle after the walk
+  // starts. A READ of 141 that waited for its own walk just before holds
+  // the previous reservation, so the acknowledgment takes this one. The
+  // READ must leave 140 to it, and the POST then waits for the walk and the
+  // reserved acknowledgment only.
+  localparam int PASS_CONN = 140;
+  localparam int PASS_PRIOR_CONN = 141;
+  localparam int PASS_BLOCKER_CONN = 142;
+  localparam int PASS_WALKED = 24;
+  localparam int PASS_RESERVED = 2;
+  localparam int PASS_BLOCKER_SIZE = 6;
+  int pass_idle = 0;
+  int pass_rounds = 0;
+  int pass_checked = 0;
+  int pass_hits = 0;
+  int pass_misses = 0;
+  int pass_read_last = 0;
+  int pass_read_ticket = 0;
+  int pass_ack_ticket = 0;
+  int pass_post_ticket = 0;
+  logic [31:0] pass_read_seen [3];
+
+  function logic [31:0] pass_list_word(int head, int tail, int count);
+    logic [31:0] word;
+    word = '0;
+    word[7:0] = head;
+    word[15:8] = tail;
+    word[24:16] = count;
+    word[25] = 1'b1;
+    return word;
+  endfunction
+
+  task pass_round(int read_lead, int ack_lag, int post_lag, int ch);
+    int listed [$];
+    int prior_ticket;
+    int walk_ticket;
+    int block;
+    int key;
+    bit done;
+    cmd_req_t request;
+    cmd_rsp_t seen;
+    logic [31:0] walked_end;
+    logic [31:0] reserved_end;
+    logic [31:0] start;
+    logic [31:0] unused;
+    bit read_after_ack;
+    bit read_after_post;
+    bit post_after_ack;
+    bit asked_before_read;
+    string what;
+    what = $sformatf("POST of %0d on %s behind a walk, READ %0d cycles after the walk's acknowledgment, acknowledgment %0d cycles after the READ, POST %0d cycles after it",
+                     PASS_CONN, channel_name(ch), read_lead, ack_lag, post_lag);
+
+    segments(ch, PASS_CONN, PASS_WALKED + PASS_RESERVED + 1, 4, 0);
+    segments(1 - ch, PASS_PRIOR_CONN, PASS_BLOCKER_SIZE, 4, 0);
+    for (int e = 0; e < ENGINES; e++)
+      segments(e % 2, PASS_BLOCKER_CONN + e, PASS_BLOCKER_SIZE, 4, 0);
+    alloc(ch, 0, block);
+    listed = model.conn_list[PASS_CONN];
+    walked_end = model.descs[listed[PASS_WALKED - 1]].end_seq;
+    reserved_end = model.descs[listed[PASS_WALKED + PASS_RESERVED - 1]].end_seq;
+    start = model.conn_nxt[PASS_CONN];
+    request = post_request(PASS_CONN, start, 4, block, 0);
+
+    // the previous reservation goes to a register operation
+    prior_ticket = ack_model(PASS_PRIOR_CONN, model.conn_nxt[PASS_PRIOR_CONN]);
+    ack_wait(prior_ticket);
+    conn_ctrl(CONN_READ, PASS_PRIOR_CONN, prior_ticket);
+
+    model.begin_group();
+    for (int e = 0; e < ENGINES; e++)
+      void'(ack_model(PASS_BLOCKER_CONN + e, model.conn_nxt[PASS_BLOCKER_CONN + e]));
+    walk_ticket = ack_model(PASS_CONN, walked_end);
+    model.end_group();
+    pass_read_ticket = 0;
+    pass_ack_ticket = 0;
+    pass_post_ticket = 0;
+    fork
+      begin
+        ack_wait(walk_ticket);
+        tick(read_lead);
+        pass_read_ticket = reg_push(1'b1, REG_CONN_CTRL, {22'd0, CONN_READ, 8'(PASS_CONN)});
+        reg_wait(pass_read_ticket, unused);
+        reg_read(REG_CONN_UNA, pass_read_seen[0]);
+        reg_read(REG_CONN_NXT, pass_read_seen[1]);
+        reg_read(REG_CONN_LIST, pass_read_seen[2]);
+      end
+      begin
+        while (pass_read_ticket == 0 || !reg_start_cycle.exists(pass_read_ticket))
+          tick();
+        tick(ack_lag);
+        pass_ack_ticket = ack_model(PASS_CONN, reserved_end);
+        ack_wait(pass_ack_ticket);
+        tick(post_lag);
+        pass_post_ticket = cmd_push(ch, request);
+        cmd_wait(ch, pass_post_ticket, seen, done);
+      end
+    join
+    pass_rounds++;
+    if (!done)
+      return;
+    key = cmd_key(ch, pass_post_ticket);
+
+    if (ack_side(walk_ticket, pass_read_ticket) != -1 || ack_side(pass_ack_ticket, pass_read_ticket) == -1) begin
+      fail($sformatf("%s: acknowledgments accepted in cycles %0d and %0d against the READ's first request cycle %0d",
+                     what, ack_accept_cycle[walk_ticket], ack_accept_cycle[pass_ack_ticket],
+                     reg_start_cycle[pass_read_ticket]));
+      return;
+    end
+    if (seen.status != ST_OK || !model.desc_free(seen.desc)) begin
+      fail($sformatf("%s: %s, expected OK with a free descriptor", what, rsp_text(seen)));
+      return;
+    end
+
+    // The READ's words place it against the acknowledgment and the POST, and
+    // the POST took the last descriptor of the acknowledgment's walk only if
+    // that walk came first. A POST asks for the lock within the 24 cycles in
+    // which it is answered on a free connection, and the READ ends no later
+    // after taking 140 than the READ of the idle connection, so a POST
+    // accepted that long before the READ's reg_ack asked before the READ
+    // took 140.
+    read_after_ack = pass_read_seen[0] == reserved_end;
+    read_after_post = pass_read_seen[1] == start + 4;
+    post_after_ack = seen.desc == listed[PASS_WALKED + PASS_RESERVED - 1];
+    asked_before_read = cmd_done_accepted[key] + 24 + pass_idle <= reg_done_cycle[pass_read_ticket];
+    if (pass_read_seen[0] != (read_after_ack ? reserved_end : walked_end) ||
+        pass_read_seen[1] != (read_after_post ? start + 4 : start) ||
+        pass_read_seen[2] != pass_list_word(listed[read_after_ack ? PASS_WALKED + PASS_RESERVED : PASS_WALKED],
+                                            read_after_post ? int'(seen.desc) : listed[$],
+                                            (read_after_ack ? 1 : 1 + PASS_RESERVED) + (read_after_post ? 1 : 0)))
+      fail($sformatf("%s: READ gave una 0x%0h nxt 0x%0h list 0x%0h, not the words before or after the acknowledgment and the POST",
+                     what, pass_read_seen[0], pass_read_seen[1], pass_read_seen[2]));
+    else if (asked_before_read && !read_after_ack && !read_after_post && post_after_ack) begin
+      pass_misses++;
+      fail($sformatf("%s: waited for two waiters, the READ (acknowledged in cycle %0d) and the acknowledgment (whose walk freed descriptor %0d, which the POST took); POST accepted in cycle %0d and answered in cycle %0d",
+                     what, reg_done_cycle[pass_read_ticket], seen.desc, cmd_done_accepted[key], cmd_done_cycle[key]));
+    end
+    pass_checked += asked_before_read;
+    pass_hits += asked_before_read && post_after_ack;
+    pass_read_last += read_after_ack && read_after_post;
+
+    void'(model.post_with(request, seen.desc));
+    void'(ack_model(PASS_CONN, model.conn_nxt[PASS_CONN]));
+    settle(what);
+  endtask
+
+  task read_past_reservation_rounds();
+    int ticket;
+    reset_block();
+    conn_open(PASS_CONN, 32'h8C00_0000);
+    conn_open(PASS_PRIOR_CONN, 32'h8D00_0000);
+    for (int e = 0; e < ENGINES; e++)
+      conn_open(PASS_BLOCKER_CONN + e, 32'h8E00_0000 + 32'h0100_0000 * e);
+    conn_ctrl(CONN_READ, PASS_CONN, ticket);
+    pass_idle = reg_took(ticket);
+    pass_rounds = 0;
+    pass_checked = 0;
+    pass_hits = 0;
+    pass_misses = 0;
+    pass_read_last = 0;
+    for (int read_lead = 0; read_lead < 2; read_lead++)
+      for (int ack_lag = 1; ack_lag < 3; ack_lag++)
+        for (int post_lag = 14; post_lag < 40; post_lag += 8)
+          pass_round(read_lead, ack_lag, post_lag, (read_lead + ack_lag + post_lag / 8) % 2);
+    conn_check(PASS_CONN, "after POSTs behind a READ and a reserved acknowledgment");
+    note($sformatf("POSTs of %0d behind a walk, a READ and a reserved acknowledgment: %0d rounds, %0d asked before the READ could take %0d (idle READ %0d cycles), in %0d of them the acknowledgment went ahead of the POST, %0d with the READ after both, %0d passed by two waiters",
+                   PASS_CONN, pass_rounds, pass_checked, PASS_CONN, pass_idle, pass_hits, pass_read_last, pass_misses));
+    if (pass_hits == 0)
+      fail($sformatf("POSTs of %0d behind a walk, a READ and a reserved acknowledgment: the acknowledgment went ahead of a POST that asked during the walk in none of %0d rounds",
+                     PASS_CONN, pass_rounds));
+  endtask
+
   // register operations and acknowledgments queued for one connection, and
   // waiters against POSTs that follow each other on both channels
   task test_order();
@@ -939,5 +1115,6 @@
     acks_behind_other_waiters();
     fifth_entry_rounds();
     post_turn_rounds();
+    read_past_reservation_rounds();
     settle("end of the ordering cases");
   endtask
