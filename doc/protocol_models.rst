@@ -54,16 +54,18 @@ operation's and an acknowledgment waits. The oldest waiting acknowledgment
 reserves its connection otherwise. No POST of either channel takes a reserved
 connection. A reservation made for an acknowledgment ends only when an engine
 takes that acknowledgment, and one made for the register operation only when
-the operation is carried out. A register operation that does not wait for
-the reserved acknowledgment can still take the connection first, and the
-reservation then stays in place. A POST that asks for the connection when
+the operation is carried out. A register operation does not take a
+connection reserved for an acknowledgment, which goes first (an
+acknowledgment queued after the operation was requested may act before or
+after it). A POST that asks for the connection when
 the reserved waiter takes it gets a turn, and while it has one the
 connection is not reserved again, no engine or register operation takes it,
 and the other channel's POST takes it only with a turn of its own.
 
 A POST that can take a free connection goes before the queue and the register
 unit, and a register operation that is ready goes before an acknowledgment of
-its connection, as in the RTL's lock arbiter.
+its connection unless that acknowledgment holds the reservation, as in the
+RTL's lock arbiter.
 
 Walk model
 ----------
@@ -158,8 +160,9 @@ or READ that takes its lock in that cycle is not reserved. No POST lock is
 granted on a reserved connection. A reservation made for the READ is dropped
 at the end of the cycle in which the READ takes its lock, and one made for
 an entry at the end of the cycle in which an acknowledgment of that
-connection takes it, so a READ that passes an unmarked entry leaves the
-entry's reservation in place. A channel in ``POST_LOCK`` for the connection
+connection takes it. A READ does not take its lock on a connection reserved
+for an entry, so an unmarked entry that holds the reservation goes first.
+A channel in ``POST_LOCK`` for the connection
 in the cycle in which the reservation is dropped gets a turn. While a
 channel has a turn, its connection is not reserved (no reservation is made
 when the READ or the oldest waiting entry is on that connection). A turn
@@ -168,8 +171,11 @@ ends with the channel's grant.
 One lock is granted a cycle in all: a POST, else the READ, else the oldest
 eligible queue entry, as the connection word port of the RTL allows one
 access. The net channel's POST goes first, unless the dma channel has a
-turn, the net channel has none and the dma channel's connection is free and
-not reserved.
+turn and its connection is free and not reserved, and the net channel
+either has no turn or began to ask later. A flag records which channel
+began to ask first. It is set at the end of a cycle in which only the dma
+channel is in ``POST_LOCK``, cleared at the end of one in which only the
+net channel is, and kept otherwise, as ``dma_older`` of the RTL.
 
 Properties
 ----------
@@ -294,7 +300,7 @@ Sizes and reductions
      - 8
    * - segment length plus FIN
      - 1
-     - 1 or 2
+     - 1
      - 1
    * - hold limit
      - 1
@@ -317,22 +323,26 @@ The models leave out the following:
 * counters, sticky error bits and the response fields;
 * initialisation after reset (the models start with the free stack filled);
 * holds on more than one descriptor at a time, and a hold limit above 1;
-* in the message model, segments of length 2, so an acknowledgment inside
-  the head segment is checked in the walk model only, and READ, an open of an
-  open connection and a close of a closed one;
+* segments of length 2, so no model has an acknowledgment that ends inside
+  the head segment or a walk that stops at a partly acknowledged descriptor
+  (see Modelling decisions);
+* in the message model, READ, an open of an open connection and a close of a
+  closed one;
 * in the message model's run, HOLD and RELEASE (only the fault variant of a
   covered descriptor freed while held turns them on), and valid POSTs, HOLD
   and RELEASE on the second channel;
-* in the ``walk`` run, a second queue entry, and in the ``queue`` run, HOLD,
-  RELEASE and segments of length 2;
+* in the ``walk`` run, a second queue entry, and in the ``queue`` run, HOLD
+  and RELEASE;
 * in the walk model, register operations that follow each other closely
   enough to be reserved twice while a POST turn holds an acknowledgment
   off: a READ there takes five cycles and a walk at most six, and variant 12
   of the walk model (a waiting register operation always reserved first)
   finds no error with two queue entries and none in the safety search with
   one, so only the message model checks the alternation;
-* the arbiter of commit 2595211, in which the POST that began to ask first
-  goes first when both channels hold a turn;
+* in the message model, the order of two POSTs that both hold a turn on one
+  connection (either may go first, which covers the RTL's order), and in the
+  walk model the sequence in which that order decides a POST's wait, which
+  its sizes do not reach;
 * in the walk model, open and close (both connections are open from the
   start), NOSPACE (two blocks cannot cover two descriptors and a third POST),
   port contention on ``connA`` and ``connB`` (only the lock holder uses them)
@@ -377,26 +387,36 @@ RTL's arbitration order the steps would also let an engine take a
 free connection while a POST asks for it, so the message model gives a POST
 that can take a free connection precedence over the queue and the register
 unit, and a ready register operation precedence over an acknowledgment of
-its connection.
+its connection that does not hold the reservation.
 
-The walk model sets the POST turn and grants POST locks as the RTL of commit
-c643852 does. The net channel goes first unless only the dma channel has a
-turn and its connection can be granted, so the channel that holds the turn takes the
-connection ahead of the other channel's POST. In the message model the two
-channels have no order, and a POST with a turn simply goes before the other
-channel's POST on that connection. The arbiter that takes the net channel
-first whatever the turns is kept as fault variants ``walk_10`` and
+The walk model sets the POST turn and grants POST locks as the RTL does. A
+channel that holds the turn takes the connection ahead of the other
+channel's POST without one, and of two POSTs that both hold the turn the one
+that began to ask first goes first. In the message model the two channels
+have no order, and a POST with a turn simply goes before the other channel's
+POST on that connection. The arbiter that takes the net channel first
+whatever the turns is kept as fault variants ``walk_10`` and
 ``messages_8``.
 
+The arbiter that takes the net channel first when both channels hold the
+turn is variant 13 of the walk model, and no run of it fails. The case needs
+a dma POST that asks while a walk holds its connection, a net POST that
+takes the connection after that walk, an acknowledgment that reserves it
+during that POST and is then held off until the net channel's next POST
+asks, at least two cycles later. Variant 13 found no error in the ``walk``
+and ``queue`` settings with two engines or with one (see Results), so the
+models do not reach that sequence at their sizes. The order of two turns is
+checked only by the bench (the busy-engine rounds of ``test=order``), and
+the variant is not in the fault list.
+
 A register operation takes a free connection ahead of the acknowledgment
-queue, also when that connection is reserved for an acknowledgment that was
-accepted after the operation's first request cycle. The models keep that
-order, because the RTL has it. A POST that asked for the connection while the
-holder had it then sees the register operation and the reserved
-acknowledgment take it, which is two waiters against the interface's one,
-so the POST wait check fails in both models (trace 13). Every fault variant
-that is not aimed at the POST wait is run with ``TAKE_LIMIT`` set to 2, so
-that it is measured against a model that passes (see Results).
+queue, except one reserved for an acknowledgment. That acknowledgment was
+accepted after the operation's first request cycle (an earlier one is
+marked and holds the operation back), so either order is allowed. The order
+in which the operation takes the connection past the reservation is kept as
+``messages_11``, ``walk_14`` and ``queue_14``. A POST that asked while the
+holder had the connection then sees the operation and the reserved
+acknowledgment take it, two waiters against the interface's one (trace 13).
 
 In the message model nothing orders the steps of one channel, so a single
 channel can already pass a waiter twice. The RTL leaves a lock free for one
@@ -425,8 +445,12 @@ on which segments an acknowledgment may retire, with each entry holding the
 segments listed at its acceptance, made the model 2.3 times larger.
 
 With segment lengths 1 and 2 the message model had not finished after 400 s
-and 17.9 million states, without its liveness check, so its segments have
-length 1. The walk model with READ and HOLD or RELEASE in flight together had
+and 17.9 million states, without its liveness check, and the walk model
+passes with 22,064,722 states in 846 s on 3 threads, so every model runs
+with segments of length 1. The lengths touch no rule of the reservation,
+the waiting flags or the POST turns, so this cut loses fewer of the checked
+rules than a smaller queue, fewer engines or a smaller sequence space. A
+partly acknowledged head segment is left to the bench's normal runs. The walk model with READ and HOLD or RELEASE in flight together had
 not finished after 420 s and 39.6 million states. READ shares only the cycles
 with them, so the host does not request one while the other is in flight.
 
@@ -437,15 +461,14 @@ with HOLD and RELEASE had not finished after 420 s and 17.9 million states on
 walk model with two queue entries, HOLD and RELEASE had not finished after
 900 s and 79.6 million states, and with two queue entries and segments of
 length 2 it had not finished after 290 s and 9.7 million states on one
-thread. The walk model is therefore run twice: with one queue entry and
-everything else, and with two queue entries, segments of length 1 and no HOLD
-or RELEASE.
+thread. The walk model is therefore run twice: with one queue entry, HOLD
+and RELEASE, and with two queue entries and no HOLD or RELEASE.
 
 Results
 -------
 
 Measured with rumur 2025.02.02, 3 threads, on the project machine, against
-the rules of the RTL of commit c643852. Each model stops at its first error.
+the rules of the RTL of commit d0e9d0a.
 
 .. list-table::
    :header-rows: 1
@@ -456,55 +479,48 @@ the rules of the RTL of commit c643852. Each model stops at its first error.
      - run time
      - result
    * - ``messages``
-     - 75,102
-     - 292,101
-     - 2 s
-     - POST waits for at most TAKE_LIMIT waiters (trace 13)
+     - 4,210,983
+     - 18,243,523
+     - 226 s
+     - no error
    * - ``walk``
-     - 4,820,378
-     - 11,231,356
-     - 50 s
-     - POST waits for at most TAKE_LIMIT waiters and one POST of the other
-       channel (trace 13)
+     - 3,834,032
+     - 10,139,043
+     - 133 s
+     - no error
    * - ``queue``
-     - 2,477,445
-     - 5,740,949
-     - 28 s
-     - as ``walk`` (trace 13)
+     - 5,442,272
+     - 13,732,378
+     - 231 s
+     - no error
 
-With ``TAKE_LIMIT`` set to 2, the count that trace 13 reaches, the models
-give the following. The ``walk`` run was stopped in its liveness check. It
-was made before the POST count was set to start again at each reservation
-taken (see Modelling decisions), which only loosens that count.
+More than half of each run is the liveness check, which runs on one
+thread. Variant 13 of the walk model, the arbiter that takes the net channel
+first when both channels hold the turn, gave the following.
 
 .. list-table::
    :header-rows: 1
 
-   * - model
+   * - setting
+     - engines
      - states
-     - rules fired
-     - run time
      - result
-   * - ``messages``
-     - 4,419,850
-     - 19,083,493
-     - 248 s
+   * - ``walk``
+     - 2
+     - 3,828,524
      - no error
    * - ``walk``
-     - 12.7 million, safety only
-     - 33.0 million
-     - 458 s on one thread
-     - no safety error
-   * - ``queue``
-     - 4,092,581
-     - 9,991,549
-     - 188 s on 2 threads
+     - 1
+     - 889,109
      - no error
-
-More than half of a complete run is the liveness check, which runs on one
-thread. The reservation kind and the alternation flag raised the ``walk``
-model from 7.8 to 12.7 million states, so a passing ``walk`` run no longer
-fits in five minutes.
+   * - ``queue``
+     - 2
+     - about 5.38 million
+     - no safety error, stopped in the liveness check
+   * - ``queue``
+     - 1
+     - 1,465,266
+     - no error
 
 With only the stalls and bypasses of the specification, the walk model
 failed. A POST on each channel for two different connections in the same
@@ -528,7 +544,7 @@ The models fix the following rules, which the RTL must follow.
    flag in its last slot. At most one such change happens per cycle, which
    makes HOLD and RELEASE atomic against retirement.
 #. At most one POST is granted a connection lock per cycle, net before dma
-   unless only the dma channel has a turn (rule 13), so the free stack is
+   unless the dma channel has the turn (rule 13), so the free stack is
    popped at most once per cycle. A POST takes a lock before the
    acknowledgment queue does.
 #. A pop and a push in the same cycle are both served. The pop takes the top
@@ -553,7 +569,8 @@ The models fix the following rules, which the RTL must follow.
    after the first cycle of ``reg_req``, every acknowledgment accepted up to
    that cycle is marked.
 #. A register operation takes a lock after the POSTs and ahead of the
-   acknowledgment queue, and starts an idle engine.
+   acknowledgment queue, except on a connection reserved for an
+   acknowledgment, and starts an idle engine.
 #. A queue entry that is first for its connection, or a ready register
    operation, becomes a waiter in a cycle in which it finds its connection
    locked and keeps a flag until it takes its lock. In a cycle with no
@@ -561,20 +578,19 @@ The models fix the following rules, which the RTL must follow.
    connection from the next cycle, unless the last reservation was a
    register operation's and an entry waits. The oldest waiting entry
    reserves its connection otherwise. A waiter that takes its lock in that
-   cycle is not reserved. No POST lock is granted on a reserved connection.
-   A reservation ends only in the cycle in which its own waiter takes its
-   lock.
+   cycle is not reserved. No POST lock is granted on a reserved connection,
+   and no register operation takes a connection reserved for an
+   acknowledgment. A reservation ends only in the cycle in which its own
+   waiter takes its lock.
 #. A channel that asks for a reserved connection in the cycle in which the
    waiter takes it gets a turn, which ends with its grant. The connection is
-   not reserved while a turn on it is pending. When only the dma channel
-   has a turn, its POST is granted ahead of the net channel's.
+   not reserved while a turn on it is pending. A dma POST with the turn is
+   granted ahead of a net POST without one, and of a net POST with the turn
+   that began to ask later.
 #. One connection lock is granted per cycle: a POST, else the register
    operation, else the oldest eligible acknowledgment.
-#. While a POST asks for its connection, at most one waiter takes that
-   connection. The RTL of commit c643852 breaks this rule (trace 13): a
-   register operation takes a connection that is reserved for an
-   acknowledgment accepted after its first request cycle, and the
-   acknowledgment then takes it too.
+#. While a POST asks for its connection, at most one waiter and one POST of
+   the other channel take that connection.
 
 Counterexamples
 ---------------
@@ -674,10 +690,9 @@ hands them out.
    the net channel wins the arbiter. The dma POST has then waited for the
    walk, the net POST, the waiter and a second net POST. Expected: the dma
    POST takes C1 in L+9, ahead of the second net POST.
-#. Register operation and reserved acknowledgment both ahead of a POST (the
-   RTL of commit c643852, found by all three models, in the walk model's
-   cycles). C0 is open with an
-   empty list, and the last reservation was a READ's. A READ of C0 is
+#. Register operation and reserved acknowledgment both ahead of a POST
+   (``messages_11``, ``walk_14``, ``queue_14``, the RTL of commit c643852,
+   in the walk model's cycles). C0 is open with an empty list, and the last reservation was a READ's. A READ of C0 is
    requested in cycle R, the duplicate acknowledgment (C0, S) is accepted
    in R+1 and walked in R+2 and R+3, and a second duplicate (C0, S) is
    accepted in R+2, after the READ's first request cycle, so it is not
@@ -687,8 +702,8 @@ hands them out.
    one was a register operation's. In R+4 the READ takes C0 ahead of the
    queue and the reservation stays with the duplicate, which takes C0 in
    R+6. The net POST has waited for the walk that held C0, the READ and the
-   reserved duplicate. Expected: the POST waits for the walk and at most one
-   waiter.
+   reserved duplicate. Expected: the duplicate takes C0 ahead of the READ,
+   the net POST takes C0 when that walk ends, and the READ follows it.
 #. Register operation ending an acknowledgment's reservation (``walk_11``,
    ``messages_9``, the RTL of commit 053b693). A READ of C1 waits for a walk
    of C1, and the acknowledgment (C1, S), accepted after the READ's first
@@ -706,16 +721,11 @@ hands them out.
    operation's reservation the next goes to the acknowledgment, once its
    turn has passed.
 
-Traces 2 to 12, 14 and 15 are the testbench form of the counterexamples of
+Traces 2 to 15 are the testbench form of the counterexamples of
 the fault variants below. ``make -C model faults`` builds each variant from
 the committed model by setting ``FAULT`` (and, for ``messages_1`` and
 ``queue_7``, the settings shown) and requires it to fail with the check
-shown. Every variant except ``messages_7``, ``walk_9``, ``walk_10`` and
-``queue_9`` also sets ``TAKE_LIMIT`` to 2, so that trace 13 does not trip it
-first. The four that keep ``TAKE_LIMIT`` at 1 fail on cases of their own,
-found well before trace 13 (``walk_10`` on a second POST of the other
-channel, the other three on a second waiter that the missing turn lets
-in). A ``queue`` variant is built from the two-entry setting of the walk
+shown. A ``queue`` variant is built from the two-entry setting of the walk
 model.
 
 .. list-table::
@@ -766,13 +776,19 @@ model.
        its reservation (message model), POST waits for at most TAKE_LIMIT
        waiters and one POST of the other channel (walk model)
    * - ``messages_9``, ``walk_11``
-     - the RTL of commit 053b693: a register operation that takes a
-       connection ends the reservation made there for an acknowledgment
+     - the RTL of commit 053b693: a register operation takes a connection
+       reserved for an acknowledgment and ends that reservation
      - POST takes the connection of a waiter that has held its reservation
    * - ``messages_10``
      - the RTL of commit 053b693: a waiting register operation is always
        reserved first
      - waiting acknowledgment passed by at most RESERVE_LIMIT reservations
+   * - ``messages_11``, ``walk_14``, ``queue_14``
+     - the RTL of commit c643852: a register operation takes a connection
+       reserved for an acknowledgment
+     - POST waits for at most TAKE_LIMIT waiters (message model), POST
+       waits for at most TAKE_LIMIT waiters and one POST of the other
+       channel (walk model)
    * - ``walk_1``
      - RELEASE commits in its request cycle without a ``descA`` slot
      - descriptor is exactly one of free, listed, held, being posted

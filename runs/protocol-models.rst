@@ -251,3 +251,86 @@ A trial of one possible repair was run on copies of the models, outside the comm
 The same trial on the message model without the POST count reset had failed ``invariant "POSTs take a waiter's connection at most OVERTAKE_LIMIT times before its reservation" failed`` after 459,486 states.
 
 Not run: no RTL simulation or bench replay of traces 13 to 15, no complete ``walk`` run with its liveness check, and no one-engine build. Only the message model reaches the case that the alternation mends.
+
+Reservation left to the acknowledgment, RTL of commit d0e9d0a
+-------------------------------------------------------------
+
+The retransmission unit of commit 2595211 grants, of two POSTs that both hold the turn on a connection, the one that began to ask first (``dma_older``), and commit d0e9d0a keeps a register operation off a connection reserved for an acknowledgment (``operation_held``). The walk model now keeps the ``dma_older`` flag and applies both rules cycle by cycle, and the message model keeps a register operation off a connection reserved for an acknowledgment, which an engine may then take. The message model leaves the order of two turns free, as before. Trace 13 no longer occurs, so every variant runs at ``TAKE_LIMIT`` 1.
+
+The walk model with both rules grew to 22,064,722 states (846 s at 3 threads, no error) with segments of length 1 and 2, so its segments now have length 1, as in the other two models. The reservation, the waiting flags and the turns do not depend on the length, and a partly acknowledged head segment is left out of every model.
+
+``make -C model out=... model`` at 3 threads, on the project machine:
+
+.. code-block:: text
+
+   running messages
+   messages: 4210983 states, 18243523 rules fired in 226s.
+   running walk
+   walk: 3834032 states, 10139043 rules fired in 133s.
+   running queue
+   queue: 5442272 states, 13732378 rules fired in 231s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - model
+     - states before (c643852 rules)
+     - states now
+     - time before
+     - time now
+     - result now
+   * - messages
+     - 75,102
+     - 4,210,983
+     - 2 s
+     - 226 s
+     - no error
+   * - walk
+     - 4,820,378
+     - 3,834,032
+     - 50 s
+     - 133 s
+     - no error
+   * - queue
+     - 2,477,445
+     - 5,442,272
+     - 28 s
+     - 231 s
+     - no error
+
+A second ``make model`` of the committed files gave the same counts in 231 s (messages), 130 s (walk) and 227 s (queue).
+
+``make -k -C model out=... faults`` at 3 threads caught every variant in the list. The operation that takes a connection reserved for an acknowledgment is kept as ``messages_11``, ``walk_14`` and ``queue_14``, and ``messages_9`` and ``walk_11`` (the operation also ends that reservation) now include that pass, because the repair had left them without effect. The first run of ``messages_9``, made before that change, found no error in its safety search and was stopped. The lines of each variant:
+
+.. code-block:: text
+
+   fault_messages_1  31642 states, 127393 rules fired in 0s.   allocated descriptor freed
+   fault_messages_2  6 states, 15 rules fired in 0s.   invariant "every accepted acknowledgment is queued or walking" failed
+   fault_messages_3  946 states, 2642 rules fired in 0s.   acknowledgment queued before an open acts on the opened connection
+   fault_messages_4  1985 states, 6416 rules fired in 0s.   acknowledgment queued before an open acts on the opened connection
+   fault_messages_5  4487 states, 19159 rules fired in 0s.   invariant "POSTs take a waiter's connection at most OVERTAKE_LIMIT times before its reservation" failed
+   fault_messages_6  4097 states, 15066 rules fired in 0s.   invariant "waiting register operation passed by at most one reservation" failed
+   fault_messages_7  1812 states, 6562 rules fired in 0s.   invariant "POST waits for at most TAKE_LIMIT waiters" failed
+   fault_messages_8  31497 states, 122581 rules fired in 1s.   invariant "POSTs take a waiter's connection at most OVERTAKE_LIMIT times before its reservation" failed
+   fault_messages_9  58788 states, 225211 rules fired in 1s.   POST takes the connection of a waiter that has held its reservation
+   fault_messages_10  1588383 states, 6224981 rules fired in 33s.   invariant "waiting acknowledgment passed by at most RESERVE_LIMIT reservations" failed
+   fault_messages_11  53446 states, 204798 rules fired in 1s.   invariant "POST waits for at most TAKE_LIMIT waiters" failed
+   fault_walk_1  63494 states, 130484 rules fired in 1s.   invariant "descriptor is exactly one of free, listed, held, being posted" failed
+   fault_walk_2  8491 states, 17797 rules fired in 0s.   invariant "connection words agree with the list" failed
+   fault_walk_3  54942 states, 109643 rules fired in 0s.   allocated descriptor freed
+   fault_walk_4  998 states, 1826 rules fired in 0s.   free stack used twice in a cycle
+   fault_walk_5  11350 states, 26228 rules fired in 0s.   register operation passed an acknowledgment accepted before its request
+   fault_walk_7  210169 states, 452402 rules fired in 1s.   invariant "waiting register operation passed by at most one reservation" failed
+   fault_walk_8  37122 states, 75012 rules fired in 0s.   invariant "reserved connection has a waiter" failed
+   fault_walk_9  12902 states, 27474 rules fired in 1s.   invariant "POST waits for at most TAKE_LIMIT waiters and one POST of the other channel" failed
+   fault_walk_10  553693 states, 1269537 rules fired in 5s.   invariant "POST waits for at most TAKE_LIMIT waiters and one POST of the other channel" failed
+   fault_walk_11  1304329 states, 3194033 rules fired in 12s.   POST takes the connection of a waiter that has held its reservation
+   fault_walk_14  1175598 states, 2853136 rules fired in 11s.   invariant "POST waits for at most TAKE_LIMIT waiters and one POST of the other channel" failed
+   fault_queue_6  272453 states, 592711 rules fired in 2s.   invariant "POSTs take a waiter's connection at most OVERTAKE_LIMIT times before its reservation" failed
+   fault_queue_7  957566 states, 2252234 rules fired in 10s.   invariant "waiting acknowledgment passed by at most RESERVE_LIMIT reservations" failed
+   fault_queue_9  49939 states, 101472 rules fired in 0s.   invariant "POST waits for at most TAKE_LIMIT waiters and one POST of the other channel" failed
+   fault_queue_14  2477437 states, 5672812 rules fired in 23s.   invariant "POST waits for at most TAKE_LIMIT waiters and one POST of the other channel" failed
+
+The arbiter of commit c643852, which takes the net channel first when both channels hold the turn, is not caught. As variant 13 of the walk model it gave ``No error found.`` with 3,828,524 states in 128 s in the ``walk`` setting, the ``queue`` setting finished its safety search with no error at about 5.38 million states and was stopped in the liveness check, and trials with one engine gave ``No error found.`` with 889,109 states (``walk``) and 1,465,266 states (``queue``). The models do not reach a dma POST that asked while a walk held its connection, a net POST that took the connection after it, and a reserved acknowledgment held off until the net channel's next POST asks, so ``walk_13`` and ``queue_13`` are left out of the list. ``walk_12`` and ``queue_12`` stay out for the same reason as before.
+
+Not run: no RTL simulation or bench replay of trace 13, no walk run with segments of length 2 beyond the one above, and no model of the order of two turns that fails without ``dma_older``.

@@ -27,8 +27,10 @@ const
   -- 6 a waiter counts as one only while its connection is locked,
   -- 7 no POST turn after a waiter takes a connection that a POST asked for,
   -- 8 a POST turn holds reservations off but not the other channel's POST,
-  -- 9 a register operation ends a reservation made for an acknowledgment,
-  -- 10 a waiting register operation is always reserved first
+  -- 9 a register operation takes a connection reserved for an acknowledgment
+  --   and ends that reservation,
+  -- 10 a waiting register operation is always reserved first,
+  -- 11 a register operation takes a connection reserved for an acknowledgment
   FAULT : 0;
 
 type
@@ -488,6 +490,12 @@ begin
             | !exists o : poster_t do o != p & post_turn[o] & asking(o, c) endexists);
 end;
 
+-- a connection reserved for an acknowledgment is left to it
+function operation_held(c : conn_t) : boolean;
+begin
+  return reserved & !reserve_operation & reserve_conn = c & FAULT != 9 & FAULT != 11;
+end;
+
 -- a POST that can take a free connection goes before the queue and the register unit
 function post_first(c : conn_t) : boolean;
 begin
@@ -693,7 +701,7 @@ end;
 ruleset e : engine_t; i : slot_t do
   rule "engine takes acknowledgment"
     !engine[e].busy & i <= queued & !locked[ack_queue[i].conn] & !post_first(ack_queue[i].conn)
-    & !(register_ready() & register.conn = ack_queue[i].conn)
+    & !(register_ready() & register.conn = ack_queue[i].conn & !operation_held(register.conn))
     & !exists j : slot_t do j < i & ack_queue[j].conn = ack_queue[i].conn endexists
   ==>
   var c : conn_t;
@@ -1030,7 +1038,7 @@ end;
 
 rule "register opens connection"
   register.pending & register.op = OPEN & register_ready() & !locked[register.conn]
-  & !post_first(register.conn)
+  & !post_first(register.conn) & !operation_held(register.conn)
 ==>
 var c : conn_t;
 begin
@@ -1047,7 +1055,7 @@ end;
 
 rule "register closes connection"
   register.pending & register.op = CLOSE & register_ready() & !locked[register.conn]
-  & !post_first(register.conn)
+  & !post_first(register.conn) & !operation_held(register.conn)
   & conn_word[register.conn].count = 0
 ==>
 var c : conn_t;
@@ -1063,7 +1071,7 @@ end;
 ruleset e : engine_t do
   rule "register closes connection through a walk"
     register.pending & register.op = CLOSE & register_ready() & !locked[register.conn]
-  & !post_first(register.conn)
+  & !post_first(register.conn) & !operation_held(register.conn)
     & conn_word[register.conn].count > 0 & !engine[e].busy
   ==>
   var c : conn_t;

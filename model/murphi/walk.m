@@ -6,7 +6,7 @@ const
   CHANNELS : 2;
   QUEUE : 1;
   SEQ_MOD : 8;
-  SEGMENT_MAX : 2;
+  SEGMENT_MAX : 1;
   HOLD_LIMIT : 1;
   -- 0 leaves HOLD and RELEASE out, for the run with a deeper queue
   HOLDS : 1;
@@ -34,8 +34,11 @@ const
   -- 8 an entry can be reserved in the cycle in which it is taken,
   -- 9 no POST turn after a waiter takes a connection that a POST asked for,
   -- 10 a POST turn holds reservations off but not the other channel's POSTs,
-  -- 11 a register operation ends a reservation made for an acknowledgment,
-  -- 12 a waiting register operation is always reserved first
+  -- 11 a register operation takes a connection reserved for an acknowledgment
+  --    and ends that reservation,
+  -- 12 a waiting register operation is always reserved first,
+  -- 13 of two POSTs with the turn the net one goes first,
+  -- 14 a register operation takes a connection reserved for an acknowledgment
   FAULT : 0;
 
 type
@@ -146,6 +149,7 @@ var
   reserve_operation : boolean;
   operation_last : boolean;
   post_turn : array[channel_t] of boolean;
+  dma_older : boolean;
 
   -- checker state
   block_state : array[block_t] of block_state_t;
@@ -443,6 +447,7 @@ begin
     post_turn[ch] := false;
     clear_post_wait(ch);
   end;
+  dma_older := false;
   operation_reservations := 0;
   operation_overtaken := 0;
   operation_was_reserved := false;
@@ -578,6 +583,7 @@ var
   operation_ready : boolean;
   operation_go : boolean;
   operation_due : boolean;
+  operation_held : boolean;
   lock_free : array[channel_t] of boolean;
   dma_first : boolean;
   waiting_valid : boolean;
@@ -714,9 +720,9 @@ begin
     end;
   end;
 
-  -- connection locks: one POST a cycle, net first unless only the dma
-  -- channel has a turn, then the register operation, then the
-  -- acknowledgment queue
+  -- connection locks: one POST a cycle, net first unless the dma channel
+  -- has the turn and the net one has none or began to ask later, then the
+  -- register operation, then the acknowledgment queue
   for ch : channel_t do
     lock_free[ch] := false;
     if command_was[ch] = POST_LOCK then
@@ -724,7 +730,7 @@ begin
       lock_free[ch] := !was_locked[c] & !was_reserved[c];
     end;
   end;
-  dma_first := post_turn[1] & !post_turn[0] & FAULT != 10;
+  dma_first := post_turn[1] & (!post_turn[0] | (dma_older & FAULT != 13)) & FAULT != 10;
 
   post_granted := false;
   for ch : channel_t do
@@ -775,8 +781,15 @@ begin
     end;
   end;
 
+  -- a connection reserved for an acknowledgment is left to it
+  operation_held := false;
+  if operation_ready & reserve_was & FAULT != 11 & FAULT != 14 then
+    operation_held := !reserve_operation_was & reserve_conn_was = register_conn;
+  end;
+
   operation_go := false;
-  if operation_ready & idle_found & !post_granted & !was_locked[register_conn] then
+  if operation_ready & idle_found & !post_granted & !was_locked[register_conn]
+     & !operation_held then
     for i : slot_t do
       if i <= queued & ack_queue[i].conn = register_conn then
         assert !ack_queue[i].before_request
@@ -890,6 +903,13 @@ begin
     if command_was[ch] = POST_LOCK & command[ch].phase != POST_LOCK then
       post_turn[ch] := false;
     end;
+  end;
+
+  -- which channel began to ask first
+  if command_was[1] = POST_LOCK & command_was[0] != POST_LOCK then
+    dma_older := true;
+  elsif command_was[0] = POST_LOCK & command_was[1] != POST_LOCK then
+    dma_older := false;
   end;
 
   if operation_go then
