@@ -137,12 +137,31 @@ proc eco_nets {} {
 
 source [file dirname [info script]]/eco_swaps.tcl
 
+# nets with a pin over the slew limit
+proc slew_violator_nets {} {
+  set report $::env(REPORTS_DIR)/eco_slew.rpt
+  report_check_types -max_slew -violators > $report
+  set stream [open $report]
+  set nets {}
+  foreach line [split [read $stream] "\n"] {
+    if {[regexp {^(\S+)\s.*\(VIOLATED\)} $line -> name]} {
+      set pin [get_pins -quiet $name]
+      if {$pin eq ""} {
+        set pin [get_ports $name]
+      }
+      lappend nets [get_full_name [get_nets -of_objects $pin]]
+    }
+  }
+  close $stream
+  return $nets
+}
+
 eco_report before
 set steps $::env(TOE_ECO_STEPS)
 # steps that only swap thresholds, and so keep every wire
 set swap_only 1
 foreach step $steps {
-  if {$step ni {clock slew_swap setup hold_swap macro_hold}} {
+  if {$step ni {clock slew_swap setup hold_swap macro_hold port_hold}} {
     set swap_only 0
   }
 }
@@ -176,24 +195,21 @@ if {"design" in $steps} {
   # the limit (net7009, a BUFx24 to 69 loads, over the limit at its far loads
   # at the fast corner only). Each net still over the limit is buffered again
   # with a length bound, which split that one.
-  set report $::env(REPORTS_DIR)/eco_slew.rpt
-  report_check_types -max_slew -violators > $report
-  set stream [open $report]
-  set nets {}
-  foreach line [split [read $stream] "\n"] {
-    if {[regexp {^(\S+)\s.*\(VIOLATED\)} $line -> name]} {
-      set pin [get_pins -quiet $name]
-      if {$pin eq ""} {
-        set pin [get_ports $name]
-      }
-      lappend nets [get_full_name [get_nets -of_objects $pin]]
-    }
-  }
-  close $stream
+  set nets [slew_violator_nets]
   foreach name [lsort -unique $nets] {
     rsz::repair_net_cmd [get_nets $name] [sta::distance_ui_sta 40] $slew_margin $cap_margin
   }
   eco_report "after design"
+}
+if {"slew_buffer" in $steps} {
+  # only the nets over the limit are buffered, with a length bound, so that
+  # few nets are routed again
+  set nets [slew_violator_nets]
+  foreach name [lsort -unique $nets] {
+    puts "eco slew buffer: $name"
+    rsz::repair_net_cmd [get_nets $name] [sta::distance_ui_sta 40] $::env(TOE_ECO_SLEW_MARGIN) $::env(TOE_ECO_CAP_MARGIN)
+  }
+  eco_report "after slew buffers"
 }
 if {"slew_swap" in $steps} {
   repair_slew_vt
@@ -212,6 +228,10 @@ if {"macro_hold" in $steps} {
   # the lead at SS stays 5 ps under the plan's 100
   repair_macro_hold $::env(TOE_ECO_HOLD_SWAP_MARGIN) 95.0 $::env(TOE_ECO_HOLD_SETUP_FLOOR)
   eco_report "after macro hold swaps"
+}
+if {"port_hold" in $steps} {
+  repair_port_hold $::env(TOE_ECO_HOLD_SWAP_MARGIN) $::env(TOE_ECO_HOLD_SETUP_FLOOR)
+  eco_report "after port hold swaps"
 }
 if {"hold" in $steps} {
   repair_timing -hold -hold_margin $::env(TOE_ECO_HOLD_MARGIN)
