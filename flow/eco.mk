@@ -6,8 +6,7 @@
 # Threshold swaps alone, which keep every wire: clock buffers for the port
 # registers' clock arrival and the SRAM clock lead (clock), drivers of nets
 # over the slew limit (slew_swap), setup (setup), hold (hold_swap), then the
-# clock of an SRAM whose data input still misses hold (macro_hold) and of a
-# register whose input port path still misses it (port_hold). On
+# clock of an SRAM whose data input still misses hold (macro_hold). On
 # the rebuild's final database the full round (design setup hold) added 124
 # hold buffers, and with only their 361 nets
 # guided the router's first pass still took about 4 minutes for each tenth of
@@ -15,9 +14,12 @@
 #
 # Release 1.3's final database had one net over the slew limit after
 # extraction (net9575, a BUFx10 to 91 loads, 0.3355 ns at SS against 0.32)
-# that no swap could mend, so the round buffers the nets over the limit
-# (slew_buffer) and routes them again.
-ECO_STEPS = clock slew_buffer slew_swap setup hold_swap macro_hold port_hold
+# that no swap could mend, and one port input 8.9 ps under hold at FF with no
+# cell left to swap (the acknowledgment queue's input registers sit on a late
+# gated leaf). The round buffers the nets over the limit (slew_buffer) and
+# puts hold buffers on the endpoints that the swaps left (hold), and routes
+# the nets that changed.
+ECO_STEPS = clock slew_buffer slew_swap setup hold_swap macro_hold hold
 
 # setup and hold margins in ps
 # The cells that the round adds are timed without wires until they are routed,

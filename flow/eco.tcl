@@ -161,7 +161,7 @@ set steps $::env(TOE_ECO_STEPS)
 # steps that only swap thresholds, and so keep every wire
 set swap_only 1
 foreach step $steps {
-  if {$step ni {clock slew_swap setup hold_swap macro_hold port_hold}} {
+  if {$step ni {clock slew_swap setup hold_swap macro_hold}} {
     set swap_only 0
   }
 }
@@ -228,10 +228,6 @@ if {"macro_hold" in $steps} {
   # the lead at SS stays 5 ps under the plan's 100
   repair_macro_hold $::env(TOE_ECO_HOLD_SWAP_MARGIN) 95.0 $::env(TOE_ECO_HOLD_SETUP_FLOOR)
   eco_report "after macro hold swaps"
-}
-if {"port_hold" in $steps} {
-  repair_port_hold $::env(TOE_ECO_HOLD_SWAP_MARGIN) $::env(TOE_ECO_HOLD_SETUP_FLOOR)
-  eco_report "after port hold swaps"
 }
 if {"hold" in $steps} {
   repair_timing -hold -hold_margin $::env(TOE_ECO_HOLD_MARGIN)

@@ -313,43 +313,6 @@ proc repair_macro_hold {margins slow_limit setup_floor} {
   }
 }
 
-# Port input hold
-# An input port's path to a register that still misses hold with no cell
-# left to swap gets the register's clock earlier: its clock drivers one
-# threshold faster from the leaf up, at most three, each kept only if the
-# pin's hold grows by 0.5 ps, no more endpoints fall under the margins and
-# setup at SS keeps the floor. On release 1.3 the acknowledgment queue's
-# input registers sat on a late gated leaf, 44 ps after the mean arrival that
-# the port budget counts from at FF, and missed hold by 8.9 ps.
-proc repair_port_hold {margins setup_floor} {
-  set seen [dict create]
-  foreach end [hold_ends $margins] {
-    lassign $end slack corner pin cells
-    set name [join [lrange [split $pin /] 0 end-1] /]
-    if {[dict exists $seen $name] || [[[db_inst $name] getMaster] isBlock]} continue
-    set path [lindex [find_timing_paths -to [get_pins $pin] -path_delay min -corner $corner] 0]
-    if {$path eq "" || ![[lindex [[$path path] pins] 0] is_top_level_port]} continue
-    dict set seen $name 1
-    set count [llength [hold_ends $margins]]
-    set setup_before [sta::worst_slack -corner slow -max]
-    set floor [expr {min($setup_floor, $setup_before)}]
-    set margin [dict get $margins $corner]
-    foreach driver [lrange [clock_drivers $name] 0 2] {
-      if {$slack >= $margin} break
-      if {[vt_swapped $driver] != 0 || ![vt_swap $driver 1]} continue
-      set after [worst_slack_to [get_pins $pin] min $corner]
-      set setup [sta::worst_slack -corner slow -max]
-      if {$after ne "" && $after > $slack + 0.5 && [llength [hold_ends $margins]] <= $count && $setup >= $floor} {
-        puts [format "eco port hold: %s to %s, %s %.1f to %.1f ps on %s, setup %.1f ps at slow" \
-          $driver [[[db_inst $driver] getMaster] getName] $pin $slack $after $corner $setup]
-        set slack $after
-        continue
-      }
-      vt_unswap
-    }
-  }
-}
-
 # Slew
 # The driver of every net with a pin over the slew limit is swapped one
 # threshold faster, which keeps every wire. On the first rebuild of release
