@@ -430,6 +430,14 @@ proc route_again {args} {
     if {$attempt == 3 || ![string match *DRT-1231* $message]} {
       error $message
     }
+    # the error names no pin, so the pins come from this run's log
+    set stem [expr {[info exists ::env(RUN_LOG_NAME_STEM)] ? $::env(RUN_LOG_NAME_STEM) : "6_0_eco"}]
+    set log [file join $::env(LOG_DIR) $stem.log]
+    if {[file exists $log]} {
+      set stream [open $log]
+      append message " " [join [regexp -all -inline {Pin \S+ does not have access point} [read $stream]] " "]
+      close $stream
+    }
     set stripped 0
     foreach pin [regexp -all -inline {[^ ()]+/[^ ()]+} $message] {
       set iterm [[ord::get_db_block] findITerm $pin]
