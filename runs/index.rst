@@ -369,3 +369,25 @@ Each row is a run of the flow on the full design. Its thread count is the one th
      - 0 (router)
      - 
      - release-1.2-rebuild.rst
+   * - release 1.3 first build (RTL 053b693, flow of 36af622), clean clone and ``make signoff``
+     - 12
+     - 053b693
+     - GDS, ECO round of 351 hold swaps, views, whole ``signoff run --record`` (PASS, 28 passed) and own checks (all pass, register skew 54.7 ps)
+     - +20.2 (sign-off, SS, extracted; +5.4 at global route, flow constraints)
+     - 0
+     - +0.04 (sign-off, FF; +9.7 at SS)
+     - 0
+     - 0 (router and sign-off deck)
+     - 8,585.2
+     - release-1.3-rebuild.rst
+   * - release 1.3 build (RTL d0e9d0a), clean clone of 1cd862b and ``make signoff``, sign-off at 2d82249
+     - 12
+     - d0e9d0a
+     - GDS, ECO round of 264 swaps, ``signoff run`` stopped after FAIL on slack (hold -9.15 ps at FF) and electrical (20 pins of one net at SS); own clock check before the ECO round passes (skew 53.4 ps)
+     - +20.3 (ECO round, SS; -41.2 before it, flow constraints; -2.8 at global route)
+     - 0
+     - -9.15 (sign-off, FF)
+     - 0
+     - 0 (router)
+     - 
+     - release-1.3-rebuild.rst

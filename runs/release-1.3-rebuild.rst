@@ -82,3 +82,96 @@ The FF hold of +0.04 ps lay on an SRAM data input whose path had no cell to swap
     eco done: 375 cells swapped in place on the routed database, no net routed again
 
 The first version of the step was not among the round's swap-only steps, so the round opened the incremental global route and stopped with ``eco: nets lost their wires although none was to be routed again``.
+
+Release build
+-------------
+
+A clean clone of commit 1cd862b (RTL of d0e9d0a) with an empty build folder ran ``make signoff NUM_CORES=12 SIGNOFF_FLAGS=--record``. During its detailed route the CI run of commit 2d82249 shared the machine at 4 threads. Before the sign-off step the clone was moved to commit 2d82249, which changes the testbench, the protocol models and documents but no input of a stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - result
+   * - clock tree
+     - 7:39; one register clock pin moved off a long wire; balance 357.6 to 414.0 ps, 12,166 of 12,351 registers in the 382.4 to 412.4 ps window; 3,703 hold buffers; SRAM clocks 35.8 to 53.6 ps ahead at FF and 57.0 to 90.9 ps at SS
+   * - global route
+     - 6:43; 0 overflow, 627,075 um; 187 hold buffers; clock slack -2.8 ps in the flow's constraints
+   * - detailed route
+     - 53:06, clean at iteration 7; markers 18,691, 2,280, 1,446, 51, 13, 13, 0
+   * - ECO round (swaps only)
+     - 264 swaps; three SRAM clock buffers to SLVT by the new step; the hold round took back 69 swaps that had repaired 68 endpoints, because the worst endpoint had no cell and stayed at -8.9 ps
+   * - sign-off
+     - stopped after these results::
+
+           FAIL  electrical   10 of 19 items passed, 109 s
+                   fail slew/func/SS: 20 pins over; worst _45371_/A 0.3355 ns (at most 0.32), _45368_/A 0.3355 ns (at most 0.32)
+           FAIL  slack        51 of 54 items passed, 114 s
+                   fail hold/func/FF: -0.00915 ns (at least 0), ack_conn[6] to u_retx.u_ack_queue.in_conn[6]$_DFFE_PP_/D; 1 of 26534 endpoints miss, by 0.00915 ns in all
+
+The slew misses are the loads of one net, ``net9575``, a placement buffer (BUFx10, already SLVT after the round's slew swap) driving 91 AND2 inputs. The hold miss is the acknowledgment queue's input register ``in_conn[6]``: its clock comes through a copy of clock gate ``_81804_`` and two buffers below it, 237.6 ps at FF against the 193.3 ps mean arrival that the port budget counts from, and its path from ``ack_conn[6]`` already holds an input buffer and two RVT hold buffers::
+
+    193.32  193.32   clock network delay (propagated)
+      0.00  193.32 v input external delay
+     17.88  239.41 v hold12773/Y (BUFx2_ASAP7_75t_R)
+    237.62  237.62   clock network delay (propagated)
+      2.87  250.50   library hold time
+                     -8.87   slack (VIOLATED)
+
+Neither can be mended by a threshold swap. A step that swaps the register's clock drivers one threshold faster was tried on a copy of the routed database and met its conditions on none of them, so it was dropped. The ECO round now buffers nets over the slew limit (``slew_buffer``), keeps a hold pass that repairs other endpoints while the worst stays, and ends with the flow's hold repair (``hold``, 5 ps), whose cells and the nets that changed are routed again (5347d72). The clone was moved to 5347d72, and ``make signoff`` reran from the ECO round::
+
+    eco slew buffer: net9575
+    [INFO RSZ-0055] Inserted 1 buffers in 1 nets.
+    eco hold: 256 swaps, 4 endpoints left under the margins slow 3 typ 3 fast 3
+    [INFO RSZ-0032] Inserted 217 hold buffers.
+    eco after hold, fast: setup WNS 235.3 ps, TNS 0.0 ps, hold WNS 5.0 ps
+    eco: 218 cells added, 0 removed, 0 resized, 327 swapped in place, 55931 held
+    eco: 432 nets to route again
+
+A first version of the change (162e621, slew buffer and a port hold step) was stopped in its detailed route once the port hold step had been seen to swap nothing on the copy. The round of 5347d72 routed for 23 minutes, from 3,252 markers after its first iteration to 1,621 after its second, and then stopped::
+
+    [ERROR DRT-1231] Pin g_channel\[1\].u_sequencer.count\[3\]$_DFFE_PP_/SI does not have access point
+    Error: eco.tcl, 446 eco: no net to strip in: DRT-1231
+
+The router's error names no pin, so the round's handler, which strips the nets of the pins named and routes again, found none. It now reads the pins from the round's log (4a79e78), and ``make signoff`` was started again from the ECO round. That run had not finished its detailed route when this record was written, so the release's sign-off, its views and the own checks on its final database have not run.
+
+Before the ECO round the own clock check passed on the routed database::
+
+    clock_check slow: register skew 53.4 ps, 310.7 ps at u_buffer.g_group[0].u_group.g_bank[2].bank_data[15]$_DFFE_PP_ to 364.2 ps at g_channel[1].u_sequencer.nxt[7]$_DFFE_PP_, 12351 registers
+    clock_check slow: 2156 port registers, mean 338.2 ps, farthest -27.2 ps at u_buffer.u_dma_rd.credits[2]$_DFF_P_
+    clock_check fast: register skew 33.9 ps, 188.7 ps at u_buffer.u_dma_rd.credits[2]$_DFF_P_ to 222.6 ps at u_retx.u_ack_queue.in_conn[6]$_DFFE_PP_, 12351 registers
+
+The SRAM clocks led their registers by 26.8 to 90.9 ps at SS and 22.4 to 62.5 ps at FF. The layout picture runs/routed.png is tools/layout_png.py on the final DEF before the ECO round.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.2
+     - release 1.3 first build (RTL 053b693)
+     - release 1.3 (RTL d0e9d0a), before the ECO round
+   * - register skew at SS / FF
+     - 125.6 / 71.5 ps
+     - 54.7 / 35.4 ps
+     - 53.4 / 33.9 ps
+   * - balance range at the tree stage
+     - 347.7 to 482.3 ps
+     - 357.3 to 410.5 ps
+     - 357.6 to 414.0 ps
+   * - hold buffers at global route
+     - 621
+     - 283
+     - 187
+   * - detailed route
+     - 59:00, clean at iteration 7
+     - 52:41, clean at iteration 7
+     - 53:06, clean at iteration 7
+   * - sign-off
+     - PASS
+     - PASS
+     - FAIL on the swap round (hold -9.15 ps at FF, one net's slew); the round with buffers not finished
+
+Not run
+-------
+
+The views, DRC, IR drop, gate simulation, mutants on the layout and the own floorplan, four-state, SLVT and scan checks have not run on release 1.3's final database. The port hold step was tried only on a copy of the routed database. Two whole detailed routes of one database were not compared.
