@@ -133,7 +133,11 @@ A first version of the change (162e621, slew buffer and a port hold step) was st
     [ERROR DRT-1231] Pin g_channel\[1\].u_sequencer.count\[3\]$_DFFE_PP_/SI does not have access point
     Error: eco.tcl, 446 eco: no net to strip in: DRT-1231
 
-The router's error names no pin, so the round's handler, which strips the nets of the pins named and routes again, found none. It now reads the pins from the round's log (4a79e78), and ``make signoff`` was started again from the ECO round. That run had not finished its detailed route when this record was written, so the release's sign-off, its views and the own checks on its final database have not run.
+The router's error names no pin, so the round's handler, which strips the nets of the pins named and routes again, found none. It now reads the pins from the round's log (4a79e78), and ``make signoff`` was started again from the ECO round. That round reached the same two pins after 30 minutes of routing, stripped their nets and began the route again::
+
+    eco: 2 nets stripped after DRT-1231, route 1 again
+
+It had not finished that route when this record was written, so the release's sign-off, its views and the own checks on its final database have not run.
 
 Before the ECO round the own clock check passed on the routed database::
 
