@@ -2,7 +2,7 @@
 
 `toe_slice` is the transport offload buffer and retransmission slice of the DPU, one for each 100 Gb/s of offloaded TCP. It stages segment payload in a 32 KB buffer of sixteen 256x64 SRAM banks behind four 256-bit ports, allocates the buffer with a buddy allocator, keeps a descriptor for every unacknowledged segment on a list per connection, and frees the segments that each cumulative acknowledgment covers. It is one flat ASAP7 block with one clock at 900 MHz, 22 SRAM macros and about 48,000 standard cells.
 
-![toe_slice after detailed routing and fill, before the ECO round (final DEF of release 1.3's first make signoff, runs/release-1.3-rebuild.rst)](runs/routed.png)
+![toe_slice after detailed routing and fill, before the ECO round (final DEF of the release 1.3 build before its ECO round, runs/release-1.3-rebuild.rst)](runs/routed.png)
 
 **Release 1.3** is the current design, with the RTL of commit d0e9d0a. Its retransmission unit keeps a waiting acknowledgment or register operation in its place until it has taken its connection, gives a POST that waited for a waiter's connection the next turn on it, and alternates reservations between register operations and acknowledgments, so that every wait for a connection has the bound that the interface states (doc/interface.rst, Acknowledgments and Ordering). The clock tree stage and the repair margins were reworked for the register skew and the hold buffers. The rest of the RTL, the outline, pins, macro placement and limits are release 1.0's. A clean clone of commit 1cd862b with an empty build folder ran `make signoff NUM_CORES=12` through the tree, routing and an ECO round of threshold swaps. Its sign-off failed on two items: hold at FF on one port input (-9.15 ps) and slew on the 20 loads of one net (0.3355 ns against 0.32 at SS). The own clock check on the routed database before the ECO round passed every bar, with a register skew of 53.4 ps at SS. The ECO round now adds slew and hold buffers and routes the nets that changed (commits 162e621, 5347d72, 4a79e78), and its rerun from that build folder had not finished its detailed route when this commit was made, so neither its sign-off nor the own checks on its database have run. **Release 1.3 is therefore not signed off**, and signoff/pending lists the misses (runs/release-1.3-rebuild.rst). A first build of the repair with the RTL of 053b693, which the protocol models and the bench then showed to exceed the POST wait bound in three cases, gave SIGNOFF PASS with every own check passing.
 
@@ -21,7 +21,7 @@
 
 ## Targets and results of release 1.3
 
-Figures from sign-off and the own checks of `make signoff` of release 1.3, and from the flow's logs of the same run (runs/release-1.3-rebuild.rst, runs/signoff.csv), unless a row says otherwise.
+Figures from the first `make signoff` of the release 1.3 build, its sign-off having stopped after its slack and electrical failures, from the own clock check on its routed database before the ECO round, and from the flow's logs of the same run (runs/release-1.3-rebuild.rst), unless a row says otherwise. runs/signoff.csv still holds release 1.2's record.
 
 | target | requirement | measured | run |
 |---|---|---|---|
