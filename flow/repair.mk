@@ -2,10 +2,9 @@
 # slack in ps and slew and capacitance in percent of the limit
 
 # At global route the slow corner's estimate takes layer values fitted to
-# extraction (runs/rc-calibration.rst). On release 1.0's layout its worst
-# setup came within 2 ps of the extracted one, but over the 500 worst
-# endpoints it was 10 ps optimistic on average (15 ps rms), so the repairs
-# aim 15 ps beyond zero.
+# extraction (runs/rc-calibration.rst). On four routed builds its worst setup
+# lay 7.5 ps under to 18.5 ps over the extracted one, the error sitting on
+# nets of 40 to 90 loads, so the repairs aim 15 ps beyond zero.
 SETUP_MARGIN = 15
 
 # The settings' 15 put a buffer on most scan hops and ran the repair into its

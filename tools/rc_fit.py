@@ -17,8 +17,9 @@ PLATFORM_VIA_R = dict(V1=0.0172, V2=0.0172, V3=0.0172, V4=0.0118, V5=0.0118, V6=
 # The routed tree reaches its far sinks over longer paths than the global
 # route's tree, so the summed resistance per net fits well but the wire delay
 # to the far loads of high-fanout nets comes out short. Wire resistance is
-# raised by this factor, which was set on the end-to-end comparison at SS.
-R_CORRELATION = 1.75
+# raised by this factor, which was set on the end-to-end comparison at SS of
+# four routed builds.
+R_CORRELATION = 1.5
 
 THREADS = 4
 
@@ -257,7 +258,13 @@ def fit(args):
             print(f"  {layer} {single.sum():>5} nets  {extracted[single, 0].sum() / drt[single, index].sum():.4f} fF/um  "
                   f"{extracted[single, 3].sum() / drt[single, index].sum():.5f} kohm/um (vias included)")
 
-    capacitance, resistance = fits["global"]
+    # The global route overstates the length of short nets, so capacitance
+    # fitted on its lengths comes out 20 to 30% under the wire's own on M2 and
+    # M3 and the cells on critical paths see too little load. Capacitance
+    # therefore takes the fit on routed length, resistance the fit on global
+    # length.
+    capacitance = fits["routed"][0]
+    resistance = fits["global"][1]
     write_layer_rc(args.output, capacitance, resistance)
     print(f"\nwritten {args.output}")
 
@@ -278,7 +285,7 @@ def read_platform():
 def write_layer_rc(path, capacitance, resistance):
     via_scale = resistance[-1] / PLATFORM_VIA_R["V1"]
     lines = [
-        "# written by tools/rc_fit.py fit from the extraction of the released build (run record: global route parasitics against extraction)",
+        "# written by tools/rc_fit.py fit from the extraction of one routed build (run record: global route parasitics against extraction)",
         "# M1 carries no routed wire, so it keeps the platform's values",
         "set_layer_rc -layer M1 -resistance 7.04175E-02 -capacitance 1e-10",
     ]
