@@ -376,26 +376,28 @@ if {!$incremental} {
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
 
 # guides
-# Nets that kept their wires lose their guides, because the router takes
-# every net with guides as work and the routed database keeps the guides of
-# the whole block. Its first pass would otherwise cover every net.
+# Every net is routed again from its guides. With only the changed nets
+# guided, release 1.3's round stopped three times in its third iteration on a
+# scan pin without an access point (DRT-1231) beside a kept net, about 20
+# minutes into each route, and the router's first pass over the changed nets
+# took as long as a whole route. A net with wires but without guides keeps
+# its wires.
 set kept_guides [dict create]
 set kept_lengths [dict create]
 set guided 0
 foreach net [$block getNets] {
-  if {[$net getWire] eq "NULL"} {
-    if {[llength [$net getGuides]] > 0} {
-      incr guided
+  if {[llength [$net getGuides]] > 0} {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
     }
+    incr guided
     continue
   }
-  set guides {}
-  foreach guide [$net getGuides] {
-    lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested]]
+  if {[$net getWire] eq "NULL"} {
+    continue
   }
-  dict set kept_guides [$net getName] $guides
+  dict set kept_guides [$net getName] {}
   dict set kept_lengths [$net getName] [[$net getWire] getLength]
-  $net clearGuides
 }
 puts "eco: $guided nets with guides"
 
