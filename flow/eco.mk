@@ -17,8 +17,8 @@
 # that no swap could mend, and one port input 8.9 ps under hold at FF with no
 # cell left to swap (the acknowledgment queue's input registers sit on a late
 # gated leaf). The round buffers the nets over the limit (slew_buffer) and
-# puts hold buffers on the endpoints that the swaps left (hold), and routes
-# the nets that changed.
+# puts hold buffers on the endpoints that the swaps left (hold), and then
+# routes the whole block again from its guides.
 ECO_STEPS = clock slew_buffer slew_swap setup hold_swap macro_hold hold
 
 # setup and hold margins in ps

@@ -377,7 +377,7 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_co
 
 # guides
 # Every net is routed again from its guides. With only the changed nets
-# guided, release 1.3's round stopped three times in its third iteration on a
+# guided, release 1.3's round stopped four times in its third iteration on a
 # scan pin without an access point (DRT-1231) beside a kept net, about 20
 # minutes into each route, and the router's first pass over the changed nets
 # took as long as a whole route. A net with wires but without guides keeps

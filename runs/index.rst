@@ -391,3 +391,14 @@ Each row is a run of the flow on the full design. Its thread count is the one th
      - 0 (router)
      - 
      - release-1.3-rebuild.rst
+   * - release 1.3 with the refitted global route estimate (commit 6bc4995, ECO round of 6907b7d), ``make signoff`` from global route on in a copy of the release build's folder, then ``signoff run --record`` and ``--release``
+     - 12
+     - d0e9d0a
+     - GDS, ECO round of 289 swaps and 204 buffers with every net routed again, views, ``signoff run --record`` (PASS, 28 passed), ``--release`` (PASS, 29 passed) and own checks (all pass, register skew 53.4 ps)
+     - +15.6 (sign-off, SS, extracted; +15.2 before the ECO round and +10.7 at global route, flow constraints)
+     - 0
+     - +2.2 (sign-off, FF; +3.2 at SS)
+     - 0
+     - 0 (router and sign-off deck)
+     - 8,666.1
+     - release-1.3-rebuild.rst, rc-calibration.rst

@@ -188,11 +188,63 @@ Use in the flow
 
 The flow applies the table to the slow corner only, in a hook before global route (flow/global_route_rc.tcl), so that the fast corner's hold keeps the platform's values, as the FF result above asks. Placement and the clock tree keep the platform's values. On the first rebuild of release 1.1 (runs/release-1.1-rebuild.rst) the global route database had +21.6 ps of setup at SS in the ``func`` mode on this estimate, and its extraction +0.5 ps before the ECO round, 21.1 ps apart against the target of 10 ps. The factor of 1.75 was set on release 1.0's layout alone, and the new clock tree moved the worst paths to clock gate enables, whose clock side the one table does not fit. The 15 ps repair margin at global route, not the calibration, kept setup at zero there.
 
+Refit on release 1.3
+--------------------
+
+On the clean build of release 1.3 (commit 1cd862b, RTL of d0e9d0a, runs/release-1.3-rebuild.rst) the flow's reports in its own constraints gave -2.8 ps of setup at SS at global route and -41.2 ps in the final report, 38.4 ps apart. Both worst endpoints are the enable of clock gate ``_81813_``, on the same path from ``u_retx.g_engine[0].u_engine.comparing``. A session on each database (``5_1_grt.odb`` with the stage's estimate and SDC, ``6_final.odb`` with ``6_final.spef`` and its SDC) reported that path stage by stage::
+
+    global route   406.1 launch clock   916.7 data   284.4 capture clock   -42.4 setup   -2.8 slack
+    extracted      370.2 launch clock   955.0 data   250.2 capture clock   -44.2 setup  -41.2 slack
+
+The clock moved launch and capture by 36 and 34 ps together, so 38.3 of the 38.4 ps lay in the data path. 17 ps of it sat on one net, ``place9576/Y`` (BUFx10, 91 loads within 26 um), whose wire to ``_45298_/A`` took 97.4 ps on the estimate and 109.4 ps extracted, with 293 against 329 ps of slew at that load. The other 21 ps were spread over the path's short nets, each with 0.5 to 1 fF more capacitance extracted than estimated (``_48899_/Y`` 2.7 against 3.5 fF, ``_45849_/Y`` 5.1 against 6.1 fF), which slowed each cell by 1 to 5 ps. Over the 125 worst paths whose stages matched, the extracted data side was 25 ps slower on average, 21 ps of it in cell delays and 4 ps in wires.
+
+The cause is the capacitance of the table. It had been fitted on global route lengths, which overstate short nets (routed over global length 0.61 on M2 and 0.77 on M3 on this build), so the fit put M2 and M3 at 0.131 and 0.120 fF/um, where the routed wire has 0.167 and 0.153. The error in total capacitance is small, because short nets carry little wire, but the nets of a critical path in dense logic are routed at least as long as the global route says, and there the table was 20 to 45% low. The resistance factor of 1.75 made up for part of this on release 1.0's worst path and overshot on the short nets (their wires came out 6 ps per path too slow on this build).
+
+``tools/rc_fit.py fit`` now writes the capacitance of the fit on routed length and the resistance of the fit on global length, and the resistance factor is 1.5. The factor was set on four routed builds kept in the build cache (release 1.2, the trial rebuild with a queue waiting flag that was not adopted, the first build of release 1.3's repair and the release 1.3 build above), by timing each one's global route database on candidate tables against its own extraction: the same capacitance with factors from 1.0 to 2.0, the old table and the platform's. With factor 1.25 the worst gap was +32.6 ps, with 1.75 it was -25.8 ps, and 1.5 was the only factor that kept all four under 20 ps. ``tools/rc_fit.py timing`` on the same builds, each at 4 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - build
+     - extracted worst setup at SS
+     - old table: estimate minus extraction
+     - new table: estimate minus extraction
+     - new table, 500 worst endpoints, mean and rms
+   * - release 1.2
+     - -25.8 ps
+     - +1.0 ps
+     - +10.8 ps
+     - -16.1 and 28.3 ps
+   * - trial rebuild with a queue waiting flag
+     - -12.4 ps
+     - +22.1 ps
+     - +5.5 ps
+     - -11.0 and 20.7 ps
+   * - first build of the repair (RTL 053b693)
+     - -12.1 ps
+     - +17.6 ps
+     - -7.5 ps
+     - -5.6 and 9.4 ps
+   * - release 1.3 build of 1cd862b
+     - -41.2 ps
+     - +38.4 ps
+     - +18.5 ps
+     - +5.4 and 9.8 ps
+
+The new table is pessimistic on average over the worst 500 endpoints of three builds, so the repair at global route now works on paths that extraction would pass, and it leaves the nets of 40 to 90 loads as the largest error. RSZ's fanout repair was tried on the global route database of the release 1.3 build as a way to take those nets out: at a limit of 24 loads it put 4,450 buffers on 697 nets, and at 64 loads 831 buffers on 71 nets, about twelve for each net, which would cost more power than the plan allows. It is not used.
+
+The new table was then used on a global route and detailed route from the clock tree database of the same build (runs/release-1.3-rebuild.rst, release build). The flow's reports in its own constraints::
+
+    global route    +10.7 ps  _81842__tile6/SE (scan enable of a clock gate copy)
+    final report    +15.2 ps  u_retx.u_conn_b.u_macro/addr_in[5]
+
+4.5 ps apart, within the plan's 10 ps. ``tools/rc_fit.py timing`` on that build's databases printed ``RC PASS: worst setup estimate -4.5 ps from extraction at slow, limit 10.0 ps``; over the 500 worst endpoints the estimate was 13.6 ps pessimistic on average (16.6 ps rms), and the clock arrived 38.7 ps later on the estimate than extracted, on average over the register clock pins. The repair at global route met 10.7 ps of its 15 ps margin on the estimate, and the clock gate ``_81813_``, worst before, ended at +28.4 ps extracted.
+
 Not checked
 -----------
 
 - Hold was not compared at either corner, which is why the fast corner keeps the platform's values.
 - ORFS's stage scripts source the table named by ``LAYER_PARASITICS_FILE`` (or the platform's setRC.tcl without it), and detailed placement sources the platform's file directly, so the table reaches the flow only through the global route hook.
 - The extraction leaves 1,158 drivers without parasitics (``report_parasitic_annotation``). They were not listed or examined.
-- The fit and the factor come from one layout. Typical corner, the ``shift`` and ``scan`` modes and the ECO round's database were not compared.
+- The fit comes from one layout and the factor from four. Typical corner, the ``shift`` and ``scan`` modes and the ECO round's database were not compared.
 - The worst setup at SS is -4.8 ps extracted on this build. The -7.8 to -8.9 ps in the run table (*Runs*) are from the closure rebuild, whose databases were not read.

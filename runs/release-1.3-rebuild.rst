@@ -175,7 +175,103 @@ The SRAM clocks led their registers by 26.8 to 90.9 ps at SS and 22.4 to 62.5 ps
      - PASS
      - FAIL on the swap round (hold -9.15 ps at FF, one net's slew); the round with buffers not finished
 
+Release build with the refitted estimate
+----------------------------------------
+
+The release build's flow reports lay 38.4 ps apart in setup at SS, -2.8 ps at global route and -41.2 ps in the final report, both on the enable of clock gate ``_81813_``. Its cause, the capacitance of the global route's layer table, and the refit (commit 6bc4995) are in runs/rc-calibration.rst, section *Refit on release 1.3*. The refit changes only inputs of the global route stage, so a clone of commit 6bc4995 took a copy of the release build's folder with the results from synthesis to the clock tree, whose stage hashes matched those of the clone, and ``make signoff NUM_CORES=12 SIGNOFF_FLAGS=--record`` rebuilt from global route on. A clean build of the same commit runs the same stages to the same clock tree database at 12 threads.
+
+Its ECO round routed only the changed nets and stopped on DRT-1231 in the router's third iteration three times, on scan pins beside kept nets (``u_retx.reserve_conn[4]``, ``u_buffer.g_group[1].u_group.spine_data[157]`` and ``conn_write_a[15]``), each about 15 to 20 minutes into a route whose markers grew from 2,385 to 3,992 and 5,572 after the first pass. The round now routes every net again from its guides (commit 6907b7d), and ``make signoff`` was started again from the ECO round in the same folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - result
+   * - global route
+     - 6:08; 0 overflow; 187 hold buffers; 460 setup endpoints repaired; clock slack +10.7 ps in the flow's constraints, at ``_81842__tile6/SE``
+   * - detailed route
+     - 42:08, clean at iteration 7; markers 12,416, 1,792, 1,387, 53, 3, 3, 0
+   * - final report before the ECO round
+     - setup +15.2 ps at SS at ``u_retx.u_conn_b.u_macro/addr_in[5]``; hold -5.5 ps at FF
+   * - ECO round
+     - 289 swaps; ``net10125`` split by 2 slew buffers; 202 hold buffers, the worst endpoint left by the swaps ``u_retx.u_ack_queue.in_conn[6]`` at -7.6 ps at FF; the round's own timing +22.2 ps setup at SS and +5.0 ps hold at FF before routing; every net routed again in 42:16, clean at iteration 7 (markers 12,428, 1,762, 1,301, 23, 6, 6, 0)
+   * - final report after the ECO round
+     - setup +15.6 ps at SS, hold +2.2 ps at FF, both in the flow's constraints
+
+The flow's two reports before the ECO round now lie 4.5 ps apart, on different endpoints. ``tools/rc_fit.py timing`` on the two databases::
+
+    corner slow, worst setup slack in ps
+      extracted 15.2
+      platform 6.8, estimate minus extraction -8.5
+      layer_rc 10.7, estimate minus extraction -4.5
+    _81813_/ENA                                         28.4 | platform   -6.4  -13.1   +6.7 | layer_rc   -6.9   -7.6   +0.7
+    RC PASS: worst setup estimate -4.5 ps from extraction at slow, limit 10.0 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - flow report, setup at SS
+     - release build (old table)
+     - release build with the refitted table
+   * - global route
+     - -2.8 ps, ``_81813_/ENA``
+     - +10.7 ps, ``_81842__tile6/SE``
+   * - final report before the ECO round
+     - -41.2 ps, ``_81813_/ENA``
+     - +15.2 ps, ``u_retx.u_conn_b.u_macro/addr_in[5]``
+   * - apart
+     - 38.4 ps
+     - 4.5 ps
+   * - setup swaps in the ECO round
+     - setup from -41.2 to +20.3 ps (264 swaps in all)
+     - 20 swaps, from +15.2 to +22.2 ps, for the round's 20 ps margin (289 swaps in all)
+
+The ECO round's final report read +15.6 ps of setup at SS and +2.2 ps of hold at FF. ``make signoff`` then ran the views, ``signoff run`` and the own checks, and ended ``make signoff: 4340 s, failed: signoff``: every check passed except that the pending rows of hold at FF and of slew now had nothing under them::
+
+    FAIL  electrical   19 of 20 items passed, 123 s
+            fail pending/slew/*/*: nothing fails under the pending row toe_slice:electrical:slew/*/*: remove the row
+    FAIL  slack        54 of 55 items passed, 127 s
+            fail pending/hold/*/FF: nothing fails under the pending row toe_slice:slack:hold/*/FF: remove the row
+
+With signoff/pending emptied, ``signoff run signoff/toe_slice.toml -j 12 --record`` and then ``--release`` on the same database gave::
+
+    SIGNOFF PASS toe_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS toe_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.3 build of 1cd862b, before its ECO round
+     - release 1.3 final database
+   * - setup at SS / TT / FF (sign-off)
+     - not signed off
+     - +15.6 / +177.7 / +233.3 ps
+   * - hold at SS / TT / FF (sign-off)
+     - -9.15 ps at FF after the swap round
+     - +3.2 / +2.2 / +2.2 ps
+   * - register skew at SS / FF (own check)
+     - 53.4 / 33.9 ps
+     - 53.4 / 32.9 ps (54.5 / 33.0 ps before the ECO round)
+   * - SRAM clocks ahead at SS / FF
+     - 26.8 to 90.9 / 22.4 to 62.5 ps
+     - 26.7 to 91.6 / 22.3 to 62.3 ps
+   * - hold buffers at global route, in the ECO round
+     - 187, 217 (round not routed)
+     - 187, 202
+   * - SLVT share
+     - not measured
+     - 1.39%
+   * - clock power, total power at TT
+     - not measured
+     - 9.01 mW, 193.38 mW
+   * - IR drop
+     - not measured
+     - 2.47%
+
+The plan's bars for hold after the ECO round (+10.7, +6.4 and +3.0 ps at SS, TT and FF), clock power (8.7 mW) and total power (193.1 mW) are missed. The layout picture runs/routed.png is tools/layout_png.py on the final DEF after the ECO round.
+
 Not run
 -------
 
-The views, DRC, IR drop, gate simulation, mutants on the layout and the own floorplan, four-state, SLVT and scan checks have not run on release 1.3's final database. The port hold step was tried only on a copy of the routed database. Two whole detailed routes of one database were not compared.
+A clean build of commit 6907b7d from an empty build folder has not been run; the final database was built from global route on in a copy of the earlier build's folder. Two whole detailed routes of one database were not compared. The ECO round's route of only the changed nets was not tried again after commit 6907b7d.
